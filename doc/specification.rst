@@ -1,0 +1,186 @@
+Hauerite-MAU stage specification
+================================
+
+The Hauerite-MAU stage is one match-action stage of a 4.8 Tb/s switch pipeline. Each `clk` cycle it takes a 384-bit header vector of 24 containers from the previous stage, looks the vector up in up to eight logical tables, rewrites containers with the actions that the lookups select, and passes the vector and a next-table ID to the next stage 11 cycles later. The chip holds eight pipelines of 12 stages, so the block is hardened once and placed 96 times. It is built in ASAP7 and closes at 1.0 GHz at the slow corner.
+
+You program the stage over a register ring from a far controller. Ports, command formats, entry layouts, table semantics and every ordering rule are given in :doc:`interface`. This page describes how the stage is built: the pipeline, the memories, clocking and resets, test modes, floorplan and power grid.
+
+Function
+--------
+
+A vector arrives with a 6-bit entry-table ID. Two program SRAMs, read at that ID, hold the dependency graph of up to eight logical tables: for each table its gateway, its match unit if any, its predecessor and whether it runs on the predecessor's hit, miss or always. Eight gateway comparators test one selected container each against a range or a masked value. Two exact-match units each build a 64-bit key from four containers through a key crossbar and hash it into four ways. Each way is one 256x128 SRAM holding a tag, a valid bit, an action index and two 16-bit immediates, and the unit compares the tags of all four ways.
+
+Both lookups launch for every vector. One cycle of predicate logic then resolves which tables are enabled and which units apply their actions. Each unit has an action instruction SRAM of 64 entries. An action crossbar feeds each rewritten container's ALU from any container or from the four immediates.
+
+The parameter `ACTION_SLOTS` in `mau_pkg` sets the number of containers that can be rewritten, from 16 to 24. This build uses 24. Throughput is one vector per cycle whatever its value.
+
+Pipeline
+--------
+
+A vector on the input pins at rising edge 0 is held in stage register Sn during cycle n and is driven onto the output pins by S11 in cycle 11. An SRAM counts as the stage register that holds its output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Stage
+     - Held during the cycle
+     - Logic feeding the next stage
+   * - S1
+     - Input registers, idle-slot flag
+     - Program SRAM address (entry-table ID), program-valid lookup
+   * - S2
+     - Both program SRAM outputs, program-valid flag
+     - Key crossbars (4 of 24 containers per unit), gateway container selects
+   * - S3
+     - Keys, gateway operands, program fields for later stages
+     - Four hashes per key into the match SRAM addresses, gateway compares
+   * - S4
+     - Eight match SRAM outputs, gateway results, key copies
+     - Tag compare of each way, lowest hitting way, action index and immediates
+   * - S5
+     - Hit, action index and immediates of each unit
+     - Action SRAM address, predicate resolution (one cycle, three levels)
+   * - S6
+     - Both action SRAM outputs, apply flags, immediates
+     - Per-slot instruction select, 28-source action crossbar
+   * - S7
+     - Opcode and operand of each slot, next-table ID
+     - ALUs
+   * - S8
+     - ALU results
+     - Merge into the vector
+   * - S9
+     - Rewritten vector
+     - none
+   * - S10
+     - Rewritten vector
+     - none
+   * - S11
+     - Output registers, driving `hdr_out_*`
+     - none
+
+The vector, its valid bit and its entry-table ID travel beside this work, together with the program fields and key copies that later stages need. S9 and S10 carry the vector to the east edge. They give the floorplan room, because the header crosses two macro columns after S8. The header registers of each stage load only with a valid vector, so each stage is behind a clock gate enabled by the valid bit of the stage before it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Read at the end of
+     - Use
+   * - `u_program0`, `u_program1`
+     - `fakeram7_64x256`
+     - 33.25 x 46.8
+     - S1
+     - Sequencer program, one 512-bit entry across both
+   * - `u_match0_way0` to `u_match1_way3`
+     - `fakeram_256x128`
+     - 16.72 x 84.0
+     - S3
+     - Exact-match ways
+   * - `u_action0`, `u_action1`
+     - `fakeram7_64x256`
+     - 33.25 x 46.8
+     - S5
+     - Action instructions
+
+Each macro sits behind a wrapper (`sram_64x256`, `sram_256x128`) that holds its chip enable low while `scan_en` is 1. Chip enable is low in every cycle in which neither a vector nor a write uses the memory. Data read in such a cycle is never used.
+
+The project's own behavioral models of both macros (`macros/`) overwrite a row on a write and give no read while chip enable is low. They stand in for the kit's models, because the kit ships none for the 64x256 macro and its 256x128 model ORs each write into the old word. The Liberty views of both macros are typical only, so every timing figure that depends on them is an estimate and carries a 10% derate.
+
+Writes
+------
+
+The ring node collects a command into a 512-bit buffer in the `ring_clk` domain and hands it to the write engine through a four-phase request and acknowledge pair. Each of the two signals crosses through a two-flop synchronizer. The buffer stays unchanged while the request or the synchronized acknowledge is high, so the write engine can copy it into its write-data register without further synchronization.
+
+The write engine waits for an idle slot, which is a cycle in which `hdr_in_valid` was low. It claims the slot when it reaches S1 and writes each SRAM in the cycle in which that slot occupies the SRAM's stage (see :doc:`interface`, "Writes and idle slots"). No vector reads that SRAM in that cycle, so reads and writes never share a port cycle.
+
+The write-data register loads at least two cycles before the write strobe and does not change until at least one cycle after it. Its paths to the SRAM `wd_in` pins are therefore timed as multicycle paths of two cycles for setup and two for hold. An assertion in the write engine checks the rule in every simulation. The exception saves about five hold buffers on each of the 2,048 data pins, since the macros need 50 ps of hold.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - `func`
+     - `shift`, `capture`
+     - Domain
+   * - `clk`
+     - `clk`
+     - 1.000 ns
+     - 10 ns
+     - Pipeline, write engine, all SRAMs
+   * - `ring_clk`
+     - `ring_clk`
+     - 8.000 ns
+     - 10 ns
+     - Ring node and command buffer
+
+The clocks are asynchronous. Four signals cross between them, each through a two-flop synchronizer: the command request, its acknowledge, and the core reset into the ring domain (a reset synchronizer). The command buffer, its target and its address cross as held data qualified by the synchronized request. Every crossing path is bounded by a maximum delay and has no hold check.
+
+The clock enters at the middle of the north edge. The tree balances the S1 and S11 port registers to within 30 ps of the mean arrival, and the SRAM clock pins hang on the register tree rather than on a tree of their own.
+
+Resets
+------
+
+`rst_n` resets the core and `ring_rst_n` the ring node. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. The synchronizer flops are the only flops with an asynchronous reset. Every other flop uses a synchronous reset from the synchronized signal, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset: valid bits, table IDs, state machines, the program-valid flags and the ring framing. Wide data registers are not.
+
+The behaviour of each reset alone is given in :doc:`interface`, "Resets". The command request flop is cleared only when both resets are active together, so that a command already handed to the core finishes its handshake through a ring reset.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - `test_mode`
+     - `scan_en`
+     - Use
+   * - `func`
+     - 0
+     - 0
+     - Normal operation
+   * - `shift`
+     - 1
+     - 1
+     - Scan shift at 100 MHz, every clock gate open, every SRAM disabled
+   * - `capture`
+     - 1
+     - 0
+     - Scan capture at 100 MHz, reset synchronizers bypassed
+
+Every flop except the reset synchronizers is on a scan chain. Chains never mix clock domains. Sixteen chains serve `clk` (`scan_in[15:0]`, `scan_out[15:0]`) and one serves `ring_clk` (`scan_in[16]`, `scan_out[16]`), each with at most 600 flops. The RTL holds the scan ports with `scan_out` tied low. The flow swaps each flop for its scan twin and stitches the chains by location.
+
+Clock gates are `ICGx1_ASAP7_75t_R` cells behind the `mau_clock_gate` wrapper, with `scan_en` on the test enable.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - `mau_stage`
+     - Top level, reset synchronizers
+   * - `mau_front`
+     - S1 to S6: input, program, key crossbars, gateways, hashes, match ways, match units, predicate, action SRAMs
+   * - `mau_back`
+     - S7 to S11: action slots, next-table choice, merge, output
+   * - `mau_ring_node`
+     - Ring forwarding, framing, command buffer, request side of the handshake
+   * - `mau_write_engine`
+     - Acknowledge side of the handshake, write-data register, idle-slot claims, write strobes
+   * - `sram_64x256`, `sram_256x128`
+     - SRAM wrappers
+   * - `mau_clock_gate`, `mau_sync`, `mau_reset_sync`
+     - Clock gate, synchronizer and reset synchronizer wrappers

@@ -1,0 +1,25 @@
+// Reset synchronizer
+module mau_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic first;
+  logic second;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      first <= 1'b1;
+      second <= first;
+    end
+  end
+
+  assign rst_sync_n = test_mode ? rst_n : second;
+
+endmodule
