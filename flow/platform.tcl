@@ -1,0 +1,37 @@
+# Platform views
+set lef_dir $platform_dir/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $platform_vts {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $platform_macros {
+  read_lef $lef_dir/$macro.lef
+}
+
+# Read the slow and fast Liberty of every flavour, macros at both, since the
+# macros have only a typical view
+proc read_corners {} {
+  global platform_dir platform_vts platform_lib_groups platform_macros
+  define_corners ss ff
+  foreach {corner tag} {ss SS ff FF} {
+    foreach vt $platform_vts {
+      foreach {group date} $platform_lib_groups {
+        read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib*]
+      }
+    }
+    foreach macro $platform_macros {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+# Fail on a supply pin that no net reaches
+proc check_supply_pins {block} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}

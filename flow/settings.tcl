@@ -1,0 +1,115 @@
+# Flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set platform_top mau_stage
+set platform_site asap7sc7p5t
+set platform_macros {fakeram7_64x256 fakeram_256x128}
+
+# The first flavour gives flops, taps, ties and clock buffers. RVT must stay in
+# the list, because the clock gate wrapper instantiates ICGx1_ASAP7_75t_R.
+set platform_vts {L R}
+
+set platform_lib_groups {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120}
+set platform_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set platform_signal_layers {M2 M7}
+set platform_clock_layers {M4 M7}
+
+# Synthesis
+set synth_period_ps 1000
+
+# ABC load, about four BUFx2 inputs
+set synth_load_ff 3.898
+
+# Registers stored inverted, alternating along the header pipeline, with the
+# output register inverted so that its QN drives the pins
+set synth_inverted_registers {*_s2 *_s4 *_s6 *_s9 hdr_out_data}
+
+# Floorplan outline
+set floorplan_utilization 0.55
+set floorplan_aspect 1.6
+set floorplan_min_core_height 133.0
+set floorplan_channel_density 0.70
+set floorplan_halo 2.0
+
+# Core inside the die, in whole sites and rows
+set floorplan_core_offset {1.08 1.08}
+
+# Area that repair adds to the synthesized cells and scan flops, as a fraction
+# of the synthesized area. Placement added 7 to 12% in the first runs.
+set floorplan_growth 0.10
+
+# Macros in four columns, west to east. Each stands R0 with its pins west or
+# MY with its pins east, at that side of its column, in the north or south tier.
+set floorplan_macros {
+  u_program0/    1 north MY
+  u_match0_way0/ 1 south R0
+  u_match0_way1/ 1 south MY
+  u_match0_way2/ 2 north R0
+  u_match0_way3/ 2 north MY
+  u_program1/    2 south R0
+  u_action0/     3 north MY
+  u_match1_way0/ 3 south R0
+  u_match1_way1/ 3 south MY
+  u_match1_way2/ 4 north R0
+  u_match1_way3/ 4 north MY
+  u_action1/     4 south R0
+}
+
+# Logic by channel, west to east, as patterns on instance names. The first
+# match wins. A way's tag compare sits in the channel its pins face.
+set floorplan_logic {
+  C0 {^u_front/g_match\\\[0\\\]\.u_match_unit/g_way\\\[0\\\]\.}
+  C1 {^u_front/g_match\\\[0\\\]\.u_match_unit/g_way\\\[[12]\\\]\.}
+  C2 {^u_front/g_match\\\[0\\\]\.u_match_unit/g_way\\\[3\\\]\.}
+  C2 {^u_front/g_match\\\[1\\\]\.u_match_unit/g_way\\\[0\\\]\.}
+  C3 {^u_front/g_match\\\[1\\\]\.u_match_unit/g_way\\\[[12]\\\]\.}
+  C4 {^u_front/g_match\\\[1\\\]\.u_match_unit/g_way\\\[3\\\]\.}
+  C1 {^u_front/g_match\\\[[01]\\\]\.u_match_unit/u_hash/}
+  C2 {^u_front/g_match\\\[[01]\\\]\.u_match_unit/}
+  C0 {^u_front/u_input/}
+  C0 {^u_front/u_gate_s1/}
+  C1 {^u_front/u_program/}
+  C1 {^u_front/u_key_crossbar}
+  C1 {^u_front/g_gateway}
+  C1 {^u_front/u_table_decode/}
+  C1 {^u_front/(u_gate_)?[a-z_]*_s[234]\b}
+  C2 {^u_front/(u_gate_)?[a-z_]*_s5\b}
+  C2 {^u_front/u_predicate/}
+  C2 {^u_ring_node/}
+  C2 {^u_write_engine/}
+  C2 {^u_[a-z_]*reset_sync/}
+  C3 {^u_front/u_action_memory/}
+  C3 {^u_front/}
+  C3 {^u_back/g_slot\\\[[0-9]+\\\]\.g_action\.u_slot/[^/]*$}
+  C3 {^u_back/u_next_table/}
+  C3 {^u_back/(u_gate_)?[a-z_]*_s7\b}
+  C4 {^u_back/}
+  C2 {^}
+}
+
+# Rows of a channel with little logic, so that its pins and hold buffers fit
+set floorplan_min_channel 5.0
+
+# Pins
+set floorplan_pin_layer_west_east M4
+set floorplan_pin_layer_north M5
+set floorplan_pin_length 0.2
+set floorplan_pin_margin 2.0
+set floorplan_north_pin_pitch 0.96
+
+# Power grid, straps as width, spacing, pitch and offset in um
+set floorplan_rail_width 0.018
+set floorplan_m5_strap {0.12 0.072 5.4 0.300}
+set floorplan_m6_strap {0.288 0.096 5.4 0.513}
+set floorplan_m7_strap {0.544 0.256 10.8 1.0}
+set floorplan_m6_m7_cut_pitch {0.34 0.08}
+set floorplan_tap_distance 25
+
+# Scan flop swap
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement, margins in ps
+set place_density 0.62
+set place_setup_margin 0
+set place_hold_margin 10
