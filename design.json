@@ -62,7 +62,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=tables"
+      "+test=tables",
+      "+test=selects",
+      "+test=program_swap",
+      "+test=ring_writes",
+      "+test=back_to_back",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

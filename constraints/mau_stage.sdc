@@ -124,6 +124,6 @@ if {$mode ne "shift"} {
   set_multicycle_path 2 -hold -end -from $write_data_flops -to $write_data_pins
 } else {
   # Every SRAM wrapper holds chip enable low while scan_en is 1, so no SRAM
-  # input is sampled in shift mode
+  # input is sampled in shift mode (proved for both wrappers by make prove-shift)
   set_false_path -to [get_pins -of_objects $macros -filter "direction == input && name != clk"]
 }

@@ -121,9 +121,9 @@ All inputs are sampled on the rising edge of their clock. There is no backpressu
 Header interface
 ----------------
 
-A vector presented with `hdr_in_valid` high at rising edge n of `clk` appears on the outputs after rising edge n+11, with `hdr_out_valid` high, for exactly one cycle. Vectors leave in the order they enter. A cycle with `hdr_in_valid` low is an idle slot. It produces one cycle with `hdr_out_valid` low 11 cycles later, and `hdr_in_table` and `hdr_in_data` are ignored in it.
+A vector sampled with `hdr_in_valid` high at rising edge n of `clk` is driven on the outputs by the output registers from edge n+10, with `hdr_out_valid` high for exactly one cycle, so the next stage samples it at edge n+11. Vectors leave in the order they enter. A cycle with `hdr_in_valid` low is an idle slot. It produces one cycle with `hdr_out_valid` low 11 cycles later, and `hdr_in_table` and `hdr_in_data` are ignored in it.
 
-While `hdr_out_valid` is low, `hdr_out_table` and `hdr_out_data` keep the values of the last valid output. After a core reset `hdr_out_table` reads 0 until the first vector arrives, and `hdr_out_data` is unknown until then.
+While `hdr_out_valid` is low, `hdr_out_table` and `hdr_out_data` keep the values of the last valid output. A core reset sets `hdr_out_table` to 0 and leaves `hdr_out_data` unknown until the first vector after it arrives.
 
 Ring interface
 --------------
@@ -187,7 +187,7 @@ Header word
      - 0
      - never taken
 
-Data word k of a command carries bits 32k+31 to 32k of the entry. Address bits that a target does not use are ignored.
+Data word k of a command carries bits 32k+31 to 32k of the entry. Address bits that a target does not use, and reserved fields of every entry, are ignored.
 
 Status word
 ~~~~~~~~~~~
@@ -407,10 +407,10 @@ With a valid entry, the tables resolve as follows.
 
 * The gateway of table t is true when its mode is off. In range mode it is true when operand_a <= c <= operand_b, and in masked mode when (c AND operand_b) equals (operand_a AND operand_b), where c is the selected container. All compares are unsigned.
 * The owner of unit u is the lowest-numbered present table whose unit field names u. A present table that names a unit it does not own is never enabled.
-* A table whose predecessor number is not lower than its own number is never enabled.
+* A table with a predecessor (has_predecessor 1) whose predecessor number is not lower than its own number is never enabled.
 * A root table (has_predecessor 0) that is present is enabled at level 1. A present table whose predecessor is enabled at level k is enabled at level k+1 when the predecessor's outcome meets its condition. Only levels 1 to 3 exist, so a table at level 4 or deeper is never enabled.
 * The outcome of an enabled table is a miss when its gateway is false. With its gateway true, a table with a unit takes its unit's hit or miss, and a gateway-only table counts a hit.
-* A unit applies an action when its owner is enabled and its gateway is true. On a hit it applies the action index and immediates of the hitting entry, and on a miss the owner's miss_action with both immediates 0.
+* A unit applies an action when its owner is enabled and its gateway is true. On a hit it applies the action index and immediates of the hitting entry, and on a miss the owner's miss_action with both immediates 0. The immediates of a unit that applies no action read 0 as sources of the other unit.
 * A unit hits when some way holds a valid entry whose tag equals the key. If several ways hit, the lowest-numbered way wins.
 * When both units apply a non-nop opcode to one slot, the unit whose owner has the higher table number wins that slot. A nop never overrides the other unit's opcode.
 * The next-table ID comes from the applied action of the highest-numbered applying owner whose action has next_valid set. If neither gives one, it is the entry's default_next.
@@ -447,7 +447,9 @@ The core writes one command at a time, in the order the ring node took them. Aft
      - S3 (row r of all eight ways, r = 0 to 255 in order)
      - 256
 
-A vector accepted before the claimed slot sees the old contents in every memory and register that the command writes. A vector accepted after it sees the new contents. For a clear, this holds row by row.
+A vector accepted before the claimed slot sees the old contents in every memory and register that the command writes. A vector accepted after it sees the new contents. For a clear, this holds row by row. The claimed slot is the first idle slot in S1 from the second cycle after the write engine sees the request, which reaches it through a two-flop synchronizer.
+
+Match rows power up with random contents, so the controller must send a clear before it writes the first program after power-up.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -487,18 +489,18 @@ Core reset (`rst_n` low):
 
 * From the first rising edge of `clk` in reset, `hdr_out_valid` is 0 and stays 0 until the first vector accepted after release reaches the output. Vectors in flight are lost.
 * The 64 program-valid flops and `gateway_skip` clear. Every entry-table ID then passes vectors unchanged until the controller writes its program again. SRAM contents are kept.
-* A write in progress is abandoned and done again from the command buffer after release.
-* Release takes two cycles. If `rst_n` is high at rising edges n, n+1 and n+2, the first vector accepted is the one presented at edge n+2. Vectors presented at edges n and n+1 are ignored.
-* The ring node keeps forwarding words, and takes no command until it sees the core out of reset.
+* A write in progress is abandoned and done again from the command buffer after release. A command can therefore be written twice, which leaves the same contents.
+* Release takes two cycles. If `rst_n` is first sampled high at rising edge n, vectors sampled at edges n and n+1 are ignored and the first vector accepted is the one sampled at edge n+2.
+* The ring node keeps forwarding words, and takes no command while it sees the core in reset. It sees a reset that lasts at least two `ring_clk` cycles. A shorter one may pass unseen, and a command taken across it is written after release.
 
 Ring reset (`ring_rst_n` low):
 
 * `ring_out_valid` is 0 from the first rising edge of `ring_clk` in reset. Words presented during reset are dropped.
 * A partly received command is dropped and never returns taken. After release the node forwards every word, and ignores words for framing until the next header.
 * A command already handed to the core is written, and the handshake with the core completes.
-* If `ring_rst_n` is high at rising edges n, n+1 and n+2 of `ring_clk`, the first word accepted is the one presented at edge n+2.
+* If `ring_rst_n` is first sampled high at rising edge n of `ring_clk`, the first word accepted is the one sampled at edge n+2.
 
-If both resets are asserted together, a command waiting for the core is dropped.
+If both resets are asserted together, a command waiting for the core is dropped, and a command being written at that moment, such as a clear, stays partly written.
 
 Modes
 -----

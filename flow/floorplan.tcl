@@ -232,7 +232,7 @@ set tap TAPCELL_ASAP7_75t_[lindex $platform_vts 0]
 tapcell -distance $floorplan_tap_distance -tapcell_master $tap -endcap_master $tap
 
 # Header pins in container order, inputs west and outputs east at equal
-# heights, so that abutting stages line up, with valid and table ID north
+# heights, so that abutting stages line up
 set header_ports {valid}
 for {set i 0} {$i < 6} {incr i} {
   lappend header_ports "table\[$i\]"

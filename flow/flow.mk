@@ -11,7 +11,7 @@ export FLOW_SDC := constraints/mau_stage.sdc
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_PLATFORM = flow/platform.tcl
 
-.PHONY: synth floorplan scan place flow-clean flow-force
+.PHONY: synth floorplan scan global_place place flow-clean flow-force
 
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
@@ -19,6 +19,7 @@ FLOW_PLATFORM = flow/platform.tcl
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
+global_place: $(FLOW_BUILD)/3_1_global.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 # Each stage depends only on its own settings and the platform's, which are
@@ -41,7 +42,10 @@ $(FLOW_BUILD)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_PLATFORM) $(FLOW_BUILD)
 $(FLOW_BUILD)/2_scan.odb: flow/scan.tcl $(FLOW_PLATFORM) $(FLOW_BUILD)/settings/scan.tcl $(FLOW_BUILD)/2_floorplan.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/2_scan.log flow/scan.tcl
 
-$(FLOW_BUILD)/3_place.odb: flow/place.tcl flow/picture.tcl $(FLOW_PLATFORM) $(FLOW_BUILD)/settings/place.tcl $(FLOW_SDC) $(FLOW_BUILD)/2_scan.odb
+$(FLOW_BUILD)/3_1_global.odb: flow/global_place.tcl $(FLOW_PLATFORM) $(FLOW_BUILD)/settings/place.tcl $(FLOW_SDC) $(FLOW_BUILD)/2_scan.odb
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_1_global.log flow/global_place.tcl
+
+$(FLOW_BUILD)/3_place.odb: flow/place.tcl flow/picture.tcl $(FLOW_PLATFORM) $(FLOW_BUILD)/settings/place.tcl $(FLOW_SDC) $(FLOW_BUILD)/3_1_global.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log flow/place.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -log $(FLOW_BUILD)/logs/3_picture.log flow/picture.tcl
 

@@ -6,38 +6,12 @@ set reports $build/reports
 file mkdir $reports
 
 read_corners
-read_db $build/2_scan.odb
+read_db $build/3_1_global.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
 set_dont_use $platform_dont_use
 
-# Read the constraints, failing on any query that finds nothing
-foreach command {get_cells get_clocks get_lib_cells get_nets get_pins get_ports} {
-  rename $command sdc_$command
-  proc $command {args} [format {
-    set found [sdc_%1$s {*}$args]
-    if {![llength $found]} {
-      error "%1$s $args matches nothing"
-    }
-    return $found
-  } $command]
-}
-source $::env(FLOW_SDC)
-foreach command {get_cells get_clocks get_lib_cells get_nets get_pins get_ports} {
-  rename $command {}
-  rename sdc_$command $command
-}
-
-# Fail on an endpoint that no constraint reaches
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints
-set unconstrained [sta::redirect_string_end]
-if {[string trim $unconstrained] ne ""} {
-  error "constraints leave endpoints unconstrained:\n$unconstrained"
-}
-
-# Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+read_constraints $::env(FLOW_SDC)
 
 # Tie cells beside their loads
 set tie_vt [lindex $platform_vts 0]

@@ -35,3 +35,32 @@ proc check_supply_pins {block} {
     }
   }
 }
+
+# Read the constraints, failing on any query that finds nothing and on any
+# endpoint that no constraint reaches
+proc read_constraints {sdc} {
+  foreach command {get_cells get_clocks get_lib_cells get_nets get_pins get_ports} {
+    rename ::$command ::sdc_$command
+    proc ::$command {args} [format {
+      set found [sdc_%1$s {*}$args]
+      if {![llength $found]} {
+        error "%1$s $args matches nothing"
+      }
+      return $found
+    } $command]
+  }
+  set failed [catch {uplevel #0 [list source $sdc]} message]
+  foreach command {get_cells get_clocks get_lib_cells get_nets get_pins get_ports} {
+    rename ::$command {}
+    rename ::sdc_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints
+  set unconstrained [sta::redirect_string_end]
+  if {[string trim $unconstrained] ne ""} {
+    error "constraints leave endpoints unconstrained:\n$unconstrained"
+  }
+}

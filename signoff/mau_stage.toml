@@ -39,3 +39,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, so the synthesized netlist has no chains"
+
+# Coverage
+[[coverage.exclude]]
+module = "mau_reset_sync"
+text = ["assign rst_sync_n = test_mode ? rst_n : second;"]
+reason = "the bypass arm serves the test modes alone, and every bench run holds test_mode at 0 as functional mode requires; no scan simulation exists yet to reach it"

@@ -1,0 +1,1618 @@
+// Stage testbench
+`timescale 1ns/1ps
+
+module mau_stage_tb;
+  import mau_pkg::*;
+  import mau_model_pkg::*;
+  import mau_bench_pkg::*;
+
+  localparam int LATENCY = 11;
+  localparam realtime RING_PERIOD = 8.0ns;
+  localparam realtime RING_PHASE = 0.37ns;
+
+  typedef enum int {
+    ROLE_IDLE,
+    ROLE_HEADER,
+    ROLE_DATA,
+    ROLE_STATUS,
+    ROLE_STRAY
+  } word_role_t;
+
+  // One ring cycle as the controller drives it
+  class ring_word;
+    bit valid;
+    bit first;
+    logic [RING_BITS-1:0] data;
+    word_role_t role;
+    ring_command command;
+
+    function new(bit valid, bit first, logic [RING_BITS-1:0] data, word_role_t role, ring_command command);
+      this.valid = valid;
+      this.first = first;
+      this.data = data;
+      this.role = role;
+      this.command = command;
+    endfunction
+  endclass
+
+  typedef enum int {
+    REQUEST_SEND,
+    REQUEST_PAIR,
+    REQUEST_PASSING,
+    REQUEST_ONCE
+  } request_kind_t;
+
+  // Work handed to the controller process
+  class controller_request;
+    request_kind_t kind;
+    ring_command first;
+    ring_command second;
+    ring_command attempt;
+    bit second_refused;
+    bit done;
+
+    function new(request_kind_t kind, ring_command first, ring_command second);
+      this.kind = kind;
+      this.first = first;
+      this.second = second;
+      attempt = null;
+      second_refused = 0;
+      done = 0;
+    endfunction
+  endclass
+
+  // Run options
+  string test_name;
+  int seed;
+  real period_ns;
+
+  // Clocks and resets
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // Stage ports
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic hdr_in_valid;
+  logic [TABLE_ID_BITS-1:0] hdr_in_table;
+  header_t hdr_in_data;
+  logic hdr_out_valid;
+  logic [TABLE_ID_BITS-1:0] hdr_out_table;
+  header_t hdr_out_data;
+  logic ring_in_valid;
+  logic ring_in_first;
+  logic [RING_BITS-1:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_first;
+  logic [RING_BITS-1:0] ring_out_data;
+
+  mau_stage dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ({SCAN_CHAINS{1'b0}}),
+    .scan_out      (scan_out),
+    .hdr_in_valid  (hdr_in_valid),
+    .hdr_in_table  (hdr_in_table),
+    .hdr_in_data   (hdr_in_data),
+    .hdr_out_valid (hdr_out_valid),
+    .hdr_out_table (hdr_out_table),
+    .hdr_out_data  (hdr_out_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_first (ring_in_first),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_first(ring_out_first),
+    .ring_out_data (ring_out_data)
+  );
+
+  random_source rng;
+  mau_checker scoreboard;
+  directed_set directed_data;
+  vector_alphabet alphabet;
+  random_set random_data;
+
+  // Header side state
+  longint clk_edge;
+  check_event in_flight [$];
+  bit header_checks;
+  bit core_in_reset;
+  int core_release_edges;
+  realtime core_release_time;
+  bit table_zero_expected;
+  bit hold_known;
+  logic [TABLE_ID_BITS-1:0] last_out_table;
+  header_t last_out_data;
+  longint valid_outputs;
+
+  // Parser state
+  bit traffic_on;
+  int idle_percent;
+  int idle_period;
+  bit idle_hold;
+  bit writes_pending;
+  int valid_run;
+  longint parser_cycle;
+  bit stamp_serial;
+  longint vector_serial;
+  bit use_alphabet;
+  int mutate_percent;
+  vector_t directed [$];
+  vector_t pool [$];
+  int entry_choices [$];
+  bit inject;
+  vector_t inject_vector;
+
+  // Ring side state
+  longint ring_edge;
+  ring_word ring_queue [$];
+  ring_word driven;
+  bit ring_checks;
+  bit ring_in_reset;
+  int ring_release_edges;
+  realtime ring_release_time;
+  longint ring_accept_edge;
+  bit frame_open;
+  bit frame_eligible;
+  int frame_remaining;
+  logic [3:0] frame_target;
+  ring_command frame_command;
+  bit expect_valid;
+  bit expect_first;
+  logic [RING_BITS-1:0] expect_data;
+  bit expect_status;
+  bit expect_may_take;
+  ring_command expect_command;
+  bit ring_hold_known;
+  logic [RING_BITS-1:0] last_ring_out;
+  int handed_total;
+
+  // Controller state
+  controller_request requests [$];
+  bit stage_quiet;
+  int ring_gap_percent;
+  int post_write_pause;
+  int commands_taken;
+  int commands_refused;
+  int address_noise;
+
+  // Progress
+  function automatic void say(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic void fail(string text);
+    report_error($sformatf("[%0.1f ns] %s", $realtime, text));
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    fork
+      forever begin
+        #(period_ns * 0.5);
+        clk = ~clk;
+      end
+      begin
+        #(RING_PHASE);
+        forever begin
+          ring_clk = ~ring_clk;
+          #(RING_PERIOD / 2);
+        end
+      end
+    join_none
+  end
+
+  //--------------------------------------------------------------------------
+  // Header input, taken where the stage samples it
+
+  function automatic void advance_line(check_event item);
+    void'(in_flight.pop_front());
+    in_flight.push_back(item);
+  endfunction
+
+  always @(posedge clk) begin
+    check_event item;
+    clk_edge++;
+    if (!rst_n) begin
+      // Vectors in flight are lost, but idle slots they passed still count for writes
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        hold_known = 0;
+        table_zero_expected = 0;
+        foreach (in_flight[i]) begin
+          if (in_flight[i] != null) begin
+            in_flight[i].lost = 1;
+            in_flight[i] = null;
+          end
+        end
+        item = new(EVENT_RESET, clk_edge);
+        scoreboard.add(item);
+      end
+      core_release_edges = 0;
+      advance_line(null);
+    end else if (core_in_reset && core_release_edges < 2) begin
+      core_release_edges++;
+      if (core_release_edges == 1) begin
+        table_zero_expected = 1;
+        hold_known = 0;
+      end
+      advance_line(null);
+    end else begin
+      core_in_reset = 0;
+      item = new(hdr_in_valid ? EVENT_VECTOR : EVENT_IDLE, clk_edge);
+      item.entry = hdr_in_table;
+      item.data = hdr_in_data;
+      scoreboard.add(item);
+      advance_line(item);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Header output, as the next stage samples it
+
+  function automatic void check_header_output();
+    check_event expected = in_flight[0];
+    bit valid_expected = 0;
+    if (expected != null) begin
+      valid_expected = (expected.kind == EVENT_VECTOR) && !expected.lost;
+    end
+    if (!header_checks) begin
+      return;
+    end
+    if (hdr_out_valid !== valid_expected) begin
+      fail($sformatf("hdr_out_valid %b at edge %0d, expected %b", hdr_out_valid, clk_edge + 1, valid_expected));
+      if (valid_expected) begin
+        expected.lost = 1;
+      end
+      return;
+    end
+    if (valid_expected) begin
+      expected.out_table = hdr_out_table;
+      expected.out_data = hdr_out_data;
+      expected.captured = 1;
+      last_out_table = hdr_out_table;
+      last_out_data = hdr_out_data;
+      hold_known = 1;
+      table_zero_expected = 0;
+      valid_outputs++;
+    end else if (table_zero_expected && hdr_out_table !== '0) begin
+      fail($sformatf("hdr_out_table %0d after core reset, expected 0", hdr_out_table));
+    end else if (hold_known && (hdr_out_table !== last_out_table || hdr_out_data !== last_out_data)) begin
+      fail($sformatf("hdr_out_table %0d or hdr_out_data changed while hdr_out_valid was low (last table %0d, data %s)",
+                     hdr_out_table, last_out_table, hdr_out_data === last_out_data ? "held" : "changed"));
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Parser
+
+  function automatic vector_t make_vector();
+    vector_t v;
+    if (directed.size() > 0) begin
+      v = directed.pop_front();
+    end else if (use_alphabet) begin
+      v.entry = TABLE_ID_BITS'(entry_choices[rng.below(entry_choices.size())]);
+      v.data = alphabet.vector(rng);
+    end else begin
+      v = pool[rng.below(pool.size())];
+      if (rng.chance(mutate_percent)) begin
+        int c;
+        c = rng.below(CONTAINERS);
+        v.data = set_container(v.data, c, rng.chance(70) ? alphabet.pick(c, rng) : rng.value16());
+      end
+    end
+    if (stamp_serial) begin
+      vector_serial++;
+      v.data = set_container(v.data, CONTAINERS - 1, 16'(vector_serial));
+    end
+    return v;
+  endfunction
+
+  function automatic void drive_header();
+    bit idle;
+    vector_t v;
+    parser_cycle++;
+    if (inject) begin
+      idle = 0;
+    end else if (!traffic_on) begin
+      idle = 1;
+    end else if (idle_period > 0) begin
+      idle = (parser_cycle % idle_period) == 0;
+    end else begin
+      idle = rng.chance(idle_percent);
+      if (writes_pending && valid_run >= 15) begin
+        idle = 1;
+      end
+      if (idle_hold) begin
+        idle = 0;
+      end
+    end
+    if (idle) begin
+      hdr_in_valid = 1'b0;
+      hdr_in_table = TABLE_ID_BITS'(rng.below(64));
+      for (int c = 0; c < CONTAINERS; c++) begin
+        hdr_in_data[c*CONTAINER_BITS +: CONTAINER_BITS] = rng.value16();
+      end
+      valid_run = 0;
+    end else begin
+      v = inject ? inject_vector : make_vector();
+      inject = 0;
+      hdr_in_valid = 1'b1;
+      hdr_in_table = v.entry;
+      hdr_in_data = v.data;
+      valid_run++;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_header_output();
+    scoreboard.process();
+    drive_header();
+  end
+
+  //--------------------------------------------------------------------------
+  // Ring monitor, with a model of the node's framing
+
+  function automatic void resolve(ring_command command, bit taken);
+    if (command == null) begin
+      return;
+    end
+    if (command.resolved) begin
+      return;
+    end
+    command.resolved = 1;
+    command.taken = taken;
+  endfunction
+
+  function automatic void close_frame();
+    if (frame_open) begin
+      resolve(frame_command, 0);
+    end
+    frame_open = 0;
+    frame_command = null;
+  endfunction
+
+  function automatic void drop_word(ring_word word);
+    if (word.valid && word.role == ROLE_STATUS) begin
+      resolve(word.command, 0);
+    end
+  endfunction
+
+  function automatic int write_count(logic [3:0] target);
+    if (target == TARGET_CLEAR) begin
+      return MATCH_ROWS;
+    end
+    return (is_write(target) && target != TARGET_NOOP) ? 1 : 0;
+  endfunction
+
+  function automatic void accept_word(ring_word word);
+    check_event item;
+    expect_valid = 1;
+    expect_first = word.first;
+    expect_data = word.data;
+    if (word.first) begin
+      close_frame();
+      frame_open = 1;
+      frame_command = word.command;
+      frame_target = word.data[24:21];
+      frame_remaining = data_words(frame_target);
+      frame_eligible = (word.data[31:25] == 0) && (frame_target <= TARGET_CLEAR);
+      expect_data[31:25] = word.data[31:25] - 1'b1;
+      if (frame_command != null) begin
+        frame_command.header_edge = ring_edge;
+      end
+      if (frame_eligible && frame_command != null) begin
+        item = new(EVENT_BOUND, clk_edge);
+        item.command = frame_command;
+        item.required = handed_total;
+        scoreboard.add(item);
+      end
+    end else if (frame_open && frame_remaining > 0) begin
+      frame_remaining--;
+    end else if (frame_open) begin
+      expect_status = 1;
+      expect_may_take = frame_eligible;
+      expect_command = frame_command;
+      if (frame_command != null) begin
+        frame_command.status_edge = ring_edge;
+        frame_command.status_time = $realtime;
+        if (frame_eligible && write_count(frame_target) > 0) begin
+          item = new(EVENT_HANDOVER, clk_edge);
+          item.command = frame_command;
+          scoreboard.add(item);
+        end
+      end
+      frame_open = 0;
+      frame_command = null;
+    end else begin
+      expect_status = 1;
+      expect_command = (word.role == ROLE_STATUS) ? word.command : null;
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_word word;
+    word = driven;
+    ring_edge++;
+    expect_valid = 0;
+    expect_first = 0;
+    expect_status = 0;
+    expect_may_take = 0;
+    expect_command = null;
+    if (!ring_rst_n) begin
+      ring_in_reset = 1;
+      ring_release_edges = 0;
+      drop_word(word);
+      close_frame();
+    end else if (ring_in_reset && ring_release_edges < 2) begin
+      ring_release_edges++;
+      drop_word(word);
+    end else begin
+      if (ring_in_reset) begin
+        ring_in_reset = 0;
+        ring_accept_edge = ring_edge;
+      end
+      if (word.valid) begin
+        accept_word(word);
+      end
+    end
+  end
+
+
+  function automatic logic [RING_BITS-1:0] word_before_hop();
+    logic [RING_BITS-1:0] word = expect_data;
+    if (expect_first) begin
+      word[31:25] = word[31:25] + 1'b1;
+    end
+    return word;
+  endfunction
+
+  function automatic void check_ring_output();
+    bit taken;
+    if (!ring_checks) begin
+      resolve(expect_command, 0);
+      return;
+    end
+    if (!expect_valid) begin
+      if (ring_out_valid !== 1'b0 || ring_out_first !== 1'b0) begin
+        fail($sformatf("ring_out_valid %b, ring_out_first %b at ring edge %0d, expected 0", ring_out_valid,
+                       ring_out_first, ring_edge + 1));
+      end else if (ring_hold_known && ring_out_data !== last_ring_out) begin
+        fail("ring_out_data changed while ring_out_valid was low");
+      end
+      return;
+    end
+    taken = 0;
+    if (ring_out_valid !== 1'b1 || ring_out_first !== expect_first) begin
+      fail($sformatf("ring_out_valid %b, ring_out_first %b at ring edge %0d, expected 1, %b", ring_out_valid,
+                     ring_out_first, ring_edge + 1, expect_first));
+    end else if (expect_status) begin
+      if (ring_out_data[31:1] !== expect_data[31:1]) begin
+        fail($sformatf("status word 0x%08h forwarded as 0x%08h", expect_data, ring_out_data));
+      end else if (ring_out_data[0] !== expect_data[0]) begin
+        if (expect_may_take && ring_out_data[0] === 1'b1) begin
+          taken = 1;
+        end else begin
+          string owner = "";
+          if (expect_command != null) begin
+            owner = {" for ", expect_command.describe()};
+          end
+          fail($sformatf("taken bit of status word 0x%08h changed to %b%s", expect_data, ring_out_data[0],
+                         owner));
+        end
+      end
+    end else if (ring_out_data !== expect_data) begin
+      fail($sformatf("ring word 0x%08h forwarded as 0x%08h (first %b)", word_before_hop(), ring_out_data,
+                     expect_first));
+    end
+    last_ring_out = ring_out_data;
+    ring_hold_known = 1;
+    if (expect_command != null) begin
+      if (!expect_command.resolved) begin
+        resolve(expect_command, taken);
+        if (taken) begin
+          commands_taken++;
+          handed_total += write_count(expect_command.target);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_ring();
+    if (ring_queue.size() > 0) begin
+      driven = ring_queue.pop_front();
+    end else begin
+      driven = new(0, 0, 32'(rng.next()), ROLE_IDLE, null);
+    end
+    ring_in_valid = driven.valid;
+    ring_in_first = driven.first;
+    ring_in_data = driven.data;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    check_ring_output();
+    drive_ring();
+  end
+
+  //--------------------------------------------------------------------------
+  // Controller
+
+  function automatic void queue_word(bit first, logic [RING_BITS-1:0] data, word_role_t role,
+                                     ring_command command);
+    ring_word word;
+    for (int gap = 0; gap < 3 && rng.chance(ring_gap_percent); gap++) begin
+      word = new(0, 0, 32'(rng.next()), ROLE_IDLE, null);
+      ring_queue.push_back(word);
+    end
+    word = new(1, first, data, role, command);
+    ring_queue.push_back(word);
+  endfunction
+
+  function automatic void queue_command(ring_command command);
+    queue_word(1, command.header(), ROLE_HEADER, command);
+    for (int k = 0; k < data_words(command.target); k++) begin
+      queue_word(0, command.data(k), ROLE_DATA, command);
+    end
+    queue_word(0, command.status, ROLE_STATUS, command);
+  endfunction
+
+  task automatic wait_resolved(ring_command command);
+    while (!command.resolved) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic clk_cycles(int count);
+    repeat (count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Resume a quarter period after a rising edge, clear of both sampling points
+  task automatic between_edges();
+    @(posedge clk);
+    #(period_ns * 0.25);
+  endtask
+
+  // No reset in the last few ring cycles, as the node sees it
+  function automatic bit resets_settled();
+    return rst_n && ring_rst_n && ($realtime - core_release_time > 80ns)
+           && ($realtime - ring_release_time > 80ns);
+  endfunction
+
+  // Unused address bits carry noise when asked
+  function automatic void add_noise(ring_command command);
+    logic [20:0] noise = 21'(rng.next());
+    case (command.target)
+      TARGET_PROGRAM: command.address[20:6] = noise[20:6];
+      TARGET_MATCH: command.address[20:11] = noise[20:11];
+      TARGET_ACTION: command.address[20:7] = noise[20:7];
+      TARGET_REGISTER: command.address[20:8] = noise[20:8];
+      default: command.address = noise;
+    endcase
+  endfunction
+
+  // Send until taken, one command in flight
+  task automatic send(ring_command template, output ring_command attempt);
+    bit must_take;
+    realtime started;
+    must_take = stage_quiet && resets_settled();
+    started = $realtime;
+    if (write_count(template.target) > 0) begin
+      writes_pending = 1;
+    end
+    forever begin
+      attempt = template.copy();
+      if (rng.chance(address_noise)) begin
+        add_noise(attempt);
+      end
+      queue_command(attempt);
+      wait_resolved(attempt);
+      if (attempt.taken) begin
+        break;
+      end
+      commands_refused++;
+      if (must_take && resets_settled()) begin
+        fail($sformatf("%s refused although no earlier command was pending", attempt.describe()));
+      end
+      must_take = 0;
+      if ($realtime - started > 60us) begin
+        fail($sformatf("%s never taken", attempt.describe()));
+        break;
+      end
+      ring_cycles(1 + rng.below(3));
+    end
+    if (attempt.taken) begin
+      stage_quiet = (template.target == TARGET_NOOP);
+      if (template.target == TARGET_NOOP) begin
+        writes_pending = 0;
+      end else begin
+        ring_cycles(post_write_pause);
+      end
+    end
+  endtask
+
+  // Two commands at the ring's full rate, the refused one sent again
+  task automatic send_pair(controller_request request);
+    ring_command first_attempt;
+    ring_command second_attempt;
+    ring_command ignored;
+    bit must_take;
+    first_attempt = request.first.copy();
+    second_attempt = request.second.copy();
+    must_take = stage_quiet && resets_settled();
+    writes_pending = 1;
+    queue_command(first_attempt);
+    queue_command(second_attempt);
+    wait_resolved(first_attempt);
+    wait_resolved(second_attempt);
+    request.second_refused = !second_attempt.taken;
+    stage_quiet = 0;
+    if (!first_attempt.taken) begin
+      if (must_take) begin
+        fail($sformatf("%s refused although no earlier command was pending", first_attempt.describe()));
+      end
+      if (second_attempt.taken) begin
+        fail("bench: the second of a pair was taken after the first was refused");
+      end
+      send(request.first, ignored);
+      send(request.second, ignored);
+    end else if (!second_attempt.taken) begin
+      commands_refused++;
+      send(request.second, ignored);
+    end
+  endtask
+
+  // A write, then at once a command for a later stage that passes while the write is held
+  task automatic send_passing(controller_request request);
+    ring_command write_attempt;
+    ring_command passing;
+    bit must_take;
+    write_attempt = request.first.copy();
+    passing = request.second.copy();
+    must_take = stage_quiet && resets_settled();
+    writes_pending = 1;
+    queue_command(write_attempt);
+    queue_command(passing);
+    wait_resolved(write_attempt);
+    wait_resolved(passing);
+    stage_quiet = 0;
+    if (!write_attempt.taken) begin
+      if (must_take) begin
+        fail($sformatf("%s refused although no earlier command was pending", write_attempt.describe()));
+      end
+      send(request.first, request.attempt);
+    end
+  endtask
+
+  initial begin : controller
+    controller_request request;
+    forever begin
+      @(negedge ring_clk);
+      while (requests.size() > 0) begin
+        request = requests.pop_front();
+        case (request.kind)
+          REQUEST_SEND: send(request.first, request.attempt);
+          REQUEST_PAIR: send_pair(request);
+          REQUEST_PASSING: send_passing(request);
+          default: begin
+            request.attempt = request.first.copy();
+            queue_command(request.attempt);
+            wait_resolved(request.attempt);
+          end
+        endcase
+        request.done = 1;
+      end
+    end
+  end
+
+  task automatic submit(controller_request request);
+    requests.push_back(request);
+    while (!request.done) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic put(ring_command command);
+    controller_request request;
+    request = new(REQUEST_SEND, command, null);
+    submit(request);
+  endtask
+
+  // Once, whatever comes back
+  task automatic transmit(ring_command command, output ring_command attempt);
+    controller_request request;
+    request = new(REQUEST_ONCE, command, null);
+    submit(request);
+    attempt = request.attempt;
+  endtask
+
+  task automatic put_pair(ring_command first, ring_command second, output bit second_refused);
+    controller_request request;
+    request = new(REQUEST_PAIR, first, second);
+    submit(request);
+    second_refused = request.second_refused;
+  endtask
+
+  task automatic put_passing(ring_command write, ring_command passing);
+    controller_request request;
+    request = new(REQUEST_PASSING, write, passing);
+    submit(request);
+  endtask
+
+  // A no-op that returns taken shows every earlier write is done
+  task automatic finish_writes();
+    put(noop_command());
+  endtask
+
+  task automatic put_all(ring_command commands [$]);
+    foreach (commands[i]) begin
+      put(commands[i]);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Scenario helpers
+
+  task automatic traffic(int cycles);
+    traffic_on = 1;
+    clk_cycles(cycles);
+  endtask
+
+  task automatic drain();
+    realtime started;
+    started = $realtime;
+    traffic_on = 0;
+    clk_cycles(LATENCY + 4);
+    scoreboard.process();
+    while (!scoreboard.idle() && $realtime - started < 20us) begin
+      clk_cycles(16);
+      scoreboard.process();
+    end
+    if (!scoreboard.idle()) begin
+      fail($sformatf("scoreboard stuck with %0d events left", scoreboard.events.size()));
+    end
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_cycles(cycles);
+    ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+  endtask
+
+  task automatic setup_directed();
+    ring_command commands [$];
+    say("clear, then the directed programs, actions and match entries");
+    directed_data.setup_commands(commands);
+    put_all(commands);
+    finish_writes();
+    say($sformatf("setup done, %0d commands taken, %0d refused and sent again", commands_taken,
+                  commands_refused));
+  endtask
+
+  function automatic void directed_traffic(int choices [$]);
+    alphabet.directed();
+    use_alphabet = 1;
+    entry_choices = choices;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Table semantics
+
+  task automatic test_tables();
+    int choices [$];
+    int cases;
+    say("model against hand-worked cases");
+    cases = directed_data.check_model(directed);
+    say($sformatf("%0d hand-worked cases checked", cases));
+    setup_directed();
+    choices = directed_data.ids;
+    choices.push_back(0);
+    choices.push_back(40);
+    choices.push_back(63);
+    directed_traffic(choices);
+    idle_percent = 5;
+    say("random vectors over every directed entry");
+    traffic(8000);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Gateway and key selects over every container, and every opcode in every slot
+
+  task automatic test_selects();
+    select_sweep sweep;
+    ring_command commands [$];
+    entry_t entries [$];
+    sweep = new();
+    say("clear and action rows with every opcode in every slot");
+    commands.push_back(clear_command());
+    for (int u = 0; u < UNITS; u++) begin
+      for (int index = 1; index <= 10; index++) begin
+        commands.push_back(action_command(u, index, sweep.action_row(u, index)));
+      end
+    end
+    put_all(commands);
+    sweep.fill(alphabet);
+    use_alphabet = 1;
+    entry_choices = sweep.ids;
+    idle_percent = 3;
+    for (int phase = 0; phase < 2; phase++) begin
+      say($sformatf("phase %0d: sweep programs and their entries", phase));
+      commands.delete();
+      foreach (sweep.ids[e]) begin
+        commands.push_back(program_command(sweep.ids[e], sweep.program_row(phase, e)));
+      end
+      sweep.entries(phase, entries);
+      foreach (entries[i]) begin
+        commands.push_back(entry_command(entries[i], 1));
+      end
+      put_all(commands);
+      finish_writes();
+      say($sformatf("phase %0d: traffic", phase));
+      traffic(3500);
+      traffic_on = 0;
+    end
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A live program entry moves a table between units
+
+  task automatic test_program_swap();
+    setup_directed();
+    say("unit 1 entries for unit 0 keys, and program 30");
+    for (int i = 0; i < 6; i++) begin
+      put(entry_command(make_entry(1, i % 4, directed_data.unit_key(0, i), 9 - i, 16'h5100 + i, 16'h5200 + i), 1));
+    end
+    put(program_command(30, directed_data.swap_program(0)));
+    finish_writes();
+    directed_traffic('{30, 30, 30, 30, 30, 1, 17});
+    idle_percent = 3;
+    traffic(300);
+    for (int round = 0; round < 10; round++) begin
+      say($sformatf("rewrite program 30 under traffic, table 1 to unit %0d", (round + 1) % 2));
+      put(program_command(30, directed_data.swap_program(round % 2 == 0)));
+      if (round % 3 != 2) begin
+        finish_writes();
+      end
+      clk_cycles(100 + rng.below(200));
+    end
+    finish_writes();
+    traffic(300);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Every target written while vectors flow
+
+  task automatic test_ring_writes();
+    entry_t first_tag;
+    entry_t second_tag;
+    ring_command attempt;
+    ring_command command;
+    ring_command commands [$];
+    setup_directed();
+    directed_traffic('{1, 3, 8, 9, 17, 18, 20, 24, 1, 1});
+    alphabet.values[0].push_back(16'h0af0);
+    alphabet.values[0].push_back(16'hf50f);
+    alphabet.values[0].push_back(16'hffff);
+    idle_percent = 4;
+    traffic(200);
+
+    // Replace then delete an entry in one row. The tags 0x0af0 and 0xf50f
+    // share a row in every way, and their OR would read as 0xffff.
+    say("replace a match entry in its row, then delete it");
+    first_tag = make_entry(0, 2, {32'h0, 16'h00b0, 16'h0af0}, 5, 16'h00f0, 16'h00f1);
+    second_tag = make_entry(0, 2, {32'h0, 16'h00b0, 16'hf50f}, 2, 16'h000f, 16'h001f);
+    if (hash(first_tag.key, 2) != hash(second_tag.key, 2)) begin
+      fail("bench: replacement tags do not share a row");
+    end
+    put(entry_command(first_tag, 1));
+    finish_writes();
+    clk_cycles(150);
+    put(entry_command(second_tag, 1));
+    finish_writes();
+    clk_cycles(150);
+    put(entry_command(second_tag, 0));
+    clk_cycles(150);
+
+    // Action, program and register targets
+    say("rewrite an action row, a program entry and the registers");
+    put(action_command(0, 3, set_next(set_slot(directed_data.action_row(0, 3), 19, OP_ADD, 0), 7, 1)));
+    put(program_command(9, set_default_next(set_table(directed_data.program_row(9), 0,
+        gated(root(U0, 12), GATEWAY_MASKED, 4, 16'h0100, 16'h0f00)), 59)));
+    put(register_command(REGISTER_GATEWAY_SKIP, 8'hff));
+    put(register_command(77, 8'h3c));
+    finish_writes();
+    clk_cycles(200);
+
+    // Unused address bits and gaps between words
+    say("noise in unused address bits and gaps between words");
+    address_noise = 100;
+    ring_gap_percent = 40;
+    put(action_command(0, 3, directed_data.action_row(0, 3)));
+    put(program_command(9, directed_data.program_row(9)));
+    put(entry_command(first_tag, 1));
+    put(register_command(REGISTER_GATEWAY_SKIP, 8'h00));
+    finish_writes();
+    address_noise = 0;
+    ring_gap_percent = 0;
+    clk_cycles(200);
+
+    // Commands for later stages
+    say("commands for later stages pass with hop lowered");
+    command = program_command(9, '1);
+    command.hop = 1;
+    transmit(command, attempt);
+    command = entry_command(second_tag, 1);
+    command.hop = 5;
+    command.status[0] = 1'b1;
+    transmit(command, attempt);
+    command = noop_command();
+    command.hop = 127;
+    transmit(command, attempt);
+    command = clear_command();
+    command.hop = 64;
+    transmit(command, attempt);
+
+    // Reserved targets
+    say("reserved targets are never taken");
+    for (int target = 6; target < 16; target += 3) begin
+      transmit(raw_command($sformatf("reserved target %0d", target), 4'(target), 0), attempt);
+    end
+
+    // Abandoned command and stray words
+    say("an abandoned command and stray words are not taken");
+    attempt = entry_command(second_tag, 1).copy();
+    queue_word(1, attempt.header(), ROLE_HEADER, attempt);
+    queue_word(0, attempt.data(0), ROLE_DATA, attempt);
+    queue_word(0, attempt.data(1), ROLE_DATA, attempt);
+    finish_writes();
+    if (attempt.taken) begin
+      fail("abandoned command taken");
+    end
+    for (int i = 0; i < 3; i++) begin
+      queue_word(0, 32'(rng.next()) & ~32'h1, ROLE_STRAY, null);
+    end
+    finish_writes();
+    clk_cycles(100);
+
+    // Clear under traffic, then entries again
+    say("clear under traffic");
+    idle_percent = 20;
+    put(clear_command());
+    finish_writes();
+    idle_percent = 4;
+    clk_cycles(200);
+    say("entries written again after the clear");
+    foreach (directed_data.entries[i]) begin
+      if (i % 2 == 0) begin
+        commands.push_back(entry_command(directed_data.entries[i], 1));
+      end
+    end
+    commands.push_back(entry_command(second_tag, 1));
+    put_all(commands);
+    finish_writes();
+    traffic(400);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Pairs of commands at the ring's full rate
+
+  task automatic test_back_to_back();
+    bit refused;
+    int refusals;
+    entry_t entry;
+    entry_t fresh;
+    ring_command passing;
+    refusals = 0;
+    setup_directed();
+    directed_traffic('{1, 17, 20, 1, 8});
+    alphabet.values[0].push_back(16'h0a0a);
+    alphabet.values[0].push_back(16'h0a0b);
+    idle_percent = 4;
+    traffic(200);
+    entry = directed_data.entries[4];
+    for (int round = 0; round < 6; round++) begin
+      idle_percent = (round % 2 == 0) ? 4 : 40;
+
+      // Delete then write the same entry
+      say($sformatf("round %0d: delete then write one match entry", round));
+      put_pair(entry_command(entry, 0), entry_command(entry, 1), refused);
+      refusals += refused;
+      finish_writes();
+      clk_cycles(60);
+
+      // Write an action, then the entry that uses it
+      say($sformatf("round %0d: an action, then the entry that uses it", round));
+      fresh = make_entry(0, round % 4, directed_data.unit_key(0, 10 + round % 2), 15, 16'h0f00 + round,
+                         16'h0f10 + round);
+      put_pair(action_command(0, 15, set_next(set_slot(directed_data.action_row(0, 1 + round), 23, OP_SET, 24),
+                                              round, 1)),
+               entry_command(fresh, 1), refused);
+      refusals += refused;
+      finish_writes();
+      clk_cycles(60);
+
+      // A program, then an action
+      say($sformatf("round %0d: a program, then an action", round));
+      put_pair(program_command(1, set_default_next(directed_data.program_row(1), 44 + round)),
+               action_command(1, 10, set_slot(directed_data.action_row(1, 10), 14, OP_XOR, 16 + round)), refused);
+      refusals += refused;
+      finish_writes();
+      clk_cycles(60);
+
+      // Commands for later stages pass while a write is held
+      say($sformatf("round %0d: commands for later stages pass a held write", round));
+      passing = (round % 2 == 0) ? program_command(17, '1) : entry_command(fresh, 0);
+      passing.hop = HOP_BITS'(1 + round);
+      put_passing(action_command(0, 15, set_slot(directed_data.action_row(0, 1 + round), 22, OP_OR, 24)), passing);
+      passing = action_command(1, 10, '1);
+      passing.hop = 2;
+      put_passing(entry_command(make_entry(0, round % 4, directed_data.unit_key(0, 10 + (round + 1) % 2), 15 - round,
+                                           16'h0e00 + round, 16'h0e10 + round), 1), passing);
+      finish_writes();
+      clk_cycles(60);
+    end
+    say($sformatf("%0d second commands refused and sent again", refusals));
+    traffic(200);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+
+  task automatic reprogram_some();
+    foreach (directed_data.ids[i]) begin
+      if (directed_data.ids[i] <= 8 || directed_data.ids[i] == 17 || directed_data.ids[i] == 20) begin
+        put(program_command(directed_data.ids[i], directed_data.program_row(directed_data.ids[i])));
+      end
+    end
+    finish_writes();
+  endtask
+
+  task automatic test_core_reset();
+    ring_command late;
+    ring_command during_reset;
+    realtime reset_end;
+    vector_t probe;
+    setup_directed();
+    directed_traffic('{1, 3, 8, 17, 20, 40});
+    stamp_serial = 1;
+    idle_percent = 5;
+    traffic(300);
+
+    // Shortest reset with vectors flowing
+    say("core reset of four cycles in mid-traffic");
+    @(negedge clk);
+    rst_n = 1'b0;
+    idle_hold = 1;
+    clk_cycles(4);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    clk_cycles(4);
+    idle_hold = 0;
+    clk_cycles(100);
+    say("programs written again");
+    reprogram_some();
+    clk_cycles(200);
+
+    // A write handed over just before a long reset. Idle slots are held back
+    // from its status word on, so the core cannot have written it yet.
+    say("match write handed over, then a long core reset with a command sent in it");
+    late = entry_command(make_entry(0, 1, directed_data.unit_key(0, 8), 4, 16'h4242, 16'h2424), 1).copy();
+    writes_pending = 1;
+    queue_command(late);
+    while (ring_queue.size() > 1) begin
+      @(negedge clk);
+    end
+    idle_hold = 1;
+    wait_resolved(late);
+    stage_quiet = 0;
+    if (!late.taken) begin
+      fail("match write before the core reset was not taken");
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    idle_hold = 0;
+    fork
+      begin
+        clk_cycles(90);
+        idle_hold = 1;
+        clk_cycles(6);
+        rst_n = 1'b1;
+        reset_end = $realtime;
+        core_release_time = $realtime;
+        clk_cycles(4);
+        idle_hold = 0;
+      end
+      begin
+        clk_cycles(32);
+        transmit(register_command(REGISTER_GATEWAY_SKIP, 8'h5a), during_reset);
+      end
+    join
+    if (during_reset.status_time > reset_end) begin
+      fail("bench: the command sent during the core reset ended after it");
+    end
+    if (during_reset.taken) begin
+      fail($sformatf("%s taken during the core reset", during_reset.describe()));
+    end
+    say("after release, entries pass unchanged until their programs are written again");
+    clk_cycles(200);
+    put(register_command(REGISTER_GATEWAY_SKIP, 8'h5a));
+    finish_writes();
+    reprogram_some();
+    say("the write handed over before the reset is visible");
+    probe = vector_t'({6'd17, set_container(directed_data.plain_vector(), 0, 16'h0a08)});
+    repeat (20) begin
+      directed.push_back(probe);
+    end
+    traffic(400);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Ring reset alone in mid-command
+
+  task automatic test_ring_reset();
+    ring_command partial;
+    ring_command first_after;
+    ring_command handed;
+    ring_word gap;
+    setup_directed();
+    directed_traffic('{1, 7, 17, 20, 9});
+    idle_percent = 5;
+    traffic(200);
+
+    // Reset in the middle of a program command
+    say("ring reset in the middle of a 16-word program command");
+    writes_pending = 1;
+    partial = program_command(7, set_default_next(directed_data.program_row(7), 61)).copy();
+    queue_command(partial);
+    ring_cycles(9);
+    ring_reset(5);
+    wait_resolved(partial);
+    if (partial.taken) begin
+      fail("program command cut by a ring reset returned taken");
+    end
+    say("resend, and the commands after it");
+    put(program_command(7, set_default_next(directed_data.program_row(7), 61)));
+    put(action_command(0, 2, set_slot(directed_data.action_row(0, 2), 23, OP_ADD, 25)));
+    finish_writes();
+    clk_cycles(200);
+
+    // A header at the first accepted edge after release
+    say("ring reset, then a header at the first accepted edge");
+    ring_reset(4);
+    @(posedge ring_clk);
+    first_after = program_command(8, set_default_next(directed_data.program_row(8), 62)).copy();
+    gap = new(0, 0, 32'h0, ROLE_IDLE, null);
+    ring_queue.push_back(gap);
+    queue_command(first_after);
+    wait_resolved(first_after);
+    if (first_after.header_edge != ring_accept_edge) begin
+      fail("bench: header not at the first accepted ring edge");
+    end
+    if (!first_after.taken) begin
+      fail($sformatf("%s at the first accepted ring edge after reset was not taken", first_after.describe()));
+    end
+    stage_quiet = 0;
+    finish_writes();
+    clk_cycles(200);
+
+    // A command already handed to the core completes through a ring reset
+    say("match write handed over, then a ring reset");
+    handed = entry_command(directed_data.entries[2], 0).copy();
+    writes_pending = 1;
+    queue_command(handed);
+    wait_resolved(handed);
+    if (!handed.taken) begin
+      fail("match write before the ring reset was not taken");
+    end
+    ring_reset(6);
+    stage_quiet = 0;
+    finish_writes();
+    put(entry_command(directed_data.entries[2], 1));
+    finish_writes();
+    traffic(300);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    longint count_start;
+    longint input_edge;
+    longint output_edge;
+    realtime window_start;
+    bit streaming;
+    int stream_writes;
+    int window;
+    int update_window;
+    window = 6400;
+    update_window = 4800;
+    setup_directed();
+    directed_traffic('{3, 7, 8, 9, 11, 12, 17, 20, 21, 22});
+
+    // Latency of one vector through an empty pipeline
+    clk_cycles(30);
+    inject_vector = vector_t'({6'd8, set_container(directed_data.plain_vector(), 0, 16'h0a01)});
+    between_edges();
+    inject = 1;
+    input_edge = clk_edge + 1;
+    output_edge = -1;
+    for (int i = 0; i < 40 && output_edge < 0; i++) begin
+      @(negedge clk);
+      if (hdr_out_valid === 1'b1) begin
+        output_edge = clk_edge + 1;
+      end
+    end
+    if (output_edge < 0) begin
+      fail("no output for the latency vector");
+    end
+    $display("FIGURE latency_cycles %0d", output_edge - input_edge);
+    if (output_edge - input_edge != LATENCY) begin
+      fail($sformatf("latency %0d cycles, expected %0d", output_edge - input_edge, LATENCY));
+    end
+
+    // Full rate with no writes pending
+    say("full-rate traffic, no writes pending");
+    idle_percent = 0;
+    idle_period = 0;
+    traffic(2 * LATENCY);
+    window_start = $realtime;
+    between_edges();
+    count_start = valid_outputs;
+    clk_cycles(window);
+    between_edges();
+    $display("FIGURE vectors_per_cycle %0.4f", real'(valid_outputs - count_start) / window);
+    if (valid_outputs - count_start != window) begin
+      fail($sformatf("%0d valid outputs in %0d cycles at full rate", valid_outputs - count_start, window));
+    end
+
+    // Update phase, one idle slot in every 16 cycles
+    say("update phase, one idle slot in every 16 cycles");
+    idle_period = 16;
+    streaming = 1;
+    stream_writes = 0;
+    fork
+      begin
+        int round;
+        round = 0;
+        while (streaming) begin
+          if (round % 3 == 2) begin
+            put(action_command(round % 2, 1 + round % 9,
+                               set_slot(directed_data.action_row(round % 2, 1 + round % 9), 23, OP_ADD,
+                                        24 + 2 * (round % 2))));
+          end else begin
+            put(entry_command(make_entry(round % 2, (round / 2) % 4, directed_data.unit_key(round % 2, round % 10),
+                                         1 + round % 9, round, 16'h7700 + round), 1));
+          end
+          stream_writes++;
+          round++;
+        end
+      end
+      begin
+        clk_cycles(64);
+        between_edges();
+        count_start = valid_outputs;
+        clk_cycles(update_window);
+        between_edges();
+        $display("FIGURE update_vectors_per_cycle %0.4f", real'(valid_outputs - count_start) / update_window);
+        if ((valid_outputs - count_start) * 16 != update_window * 15) begin
+          fail($sformatf("%0d valid outputs in %0d update cycles", valid_outputs - count_start, update_window));
+        end
+        streaming = 0;
+      end
+    join
+    say($sformatf("%0d writes landed during the update phase", stream_writes));
+    if (stream_writes < 20) begin
+      fail("too few writes landed during the update phase");
+    end
+    finish_writes();
+    idle_period = 0;
+    $display("FIGURE workload_start_ns %0d", longint'(window_start / 1ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Random programs and traffic
+
+  int random_ids [$];
+  program_row_t random_rows [PROGRAM_ROWS];
+
+  task automatic random_entry(bit valid);
+    vector_t v;
+    int unit;
+    int way;
+    key_t key;
+    v = pool[rng.below(pool.size())];
+    unit = rng.below(UNITS);
+    way = rng.below(WAYS);
+    key = make_key(v.data, random_rows[v.entry], unit);
+    put(match_command(unit, way, int'(hash(key, way)),
+                      make_match(key, valid, rng.below(16), rng.value16(), rng.value16())));
+  endtask
+
+  // New tables for an entry, mostly on the old keys so its match entries stay useful
+  function automatic int renew_program();
+    int id = random_ids[rng.below(random_ids.size())];
+    program_row_t row = random_data.program_row();
+    if (rng.chance(70)) begin
+      row[PF_KEY_SELECT_0 +: 2*KEY_PARTS*5] = random_rows[id][PF_KEY_SELECT_0 +: 2*KEY_PARTS*5];
+    end
+    random_rows[id] = row;
+    return id;
+  endfunction
+
+  task automatic random_program_write();
+    int id;
+    id = renew_program();
+    put(program_command(id, random_rows[id]));
+  endtask
+
+  task automatic test_random();
+    ring_command commands [$];
+    vector_t v;
+    bit refused;
+    say($sformatf("seed %0d", seed));
+    alphabet.random(rng);
+    random_ids.delete();
+    while (random_ids.size() < 6) begin
+      int id;
+      bit used;
+      id = 1 + rng.below(62);
+      used = 0;
+      foreach (random_ids[i]) begin
+        used |= (random_ids[i] == id);
+      end
+      if (!used) begin
+        random_ids.push_back(id);
+      end
+    end
+
+    // Initial contents
+    say("clear, random programs, actions and entries");
+    commands.push_back(clear_command());
+    foreach (random_ids[i]) begin
+      random_rows[random_ids[i]] = random_data.program_row();
+      commands.push_back(program_command(random_ids[i], random_rows[random_ids[i]]));
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      for (int index = 0; index < 16; index++) begin
+        commands.push_back(action_command(u, index, random_data.action_row()));
+      end
+    end
+    put_all(commands);
+    pool.delete();
+    repeat (12) begin
+      v.data = alphabet.vector(rng);
+      foreach (random_ids[j]) begin
+        v.entry = TABLE_ID_BITS'(random_ids[j]);
+        pool.push_back(v);
+      end
+    end
+    v.entry = 0;
+    pool.push_back(v);
+    v.entry = 63;
+    pool.push_back(v);
+    repeat (100) begin
+      random_entry(1);
+    end
+    finish_writes();
+
+    // Traffic with writes
+    say("random traffic with random writes");
+    use_alphabet = 0;
+    mutate_percent = 15;
+    idle_percent = 5;
+    traffic_on = 1;
+    for (int step = 0; step < 50; step++) begin
+      int pick;
+      pick = rng.below(100);
+      ring_gap_percent = rng.chance(30) ? rng.below(40) : 0;
+      address_noise = rng.chance(20) ? 100 : 0;
+      idle_percent = rng.below(12);
+      if (pick < 35) begin
+        random_entry(1);
+      end else if (pick < 47) begin
+        random_entry(0);
+      end else if (pick < 65) begin
+        put(action_command(rng.below(UNITS), rng.below(16), random_data.action_row()));
+      end else if (pick < 78) begin
+        random_program_write();
+      end else if (pick < 84) begin
+        put(register_command(rng.below(256), 8'(rng.below(256))));
+      end else if (pick < 86) begin
+        put(clear_command());
+        repeat (40) begin
+          random_entry(1);
+        end
+      end else if (pick < 94) begin
+        int id;
+        id = renew_program();
+        put_pair(action_command(rng.below(UNITS), rng.below(16), random_data.action_row()),
+                 program_command(id, random_rows[id]), refused);
+      end else begin
+        finish_writes();
+      end
+      clk_cycles(rng.below(120));
+    end
+    address_noise = 0;
+    ring_gap_percent = 0;
+    finish_writes();
+    traffic(500);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run
+
+  initial begin
+    realtime limit;
+    clk_edge = 0;
+    ring_edge = 0;
+    in_flight.delete();
+    repeat (LATENCY) begin
+      in_flight.push_back(null);
+    end
+    header_checks = 0;
+    core_in_reset = 0;
+    core_release_edges = 0;
+    core_release_time = 0;
+    table_zero_expected = 0;
+    hold_known = 0;
+    last_out_table = '0;
+    last_out_data = '0;
+    valid_outputs = 0;
+    traffic_on = 0;
+    idle_percent = 0;
+    idle_period = 0;
+    idle_hold = 0;
+    writes_pending = 0;
+    valid_run = 0;
+    parser_cycle = 0;
+    stamp_serial = 0;
+    vector_serial = 0;
+    use_alphabet = 0;
+    mutate_percent = 0;
+    inject = 0;
+    inject_vector = '0;
+    ring_queue.delete();
+    ring_checks = 0;
+    ring_in_reset = 0;
+    ring_release_edges = 0;
+    ring_release_time = 0;
+    ring_accept_edge = 0;
+    frame_open = 0;
+    frame_eligible = 0;
+    frame_remaining = 0;
+    frame_target = '0;
+    frame_command = null;
+    expect_valid = 0;
+    expect_first = 0;
+    expect_data = '0;
+    expect_status = 0;
+    expect_may_take = 0;
+    expect_command = null;
+    ring_hold_known = 0;
+    last_ring_out = '0;
+    handed_total = 0;
+    requests.delete();
+    stage_quiet = 1;
+    ring_gap_percent = 0;
+    post_write_pause = 6;
+    commands_taken = 0;
+    commands_refused = 0;
+    address_noise = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "tables";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng = new(seed);
+    scoreboard = new();
+    directed_data = new();
+    alphabet = new();
+    random_data = new(rng, alphabet);
+    driven = new(0, 0, '0, ROLE_IDLE, null);
+
+    // Both resets from the start, inputs quiet
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    hdr_in_valid = 1'b0;
+    hdr_in_table = '0;
+    hdr_in_data = '0;
+    ring_in_valid = 1'b0;
+    ring_in_first = 1'b0;
+    ring_in_data = '0;
+
+    // Watchdog and error limit
+    limit = 400us;
+    fork
+      begin
+        #(limit);
+        $display("ERROR: watchdog expired after %0t", limit);
+        $display("BENCH FAIL");
+        verdict_given = 1;
+        $finish;
+      end
+      begin
+        forever begin
+          @(negedge clk);
+          if (error_count >= 20) begin
+            $display("BENCH FAIL");
+            verdict_given = 1;
+            $finish;
+          end
+        end
+      end
+    join_none
+
+    say("reset");
+    ring_cycles(4);
+    header_checks = 1;
+    ring_checks = 1;
+    clk_cycles(8);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
+    ring_cycles(12);
+
+    case (test_name)
+      "tables": test_tables();
+      "selects": test_selects();
+      "program_swap": test_program_swap();
+      "ring_writes": test_ring_writes();
+      "back_to_back": test_back_to_back();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    say($sformatf("%0d vectors checked (%0d rewritten, %0d narrowed the write order), %0d commands taken, %0d refused and sent again",
+                  scoreboard.vectors_checked, scoreboard.vectors_changed, scoreboard.vectors_deciding, commands_taken,
+                  commands_refused));
+    scoreboard.summary();
+    if (scoreboard.vectors_checked == 0) begin
+      fail("no vector was checked");
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    verdict_given = 1;
+    $finish;
+  end
+
+endmodule
