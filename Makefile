@@ -40,3 +40,78 @@ check-floorplan-faults: $(FLOW_BUILD)/3_1_global.odb
 	  echo "check-floorplan-faults: the check passed a floorplan with planted faults"; exit 1; fi
 	@grep -q "stands MY, the plan says R0" $(CHECKS)/faults.log && grep -q "is on the north edge, not west" $(CHECKS)/faults.log
 	@echo "check-floorplan-faults: the check failed on both planted faults, as it must"
+
+.PHONY: four-state four-state-faults scan-shift scan-shift-faults
+
+# Cell models and RTL for the project's own simulations. The kit has Verilog
+# for its RVT cells only, so the LVT models are made from them by renaming.
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
+GATE_MODEL := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+LVT_MODELS := $(CHECKS)/cells/lvt_models.v
+DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ICARUS := iverilog -g2012 -gsupported-assertions
+
+$(LVT_MODELS): $(CELL_MODELS)
+	@test -n "$(GATE_MODEL)" || { echo "cell models: no ASAP7 Verilog models under $(FLOW_HOME)"; exit 1; }
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS) > $@
+
+# No control output unknown from the first clock edge in reset, on the RTL
+# and on the synthesized netlist
+FOUR_STATE := $(CHECKS)/four_state
+
+four-state: $(FLOW_BUILD)/1_synth.v $(LVT_MODELS)
+	@mkdir -p $(FOUR_STATE)
+	@test -n "$(DESIGN_RTL)" || { echo "four-state: no RTL files listed in design.json"; exit 1; }
+	@echo "four-state: RTL"
+	$(ICARUS) -o $(FOUR_STATE)/rtl.vvp -s four_state_tb $(DESIGN_RTL) macros/*.sv $(GATE_MODEL) tests/four_state_tb.sv > $(FOUR_STATE)/rtl_build.log 2>&1 || { cat $(FOUR_STATE)/rtl_build.log; exit 1; }
+	vvp -n -l $(FOUR_STATE)/rtl.log $(FOUR_STATE)/rtl.vvp
+	@grep -q "^four-state: PASS" $(FOUR_STATE)/rtl.log
+	@echo "four-state: synthesized netlist"
+	$(ICARUS) -o $(FOUR_STATE)/netlist.vvp -s four_state_tb rtl/mau_pkg.sv $(FLOW_BUILD)/1_synth.v macros/*.sv $(CELL_MODELS) $(LVT_MODELS) tests/four_state_tb.sv > $(FOUR_STATE)/netlist_build.log 2>&1 || { cat $(FOUR_STATE)/netlist_build.log; exit 1; }
+	vvp -n -l $(FOUR_STATE)/netlist.log $(FOUR_STATE)/netlist.vvp
+	@grep -q "^four-state: PASS" $(FOUR_STATE)/netlist.log
+	@echo "four-state: passed on the RTL and the synthesized netlist"
+
+# The four-state check must fail on a ring node whose ring_out_first has no reset
+four-state-faults:
+	@mkdir -p $(FOUR_STATE)
+	@test -n "$(filter rtl/mau_ring_node.sv,$(DESIGN_RTL))" || { echo "four-state-faults: rtl/mau_ring_node.sv is not listed in design.json"; exit 1; }
+	patch -s -o - rtl/mau_ring_node.sv tests/cases/ring_out_first_no_reset.patch > $(FOUR_STATE)/mau_ring_node.sv
+	$(ICARUS) -o $(FOUR_STATE)/fault.vvp -s four_state_tb $(filter-out rtl/mau_ring_node.sv,$(DESIGN_RTL)) $(FOUR_STATE)/mau_ring_node.sv macros/*.sv $(GATE_MODEL) tests/four_state_tb.sv > $(FOUR_STATE)/fault_build.log 2>&1 || { cat $(FOUR_STATE)/fault_build.log; exit 1; }
+	@if vvp -n -l $(FOUR_STATE)/fault.log $(FOUR_STATE)/fault.vvp > /dev/null; then \
+	  echo "four-state-faults: the check passed a ring node with no reset on ring_out_first"; exit 1; fi
+	@grep -m 1 "ring_out_first is x" $(FOUR_STATE)/fault.log
+	@echo "four-state-faults: the check failed on the planted fault, as it must"
+
+# Shift a pattern through every chain of the stitched netlist. The chain
+# lengths and polarities are traced from the netlist itself.
+SCAN_SHIFT := $(CHECKS)/scan_shift
+SCAN_CHAINS := --chains 17 --max-length 600 --domain clk:0-15 --domain ring_clk:16
+
+scan-shift: $(FLOW_BUILD)/4_1_stitch.odb $(LVT_MODELS)
+	@mkdir -p $(SCAN_SHIFT)
+	@rm -f $(SCAN_SHIFT)/stitch.v $(SCAN_SHIFT)/scan_chains_pkg.sv
+	@echo "scan-shift: writing the netlist of $<"
+	printf 'read_db %s\nwrite_verilog %s\n' $< $(SCAN_SHIFT)/stitch.v | openroad -no_init -no_splash -threads 3 -log $(SCAN_SHIFT)/netlist.log > /dev/null
+	@test -s $(SCAN_SHIFT)/stitch.v || { echo "scan-shift: openroad wrote no netlist, see $(SCAN_SHIFT)/netlist.log"; exit 1; }
+	python3 tests/scan_chains.py $(SCAN_SHIFT)/stitch.v $(SCAN_SHIFT)/scan_chains_pkg.sv $(SCAN_CHAINS)
+	$(ICARUS) -o $(SCAN_SHIFT)/shift.vvp -s scan_shift_tb rtl/mau_pkg.sv $(SCAN_SHIFT)/scan_chains_pkg.sv $(SCAN_SHIFT)/stitch.v macros/*.sv $(CELL_MODELS) $(LVT_MODELS) tests/scan_shift_tb.sv > $(SCAN_SHIFT)/shift_build.log 2>&1 || { cat $(SCAN_SHIFT)/shift_build.log; exit 1; }
+	vvp -n -l $(SCAN_SHIFT)/shift.log $(SCAN_SHIFT)/shift.vvp
+	@grep -q "^scan-shift: PASS" $(SCAN_SHIFT)/shift.log
+
+# The scan shift check must fail on a database with one chain broken
+scan-shift-faults: $(FLOW_BUILD)/4_1_stitch.odb
+	@mkdir -p $(SCAN_SHIFT)
+	@rm -f $(SCAN_SHIFT)/fault.odb $(SCAN_SHIFT)/fault.v
+	CHECK_SOURCE=$< CHECK_DATABASE=$(SCAN_SHIFT)/fault.odb openroad -no_init -no_splash -exit -threads 3 -log $(SCAN_SHIFT)/fault_build.log tests/cases/scan_chain_break.tcl > /dev/null
+	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_SHIFT)/fault.odb $(SCAN_SHIFT)/fault.v | openroad -no_init -no_splash -threads 3 -log $(SCAN_SHIFT)/fault_netlist.log > /dev/null
+	@test -s $(SCAN_SHIFT)/fault.v || { echo "scan-shift-faults: openroad wrote no netlist, see $(SCAN_SHIFT)/fault_netlist.log"; exit 1; }
+	@if python3 tests/scan_chains.py $(SCAN_SHIFT)/fault.v $(SCAN_SHIFT)/fault_pkg.sv $(SCAN_CHAINS) > $(SCAN_SHIFT)/fault.log; then \
+	  echo "scan-shift-faults: the check passed a database with a broken chain"; exit 1; fi
+	@grep "is broken" $(SCAN_SHIFT)/fault.log
+	@echo "scan-shift-faults: the check failed on the planted fault, as it must"
+
+# Small layout picture for the README
+doc-images: $(FLOW_BUILD)/3_place.odb
+	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png

@@ -184,3 +184,60 @@ Structure
      - SRAM wrappers
    * - `mau_clock_gate`, `mau_sync`, `mau_reset_sync`
      - Clock gate, synchronizer and reset synchronizer wrappers
+
+Floorplan
+---------
+
+The core is a landscape rectangle of 223.88 x 139.86 um (1.60:1) inside a die of 226.04 x 142.02 um. The twelve macros stand upright in four columns of three, each with a 2 um halo. A macro in R0 has its pins on its west side and one in MY on its east side, so that every pin field faces a channel. The origins lie on the M4 track grid, because a 64x256 pin field has a pin on every M4 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - North tier
+     - South tier
+   * - 1
+     - `u_program0` (MY)
+     - match0 way 0 (R0), way 1 (MY)
+   * - 2
+     - match0 way 2 (R0), way 3 (MY)
+     - `u_program1` (R0)
+   * - 3
+     - `u_action0` (MY)
+     - match1 way 0 (R0), way 1 (MY)
+   * - 4
+     - match1 way 2 (R0), way 3 (MY)
+     - `u_action1` (R0)
+
+The channels between the west edge, the columns and the east edge hold the pipeline in west-to-east order. The header crosses each column on the rows between its two tiers and on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Contents
+     - Width with halos (um)
+   * - C0
+     - Header input pins, S1, compare of match0 way 0
+     - 7.02
+   * - C1
+     - Program outputs, S2 to S4, key crossbars, gateways, hashes, compares of match0 ways 1 and 2
+     - 18.09
+   * - C2
+     - Compares of match0 way 3 and match1 way 0, unit results, predicate, ring node, write engine
+     - 12.20
+   * - C3
+     - Both action SRAM pin fields, compares of match1 ways 1 and 2, instruction select, action crossbar
+     - 31.43
+   * - C4
+     - Compare of match1 way 3, ALUs, S8 to S11, header output pins
+     - 21.22
+
+The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 10% for repair, and divides by the 55% utilization to get the free area. Utilization here is standard-cell area over the core less the macros and their halos. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column. The channel widths then share the remaining width in proportion to the logic area that each channel holds, with a floor of 5 um of rows for C0, whose hold buffers on the input flops need room. That puts each channel at about 62% of its rows before repair, under the 70% limit of each channel's own density.
+
+The header pins use M4 on the west and east edges, in container order and at equal heights on both sides, so that abutting stages line up. The clock, resets, ring, scan and test pins use M5 on the north edge, with `clk` at its middle.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row and straps on M5, M6 and M7. Its pins are the M7 straps (0.544 um wide, 10.8 um pitch). The chip feeds the block from M8 straps that cross them, one per rail every 21.6 um, and the static drop of the block is judged with those crossings as sources. The chip's own drop above M8 is outside the block's 3%. The macros' M4 supply pins join the M5 straps that cross them. The M6 to M7 vias are spaced with a cut pitch of 0.34 x 0.08 um, because the default via arrays break the V6 spacing rule.

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps, at SS with 5% OCV, 30 ps setup uncertainty and the 10% macro derate for setup, and at FF for hold, from OpenSTA in the flow with placement parasitics. Area is placed standard-cell area without taps. Figures that depend on the SRAM timing rest on the macros' typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - :doc:`r01_synthesis`
+     - before `a455b1a`
+     - synthesis (five variants)
+     - -30 to +58 (no wires)
+     -
+     -
+     -
+     -
+     - 5,073 to 5,640
+     - 36,162 to 44,702
+   * - :doc:`r02_first_placement`
+     - `a455b1a`
+     - placement
+     - -14.0
+     - -14.6
+     - +9.3
+     - 0
+     - not run
+     - 6,195
+     - 41,288
+   * - :doc:`r03_placement`
+     - `ccd6cf8`
+     - placement
+     - +0.1
+     - 0.0
+     - +10.2
+     - not run
+     - not run
+     - 6,190
+     - 41,177
+
+The sign-off record of the main figures, which `signoff run --record` writes, will be `runs/signoff.csv` once a whole sign-off run has been made.
