@@ -47,4 +47,6 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 6,190
      - 41,177
 
+Bench and mutant results are in :doc:`r04_bench_mutants`.
+
 The sign-off record of the main figures, which `signoff run --record` writes, will be `runs/signoff.csv` once a whole sign-off run has been made.
