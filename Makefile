@@ -5,11 +5,11 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/mau_stage.toml
 CHECKS := build/checks
 
-.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift
+.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift doc-images
 
-# Bench, design rules and mutants on the RTL
+# Bench, design rules, coverage and mutants on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECKS)/function
 
 # Constraints and taps on the globally placed database
 early: $(FLOW_BUILD)/3_1_global.odb
@@ -28,9 +28,6 @@ prove-shift:
 	  echo "prove-shift: the proof passed a wrapper that enables its SRAM in shift"; exit 1; fi
 	@grep -q "proof did fail" $(CHECKS)/prove_shift_fault.log
 	@echo "prove-shift: proved for both wrappers, and failed on the faulty one, as it must"
-
-ci: function prove-shift early check-floorplan check-floorplan-faults
-	@echo "ci: 5 passed, 0 failed"
 
 # The floorplan check must fail on a floorplan with planted faults
 check-floorplan-faults: $(FLOW_BUILD)/3_1_global.odb
@@ -115,3 +112,7 @@ scan-shift-faults: $(FLOW_BUILD)/4_1_stitch.odb
 # Small layout picture for the README
 doc-images: $(FLOW_BUILD)/3_place.odb
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
+
+# The test command
+ci: function prove-shift four-state four-state-faults early check-floorplan check-floorplan-faults
+	@echo "ci: 7 passed, 0 failed"

@@ -44,4 +44,4 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the syn
 [[coverage.exclude]]
 module = "mau_reset_sync"
 text = ["assign rst_sync_n = test_mode ? rst_n : second;"]
-reason = "the bypass arm serves the test modes alone, and every bench run holds test_mode at 0 as functional mode requires; no scan simulation exists yet to reach it"
+reason = "the bypass arm serves the test modes alone, and every bench run holds test_mode at 0 as functional mode requires; the scan shift simulation that drives test_mode high runs on the netlist, not on the RTL"

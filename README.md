@@ -27,7 +27,7 @@ The RTL, reference model, testbench, constraints and the flow through placement 
 
 Closed: specification and interface documents, review table, reference model, full RTL with `ACTION_SLOTS` = 24, testbench (11 runs, all passing; mutants 29 of 30 and 18 of 20 in control logic), constraints by mode, synthesis, floorplan, scan flop swap and placement with repair at SS and FF.
 
-Open: scan chain stitching, clock tree, routing, GDS, power and IR drop, the four-state and scan shift simulations, coverage in CI, and every sign-off check beyond `lock`, `design`, `bench`, `mutants` and the early checks. RTL freeze has not been declared.
+Open: clock tree, routing, GDS, power and IR drop, and every sign-off check beyond `lock`, `design`, `bench`, `coverage`, `mutants` and the early checks. RTL freeze has not been declared.
 
 ## Tools
 
@@ -37,11 +37,13 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, design rules and mutants through `signoff`, the shift proof of the SRAM wrappers, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check with its planted-fault run |
-| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make ci` | The test command: bench, design rules, coverage and mutants through `signoff`, the shift proof of the SRAM wrappers, the four-state simulation, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check with its planted-fault run |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth`, `floorplan`, `scan`, `global_place`, `place` | Flow stages, each writing its database under `build/flow/` |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
+| `make four-state` | Icarus four-state simulation of the RTL and the synthesized netlist: no control output unknown from the first edge in reset |
+| `make scan-shift` | Shift simulation of every scan chain of the stitched netlist, chains traced from the netlist |
 
 `build/` may be a link to a cache folder. Each flow stage reruns only when its script, its settings or its inputs changed. Flow runs use `FLOW_THREADS` threads (6 by default), and results repeat only at a fixed thread count.
 
