@@ -35,8 +35,11 @@ check-floorplan-faults: $(FLOW_BUILD)/3_1_global.odb
 	CHECK_SOURCE=$(FLOW_BUILD)/3_1_global.odb CHECK_DATABASE=$(CHECKS)/faults.odb openroad -no_init -no_splash -exit -log $(CHECKS)/faults_build.log tests/cases/floorplan_faults.tcl
 	@if CHECK_DATABASE=$(CHECKS)/faults.odb openroad -no_init -no_splash -exit -log $(CHECKS)/faults.log scripts/check_floorplan.tcl > /dev/null; then \
 	  echo "check-floorplan-faults: the check passed a floorplan with planted faults"; exit 1; fi
-	@grep -q "stands MY, the plan says R0" $(CHECKS)/faults.log && grep -q "is on the north edge, not west" $(CHECKS)/faults.log
-	@echo "check-floorplan-faults: the check failed on both planted faults, as it must"
+	@grep -q "stands MY, the plan says R0" $(CHECKS)/faults.log
+	@grep -q "is on the north edge, not west" $(CHECKS)/faults.log
+	@grep -q "SLVT is .* above 32%" $(CHECKS)/faults.log
+	@grep -q "channel C4 is .* full, above 70%" $(CHECKS)/faults.log
+	@echo "check-floorplan-faults: the check failed on all four planted faults, as it must"
 
 .PHONY: four-state four-state-faults scan-shift scan-shift-faults
 

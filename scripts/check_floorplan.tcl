@@ -186,6 +186,90 @@ if {$utilization < 50.0 || $utilization > 60.0} {
   fail [format "utilization %.1f%% is outside 50%% to 60%%" $utilization]
 }
 
+# Channel densities: cells over rows in each channel between the keep-outs
+set spans {}
+foreach keepout $keepouts {
+  lappend spans [list [lindex $keepout 0] [lindex $keepout 2]]
+}
+set merged {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span x0 x1
+  if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+  } else {
+    lappend merged [list $x0 $x1]
+  }
+}
+set channels {}
+set x [$core xMin]
+foreach span $merged {
+  lappend channels C[expr {[llength $channels] / 3}] $x [lindex $span 0]
+  set x [lindex $span 1]
+}
+lappend channels C[expr {[llength $channels] / 3}] $x [$core xMax]
+if {[llength $channels] != 15} {
+  fail "the keep-outs leave [expr {[llength $channels] / 3}] channels, not 5"
+}
+foreach {channel x0 x1} $channels {
+  set rows_area($channel) 0.0
+  set used_area($channel) 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set overlap [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    if {$overlap > 0} {
+      set rows_area($channel) [expr {$rows_area($channel) + $overlap * double([$box dy]) / ($micron * $micron)}]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach {channel x0 x1} $channels {
+    if {$center >= $x0 && $center < $x1} {
+      set used_area($channel) [expr {$used_area($channel) + [$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
+      break
+    }
+  }
+}
+foreach {channel x0 x1} $channels {
+  if {$rows_area($channel) <= 0} {
+    fail "channel $channel has no rows"
+    continue
+  }
+  set density [expr {100 * $used_area($channel) / $rows_area($channel)}]
+  puts [format "check: channel %s %.2f to %.2f um, density %.1f%%" $channel [um $x0] [um $x1] $density]
+  if {$density > 70.0} {
+    fail [format "channel %s is %.1f%% full, above 70%%" $channel $density]
+  }
+}
+
+# SLVT share of the standard cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+if {$cells == 0} {
+  fail "the database holds no standard cells"
+} else {
+  set slvt_share [expr {100.0 * $slvt / $cells}]
+  puts [format "check: %d standard cells, SLVT %.1f%%" $cells $slvt_share]
+  if {$slvt_share > 32.0} {
+    fail [format "SLVT is %.1f%% of the cells, above 32%%" $slvt_share]
+  }
+}
+
 # Pin sides and layers
 set sides {west 0 east 0 north 0}
 foreach term [$block getBTerms] {
@@ -279,7 +363,7 @@ puts "check: $wired routed signal nets read"
 # Scan: every flop but the reset synchronizers is a scan flop on scan_en,
 # directly or through the buffers that repair added
 proc buffered_source {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -20,4 +20,29 @@ odb::dbBox_destroy $box
 set die [$block getDieArea]
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2 + 5000}] [expr {[$die yMax] - 200}] [expr {[$die xMax] / 2 + 5024}] [expr {[$die yMax]}]
 
+# Swap two cells in five for their SLVT twins
+read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set db [ord::get_db]
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base] || [string match TAPCELL* $base]} {
+    continue
+  }
+  if {[incr count] % 5 < 2} {
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+    }
+  }
+}
+
+# Crowd C4 by moving every ALU result flop into it
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[string match {u_back/g_slot*} [$inst getName]]} {
+    $inst setLocation [expr {[$core xMax] - 4000}] [expr {[$core yMin] + 20000}]
+  }
+}
+
 write_db $::env(CHECK_DATABASE)
