@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/mau_stage.toml
 CHECKS := build/checks
 
-.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift doc-images
+.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift doc-images signoff
 
 # Bench, design rules, coverage and mutants on the RTL
 function:
@@ -115,6 +115,22 @@ scan-shift-faults: $(FLOW_BUILD)/4_1_stitch.odb
 # Small layout picture for the README
 doc-images: $(FLOW_BUILD)/3_place.odb
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
+
+# Whole sign-off from a clean checkout: the flow to GDS, every check of the
+# sign-off command and the project's own scripts, then one verdict
+signoff: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/signoff_own.txt
+	-signoff run $(SIGNOFF_CONFIG) --out $(CHECKS)/signoff | tee $(CHECKS)/signoff.txt
+	-@$(MAKE) --no-print-directory four-state > $(CHECKS)/four_state.txt 2>&1 && echo "four-state pass" >> $(CHECKS)/signoff_own.txt || echo "four-state FAIL" >> $(CHECKS)/signoff_own.txt
+	-@$(MAKE) --no-print-directory scan-shift > $(CHECKS)/scan_shift.txt 2>&1 && echo "scan-shift pass" >> $(CHECKS)/signoff_own.txt || echo "scan-shift FAIL" >> $(CHECKS)/signoff_own.txt
+	-@CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -log $(CHECKS)/floorplan_final.log scripts/check_floorplan.tcl > /dev/null 2>&1 && echo "check-floorplan pass" >> $(CHECKS)/signoff_own.txt || echo "check-floorplan FAIL" >> $(CHECKS)/signoff_own.txt
+	@cat $(CHECKS)/signoff_own.txt
+	@verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff.txt | tail -1); \
+	if [ -z "$$verdict" ]; then verdict="SIGNOFF ERROR (no verdict printed)"; fi; \
+	if grep -q FAIL $(CHECKS)/signoff_own.txt; then own="own scripts FAIL"; else own="own scripts pass"; fi; \
+	echo "make signoff: $$verdict, $$own"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$own" = "own scripts pass" ]
 
 # The test command
 ci: function prove-shift four-state four-state-faults early check-floorplan check-floorplan-faults

@@ -113,3 +113,37 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density 0.62
 set place_setup_margin 0
 set place_hold_margin 10
+
+# Scan stitching
+set stitch_flops SDFH*
+
+# Chains by clock port, as scan port bits, each at most stitch_max_length
+# flops. A chain is ordered in bands of rows, in um.
+set stitch_chains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} ring_clk {16}}
+set stitch_max_length 600
+set stitch_band 1.08
+set stitch_synchronizer_first *sync/first*
+
+# Gate that holds each scan port off while scan_en is 0
+set stitch_gate AND2x2_ASAP7_75t_L
+
+# Clock tree, margins in ps
+set cts_buffer BUFx12_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_macro_clock_pin clk
+set cts_flops SDFH*
+
+# Delay of one tree buffer driving a clock gate, at the slow corner
+set cts_delay_step_ps 24
+set cts_setup_margin 0
+set cts_hold_margin 10
+set cts_port_spread_ps 30
+
+# Routing. Global route gives up this share of each layer's tracks. With the
+# platform's 0.25 on every layer it was still removing overflow after six
+# minutes, and with these it had none after two.
+set route_layer_adjustments {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+set route_congestion_iterations 50
+
+# Finish, fill cells without their threshold flavour
+set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}

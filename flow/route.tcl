@@ -1,0 +1,114 @@
+# Routing
+source flow/settings.tcl
+source flow/platform.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set step $::env(ROUTE_STEP)
+
+read_corners
+if {$step eq "global"} {
+  read_db $build/4_cts.odb
+} else {
+  read_db $build/5_1_grt.odb
+}
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
+set_dont_use $platform_dont_use
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+
+# Shift mode leaves scan_en free, since case analysis at 1 would stop every
+# clock gate in the timer and leave the gated flops untimed
+
+# Write the timing and the cells added into the step's summary
+proc report_step {summary_file header} {
+  global reports cells_before block shift_hold
+  set summary [open $summary_file w]
+  puts $summary $header
+  puts $summary [format "worst setup slack at ss %.1f ps, total %.1f ps" [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss]]
+  puts $summary [format "worst hold slack at ff %.1f ps, total %.1f ps" [sta::worst_slack -min -scene ff] [sta::total_negative_slack -min -scene ff]]
+  puts $summary [format "shift mode hold at ff %.1f ps" $shift_hold]
+  puts $summary "cells added [expr {[llength [$block getInsts]] - $cells_before}], cells in all [llength [$block getInsts]]"
+  close $summary
+}
+
+if {$step eq "global"} {
+  # Global route, stopping on any overflow
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[catch {global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/route_congestion.rpt -verbose} message]} {
+    write_db $build/5_1_grt-failed.odb
+    error "global route overflows, see $reports/route_congestion.rpt: $message"
+  }
+
+  # Timing with the global routes' parasitics. Repair stays with the clock
+  # tree stage, which the global routes here follow closely.
+  estimate_parasitics -global_routing
+  set ::env(SIGNOFF_MODE) shift
+  source $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set shift_hold [sta::worst_slack -min -scene ff]
+  report_checks -scenes ff -path_delay min -group_path_count 5 > $reports/route_global_shift_hold.txt
+  set ::env(SIGNOFF_MODE) func
+  read_constraints $::env(FLOW_SDC)
+
+  check_placement
+  global_connect
+  check_supply_pins $block
+  write_db $build/5_1_grt.odb
+
+  report_checks -scenes ss -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/route_global_setup.txt
+  report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $reports/route_global_hold.txt
+  report_step $reports/route_global.txt "global route, parasitics from the global routes"
+  puts [exec cat $reports/route_global.txt]
+  exit
+}
+
+# Detailed route, signal nets on the platform's signal layers only, which
+# set_routing_layers gave above
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The technology LEF has no antenna rules, so this counts nothing unless
+# the LEF changes. Its count goes into the summary.
+set antennas [check_antennas -report_file $reports/route_antennas.txt]
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set violations [regexp -all -line {^violation type} [exec cat $reports/route_drc.rpt]]
+}
+global_connect
+check_supply_pins $block
+
+# Write the database before extraction, which drops the router's patches
+write_db $build/5_route.odb
+
+# Timing with extracted parasitics, read back for each corner, in both
+# modes. A failure here is reported and keeps the routed database, which
+# took the longest of any step to make.
+proc report_routed {} {
+  global build reports platform_dir shift_hold violations antennas
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/5_route.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/5_route.spef
+  }
+  set ::env(SIGNOFF_MODE) shift
+  source $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set shift_hold [sta::worst_slack -min -scene ff]
+  report_checks -scenes ff -path_delay min -group_path_count 5 > $reports/route_shift_hold.txt
+  set ::env(SIGNOFF_MODE) func
+  read_constraints $::env(FLOW_SDC)
+  report_checks -scenes ss -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/route_setup.txt
+  report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $reports/route_hold.txt
+  report_step $reports/route.txt "detailed route, extracted parasitics, $violations router violations, $antennas antenna violations"
+}
+if {[catch report_routed message]} {
+  set summary [open $reports/route.txt w]
+  puts $summary "detailed route, $violations router violations, $antennas antenna violations, timing not reported: $message"
+  close $summary
+}
+puts [exec cat $reports/route.txt]
