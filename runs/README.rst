@@ -46,6 +46,16 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - not run
      - 6,190
      - 41,177
+   * - :doc:`r05_stitch_cts_global_route`
+     - `9b248a5`
+     - global route
+     - -60.7
+     - -3,862
+     - -12.5
+     - 0
+     - not reached
+     - not measured
+     - 54,201 instances
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
