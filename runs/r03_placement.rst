@@ -50,7 +50,7 @@ The RTL of every unit complete, the flow of commit `ccd6cf8` (global placement l
      - 2690.7
      - 50.6%
 
-The rows between the tiers of columns 1 to 4 are 48 to 60% full.
+The rows between the tiers of columns 1 to 4 are 48 to 60% full. The flow's utilization divides by the area of the rows. `make check-floorplan`, which divides by the core less the macros and their halos as the plan defines it, reads 55.5% on this database.
 
 The worst setup endpoints are the ALU results (`header_s8`, +0.1 to +4.7 ps), the predicate (`apply_s6`, +3.6 ps) and the action crossbar (`operand_s7`, +4.4 ps). They are the stages that the plan named as tightest. Setup is met at placement with no margin, so the clock tree, whose insertion delay and skew come next, decides whether these paths need RTL work.
 

@@ -20,7 +20,7 @@ The RTL, reference model, testbench, constraints and the flow through placement 
 | Latency 11 cycles | 11 (`bench_latency_cycles`) | bench, `ccd6cf8` |
 | One vector per cycle, 15 per 16 during updates | 1.0 and 0.9375 | bench, `ccd6cf8` |
 | Rectangle about 1.6:1 | core 223.88 x 139.86 um, 1.60 | r03, `ccd6cf8` |
-| Utilization 55% | 55.8% of the core less macros and halos (76.0% counting macros and taps) | r03, `ccd6cf8` |
+| Utilization 55% | 55.5% of the core less macros and halos by `make check-floorplan` (55.8% of the rows by the flow's report; 76.0% counting macros and taps) | r03, `ccd6cf8` |
 | Signal layers M1 to M7 | M2 to M7 at global route, no overflow; not routed in detail | r05, `9b248a5` |
 | SLVT at most 32% of cells | 0% (LVT and RVT only) | r03, `ccd6cf8` |
 | Static IR drop at most 3% per rail | not run | open |
