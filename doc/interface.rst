@@ -54,7 +54,7 @@ Ports
      - out
      - 17
      - clk, ring_clk
-     - Scan chain outputs, 0 in the RTL until chains are stitched
+     - Scan chain outputs, held at 0 while `scan_en` is 0. The RTL ties them low, and the flow gates each stitched chain's output with `scan_en`
    * - `hdr_in_valid`
      - in
      - 1
