@@ -31,3 +31,5 @@ Three survivors remain. Each is argued below to change no output, but the sign-o
      - A header arriving before the status word of a command being taken then also writes its word into the buffer slot of the abandoned command. The new header restarts the count, and the next command that is taken overwrites every slot it uses before it is handed over, so the stale slot never reaches the core. The bench's abandoned-command and gap cases pass with this change applied by hand.
 
 Not run here: coverage (it passed at 100% of lines and 99.1% of branches in a run outside CI before the exclusion of the reset synchronizer's `test_mode` arm, which no functional run can reach), and gate-level simulation, which needs the final netlist.
+
+`signoff run --only size` on the synthesized netlist of the same commit passes: 36,169 cells (`synth_cells`), 34,203 of them counted against the 96,000 that the limits allow, since buffers and ties are left out.
