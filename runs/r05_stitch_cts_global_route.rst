@@ -44,7 +44,11 @@ Clock tree
      - +25 to +114 ps
      - +12 to +84 ps
 
-The port registers miss the 30 ps target, so `make cts` fails its own check, and sign-off's `clocks` check will fail with it. The S1 and S11 registers sit behind the clock gates of their stages, and the gated branches are balanced against the free ones only coarsely. The SRAM clock pins hang on buffers fed from the level above a leaf, since hanging them straight on a leaf gave 560 ps of slew. They still arrive late.
+The port registers miss the 30 ps target, so `make cts` fails its own check, and sign-off's `clocks` check will fail with it. A later run of the committed `flow/cts.tcl` end to end, at 8 threads from the same stitched database, gave the same tree and slack figures, repaired shift hold from -39.7 to +9.6 ps with 850 cells, and then stopped as it must::
+
+   Error: cts.tcl, 298 port registers lie beyond 30 ps of the mean arrival at ss ff
+
+So the flow holds no `4_cts.odb` from the committed script. The global route figures below come from the database of the resumed run. The S1 and S11 registers sit behind the clock gates of their stages, and the gated branches are balanced against the free ones only coarsely. The SRAM clock pins hang on buffers fed from the level above a leaf, since hanging them straight on a leaf gave 560 ps of slew. They still arrive late.
 
 The stage added 7,627 cells: 802 tree buffers, 41 delay buffers and 605 dummy loads from the tree builder, 26 branch and SRAM clock buffers, setup repair (126 buffers, 53 clones, 41 removed), 5,613 hold buffers in `func` and 387 in `shift`. The hold buffers come mostly from the scan inputs of the SDFH flops, which OpenSTA times in `func` too: ordering the chains by location gave 4,600 scan-input endpoints at -100 ps, and ordering them by clock gate 3,053 at -98 ps. The cause is not yet found.
 
@@ -78,6 +82,5 @@ The worst setup path after global route runs from `u_program1` to `key_s3`, whic
 Next
 ----
 
-* Run `make cts` end to end with the fixed script.
 * Bring the port registers within 30 ps and the SRAM clock pins near the mean arrival, and find why the scan inputs need so many hold buffers. Together they decide whether the design comes back towards 48,000 cells.
 * Repair timing at global route, then route in detail (about 40 to 60 minutes at 8 threads) and run `make finish`.
