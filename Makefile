@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/mau_stage.toml
 CHECKS := build/checks
 
-.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift doc-images signoff
+.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift doc-images signoff power-sources check-power-sources
 
 # Bench, design rules, coverage and mutants on the RTL
 function:
@@ -73,7 +73,8 @@ four-state: $(FLOW_BUILD)/1_synth.v $(LVT_MODELS)
 	@grep -q "^four-state: PASS" $(FOUR_STATE)/netlist.log
 	@echo "four-state: passed on the RTL and the synthesized netlist"
 
-# The four-state check must fail on a ring node whose ring_out_first has no reset
+# The four-state check must fail on a ring node whose ring_out_first has no
+# reset and holds between words
 four-state-faults:
 	@mkdir -p $(FOUR_STATE)
 	@test -n "$(filter rtl/mau_ring_node.sv,$(DESIGN_RTL))" || { echo "four-state-faults: rtl/mau_ring_node.sv is not listed in design.json"; exit 1; }
@@ -84,12 +85,17 @@ four-state-faults:
 	@grep -m 1 "ring_out_first is x" $(FOUR_STATE)/fault.log
 	@echo "four-state-faults: the check failed on the planted fault, as it must"
 
+include tests/ring_chain.mk
+
 # Shift a pattern through every chain of the stitched netlist. The chain
 # lengths and polarities are traced from the netlist itself.
 SCAN_SHIFT := $(CHECKS)/scan_shift
 SCAN_CHAINS := --chains 17 --max-length 600 --domain clk:0-15 --domain ring_clk:16
 
-scan-shift: $(FLOW_BUILD)/4_1_stitch.odb $(LVT_MODELS)
+# The stitched database by default, the final one in make signoff
+SCAN_DATABASE ?= $(FLOW_BUILD)/4_1_stitch.odb
+
+scan-shift: $(SCAN_DATABASE) $(LVT_MODELS)
 	@mkdir -p $(SCAN_SHIFT)
 	@rm -f $(SCAN_SHIFT)/stitch.v $(SCAN_SHIFT)/scan_chains_pkg.sv
 	@echo "scan-shift: writing the netlist of $<"
@@ -112,6 +118,20 @@ scan-shift-faults: $(FLOW_BUILD)/4_1_stitch.odb
 	@grep "is broken" $(SCAN_SHIFT)/fault.log
 	@echo "scan-shift-faults: the check failed on the planted fault, as it must"
 
+# Sign-off's IR sources, where the chip's M8 straps cross the M7 pins of the
+# floorplan's grid. The generated file is committed.
+POWER_SOURCES := signoff/mau_stage.power.toml
+
+power-sources: $(FLOW_BUILD)/2_floorplan.odb
+	SOURCES_DATABASE=$< SOURCES_FILE=$(POWER_SOURCES) openroad -no_init -no_splash -exit -log $(CHECKS)/power_sources.log scripts/power_sources.tcl
+
+# The committed sources must be those of the database that sign-off reads
+check-power-sources: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(CHECKS)
+	SOURCES_DATABASE=$< SOURCES_FILE=$(CHECKS)/power.toml openroad -no_init -no_splash -exit -log $(CHECKS)/power_sources_check.log scripts/power_sources.tcl
+	@cmp -s $(CHECKS)/power.toml $(POWER_SOURCES) || { echo "check-power-sources: $(POWER_SOURCES) differs from the final database's grid, run make power-sources"; exit 1; }
+	@echo "check-power-sources: the committed sources match the final grid"
+
 # Small layout picture for the README
 doc-images: $(FLOW_BUILD)/3_place.odb
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
@@ -123,8 +143,10 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	@rm -f $(CHECKS)/signoff_own.txt
 	-signoff run $(SIGNOFF_CONFIG) --out $(CHECKS)/signoff | tee $(CHECKS)/signoff.txt
 	-@$(MAKE) --no-print-directory four-state > $(CHECKS)/four_state.txt 2>&1 && echo "four-state pass" >> $(CHECKS)/signoff_own.txt || echo "four-state FAIL" >> $(CHECKS)/signoff_own.txt
-	-@$(MAKE) --no-print-directory scan-shift > $(CHECKS)/scan_shift.txt 2>&1 && echo "scan-shift pass" >> $(CHECKS)/signoff_own.txt || echo "scan-shift FAIL" >> $(CHECKS)/signoff_own.txt
+	-@$(MAKE) --no-print-directory ring-chain > $(CHECKS)/ring_chain.txt 2>&1 && echo "ring-chain pass" >> $(CHECKS)/signoff_own.txt || echo "ring-chain FAIL" >> $(CHECKS)/signoff_own.txt
+	-@$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb > $(CHECKS)/scan_shift.txt 2>&1 && echo "scan-shift pass" >> $(CHECKS)/signoff_own.txt || echo "scan-shift FAIL" >> $(CHECKS)/signoff_own.txt
 	-@CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -log $(CHECKS)/floorplan_final.log scripts/check_floorplan.tcl > /dev/null 2>&1 && echo "check-floorplan pass" >> $(CHECKS)/signoff_own.txt || echo "check-floorplan FAIL" >> $(CHECKS)/signoff_own.txt
+	-@$(MAKE) --no-print-directory check-power-sources > $(CHECKS)/power_sources.txt 2>&1 && echo "check-power-sources pass" >> $(CHECKS)/signoff_own.txt || echo "check-power-sources FAIL" >> $(CHECKS)/signoff_own.txt
 	@cat $(CHECKS)/signoff_own.txt
 	@verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff.txt | tail -1); \
 	if [ -z "$$verdict" ]; then verdict="SIGNOFF ERROR (no verdict printed)"; fi; \
@@ -133,5 +155,5 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$own" = "own scripts pass" ]
 
 # The test command
-ci: function prove-shift four-state four-state-faults early check-floorplan check-floorplan-faults
-	@echo "ci: 7 passed, 0 failed"
+ci: function prove-shift four-state four-state-faults ring-chain ring-chain-faults early check-floorplan check-floorplan-faults
+	@echo "ci: 9 passed, 0 failed"

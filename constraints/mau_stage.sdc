@@ -87,23 +87,28 @@ set_input_delay {*}$core -min 0 [get_ports {rst_n test_mode scan_en}]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
-# Both resets assert asynchronously and are released through two-flop
-# synchronizers, so their paths into the synchronizers' asynchronous pins
-# need only a bound on the wire, one core period beyond the port budget
-set reset_bound [expr {4000 + $core_period}]
-set reset_pins [all_registers -async_pins]
-# Asynchronous reset assertion, bounded rather than timed to either clock
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_pins
-# Asynchronous reset assertion, released through the synchronizers, so no removal check
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_pins
+# In functional mode each reset reaches only the first flop of its plain
+# two-flop synchronizer, as an asynchronous input, so the path is bounded
+# rather than timed to either clock. The bound is one core period beyond the
+# port budget. In the test modes test_mode bypasses the synchronizers and the
+# resets are timed as ordinary inputs.
+if {$mode eq "func"} {
+  set reset_bound [expr {4000 + $core_period}]
+  set reset_first [get_pins {u_core_reset_sync/first*/D u_ring_reset_sync/first*/D}]
+  # Asynchronous reset into its synchronizer, bounded rather than timed to either clock
+  set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_first
+  # Asynchronous reset into its synchronizer, so no hold check
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_first
+}
 
 # Clock crossings
-# The request, acknowledge and core reset cross through two-flop synchronizers,
-# and the command buffer is held while the synchronized request is seen, so
-# each crossing needs only a bound of one core period
-# Ring to core: command buffer and request, bounded to one core period
+# The request and its acknowledge, and the flush and its echo, cross through
+# two-flop synchronizers, and the command buffer is held while the
+# synchronized request is seen, so each crossing needs only a bound of one
+# core period
+# Ring to core: command buffer, request and flush echo, bounded to one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Core to ring: acknowledge into its synchronizer, bounded to one core period
+# Core to ring: acknowledge and flush into their synchronizers, bounded to one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core: synchronized or held data, so no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -123,5 +123,30 @@ Later findings
    * - 20
      - With the handshake of the plan, a ring reset alone while the core is still writing a command clears the request. The node then takes a new command, and the core's late acknowledge of the old one is read as the new one's, so the new command is marked taken and never written.
      - serious
-     - The request flop is cleared only when both resets are active together, and the handshake keeps running through a ring reset alone.
+     - A ring reset alone keeps the request, and the handshake keeps running through it. Only the core's flush after a core reset drops the request (finding 23).
      - bench `test=ring_reset` (a write handed to the core lands through a ring reset)
+   * - 21
+     - Every stage forwards every word, and the plan lowered the hop count only at stages that do not take the command. A stage that takes a command with hop 0, or refuses it while busy, forwards the header with hop 0, so the next stage takes the command too and overwrites its own table. A bench with one stage cannot show it.
+     - serious
+     - Every stage forwards every header with hop lowered by one modulo 128, whether it takes the command or not, so a command with hop 0 leaves its target with hop 127.
+     - `make ring-chain` (two stages chained on the ring, with commands for each and a busy target), which fails on a ring node that keeps hop 0 (`make ring-chain-faults`)
+   * - 22
+     - In the ECO rule a table whose gateway is false and whose skip bit is set counts as skipped even when it is not enabled. A dependent of a table on a branch that was not taken then takes the enable of its grandparent and runs.
+     - serious
+     - Only an enabled table is skipped, so the dependents of a table that is not enabled stay disabled. The rule is in the interface's ECO section.
+     - ECO bench, with that case (ECO revision, not yet written)
+   * - 23
+     - A core reset of four cycles lasts half a ring cycle, so the ring node's synchronizer can miss it and keep a taken command's request high. After release the core either writes the stale command into a cleared program, or waits for a new request edge and the node stays busy for good.
+     - serious
+     - A core reset raises a flush that stays up until the ring node has seen it, dropped its request and echoed it back. The core serves no request until then, and the taken command is discarded. The controller resends the commands sent since the last no-op that returned taken.
+     - bench `test=core_reset` (a four-cycle reset with a taken, unwritten program write, and one during a clear, each followed by a no-op and a write)
+   * - 24
+     - After a ring reset alone, the plan cleared the node's request and busy state while a clear was still running in the core. A no-op was then taken and ended the update phase with rows still random, or a new write was taken and the clear's acknowledge ended its handshake, so the write was lost.
+     - serious
+     - A ring reset keeps the request, and the buffer stays busy until the core's acknowledge has come and gone (finding 20). No command or no-op is taken until the running command is written.
+     - bench `test=ring_reset` (a ring reset 1 us into a clear, then a no-op and a match write)
+   * - 25
+     - The reset was asserted asynchronously into flops that take it on their D side. A reset falling just before the edge that launches a write can reach the address flops and not the write enable, so row 0 is written with another row's entry, and `hdr_out_valid` can go metastable. RTL simulation resets every flop together and cannot show it.
+     - serious
+     - Each reset passes a plain two-flop synchronizer for assertion as well as release, and the logic behind it is reset from the third edge. No flop has an asynchronous reset.
+     - sign-off `crossings` (each reset as a synchronizer), bench `test=core_reset` (a reset just before a write strobe, row 0 read back), `make four-state` (outputs known from the third edge in reset)

@@ -200,7 +200,7 @@ Taking a command
 A stage takes a command when all of these hold.
 
 * The header arrives with hop 0 while the ring node is out of reset.
-* The core is out of reset, as the ring node sees it through its synchronizer, both at the header and at the status word.
+* The core has no flush pending, as the ring node sees it through its synchronizer, both at the header and at the status word (see `Resets`_).
 * The command buffer is free at the header and at the status word. It is free when no earlier command is waiting for the core or being written.
 * Every data word and the status word arrive with `ring_in_first` low and no ring reset in between.
 
@@ -418,7 +418,7 @@ With a valid entry, the tables resolve as follows.
 ECO revision: gateway skip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the ECO revision, a table t whose `gateway_skip` bit is set and whose gateway is false is skipped. Its dependents then take the enable, at the same level, of t's own predecessor, or for a root t the entry's own enable, whatever their condition. A skipped table applies no action. With `gateway_skip` at 0 the ECO revision behaves exactly as the base.
+In the ECO revision, a table t is skipped when it is enabled, its `gateway_skip` bit is set and its gateway is false. Its dependents then take the enable, at the same level, of t's own predecessor, or for a root t the entry's own enable, whatever their condition. A skipped table applies no action. A table that is not enabled is never skipped, so the dependents of a table on a branch that was not taken stay disabled. With `gateway_skip` at 0 the ECO revision behaves exactly as the base.
 
 Writes and idle slots
 ---------------------
@@ -470,7 +470,9 @@ Where requests meet
    * - A command for a busy stage
      - Not taken. It returns with the taken bit clear and must be sent again
    * - A command during a core reset
-     - Not taken. A command taken before the reset began is written after the reset ends
+     - Not taken, from the time the ring node sees the core's flush until the flush ends
+   * - A command taken but not yet written when a core reset begins
+     - Discarded, although its status word may have returned taken. It is never written after the reset
    * - A command during a ring reset
      - Words in reset are dropped and not forwarded. A partly received command is neither taken nor written. A command handed to the core before the reset is written
    * - Two commands to this stage back to back
@@ -479,28 +481,32 @@ Where requests meet
      - Taken only once the write has been done
    * - A command whose hop count is not 0 on arrival
      - Never taken, forwarded with hop lowered by one
+   * - A command with hop 0 at this stage, seen by the stages after it
+     - This stage forwards the header with hop 127, whether it takes the command or not, so no later stage takes it
+   * - A command or no-op after a ring reset while a clear runs
+     - Not taken until the clear has been written and its handshake has completed
 
 Resets
 ------
 
-Each domain has its own reset. A reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. `test_mode` bypasses both synchronizers.
+Each domain has its own reset. A reset is synchronized in its own domain by two plain flops, for assertion as well as release, and the logic behind it is reset for as long as the synchronized reset is low. A reset must be held for at least four cycles of its clock. `test_mode` bypasses both synchronizers.
 
 Core reset (`rst_n` low):
 
-* From the first rising edge of `clk` in reset, `hdr_out_valid` is 0 and stays 0 until the first vector accepted after release reaches the output. Vectors in flight are lost.
+* If `rst_n` is first sampled low at rising edge n of `clk`, the core is in reset from edge n+2. From edge n+2, `hdr_out_valid` is 0 and stays 0 until the first vector accepted after release reaches the output. Vectors in flight are lost, and vectors sampled at edges n and n+1 may be lost too.
 * The 64 program-valid flops and `gateway_skip` clear. Every entry-table ID then passes vectors unchanged until the controller writes its program again. SRAM contents are kept.
-* A write in progress is abandoned and done again from the command buffer after release. A command can therefore be written twice, which leaves the same contents.
+* A write in progress is abandoned. A command that the ring node has taken but the core has not finished writing is discarded, even if its status word has already returned taken. A clear that is cut short leaves the rows it has not reached as they were.
 * Release takes two cycles. If `rst_n` is first sampled high at rising edge n, vectors sampled at edges n and n+1 are ignored and the first vector accepted is the one sampled at edge n+2.
-* The ring node keeps forwarding words, and takes no command while it sees the core in reset. It sees a reset that lasts at least two `ring_clk` cycles. A shorter one may pass unseen, and a command taken across it is written after release.
+* The core raises a flush when its reset begins and keeps it up after release until the ring node, through a synchronizer, has seen it and has dropped any command it holds. While the ring node sees the flush it keeps forwarding words and takes no command. Because the flush ends only after the node has echoed it, even a reset shorter than one `ring_clk` cycle is seen. The node sees the flush two to three `ring_clk` cycles after the core's reset begins, and a command taken before then is discarded as above.
+
+After a core reset the controller must resend every command to this stage that it sent after the last no-op that returned taken before the reset.
 
 Ring reset (`ring_rst_n` low):
 
-* `ring_out_valid` is 0 from the first rising edge of `ring_clk` in reset. Words presented during reset are dropped.
+* If `ring_rst_n` is first sampled low at rising edge n of `ring_clk`, the ring node is in reset from edge n+2. From edge n+2, `ring_out_valid` is 0, and words presented during reset are dropped.
 * A partly received command is dropped and never returns taken. After release the node forwards every word, and ignores words for framing until the next header.
-* A command already handed to the core is written, and the handshake with the core completes.
+* A command already handed to the core is written, and the handshake with the core completes. Until it has, the command buffer is busy, so no command and no no-op is taken after release.
 * If `ring_rst_n` is first sampled high at rising edge n of `ring_clk`, the first word accepted is the one sampled at edge n+2.
-
-If both resets are asserted together, a command waiting for the core is dropped, and a command being written at that moment, such as a clear, stays partly written.
 
 Modes
 -----

@@ -124,16 +124,16 @@ Clocking
      - 10 ns
      - Ring node and command buffer
 
-The clocks are asynchronous. Four signals cross between them, each through a two-flop synchronizer: the command request, its acknowledge, and the core reset into the ring domain (a reset synchronizer). The command buffer, its target and its address cross as held data qualified by the synchronized request. Every crossing path is bounded by a maximum delay and has no hold check.
+The clocks are asynchronous. Four signals cross between them, each through a two-flop synchronizer: the command request and its acknowledge, and the core's flush and its echo from the ring node. The command buffer, its target and its address cross as held data qualified by the synchronized request. Every crossing path is bounded by a maximum delay and has no hold check.
 
 The clock enters at the middle of the north edge. The tree balances the S1 and S11 port registers to within 30 ps of the mean arrival, and the SRAM clock pins hang on the register tree rather than on a tree of their own.
 
 Resets
 ------
 
-`rst_n` resets the core and `ring_rst_n` the ring node. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. The synchronizer flops are the only flops with an asynchronous reset. Every other flop uses a synchronous reset from the synchronized signal, because no ASAP7 scan flop has an asynchronous reset. Only control state is reset: valid bits, table IDs, state machines, the program-valid flags and the ring framing. Wide data registers are not.
+`rst_n` resets the core and `ring_rst_n` the ring node. Each passes through a two-flop synchronizer in its own domain, for assertion as well as release, and no flop has an asynchronous reset. Every flop that is reset takes the synchronized signal on its D side, because no ASAP7 scan flop has an asynchronous reset. An asynchronous assertion would reach those flops in the middle of a cycle, and some of them a cycle before others, which could write an SRAM row with a reset address or leave `hdr_out_valid` metastable. Only control state is reset: valid bits, table IDs, state machines, the program-valid flags and the ring framing. Wide data registers are not.
 
-The behaviour of each reset alone is given in :doc:`interface`, "Resets". The command request flop is cleared only when both resets are active together, so that a command already handed to the core finishes its handshake through a ring reset.
+The behaviour of each reset alone is given in :doc:`interface`, "Resets". A ring reset keeps the command request, so that a command already handed to the core finishes its handshake. A core reset raises the core's flush (`command_flush`), which the ring node synchronizes. The node drops its request and echoes the flush (`flush_seen`), and the core ends the flush once it sees the echo with the request low. The core serves no request while the flush is up. A stale command is therefore never written after a core reset, and a core reset shorter than a `ring_clk` cycle is still seen by the ring node.
 
 Test modes
 ----------

@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 
 # Swap every plain flop for its scan twin, keeping QN. The twin has more
 # pins, so it is a new instance under the old name. The reset synchronizers'
-# flops have an asynchronous reset and no twin, so they stay.
+# flops stay plain, because test_mode bypasses them and no chain may hold them.
 set scan_enable [$block findNet scan_en]
 set ground [$block findNet VSS]
 set swapped 0
 foreach inst [$block getInsts] {
+  if {[regexp $scan_unchained [$inst getName]]} {
+    continue
+  }
   set master_name [[$inst getMaster] getName]
   foreach {plain twin} $scan_twins {
     if {![string match ${plain}_* $master_name]} {
@@ -40,7 +43,7 @@ global_connect
 # Check that no plain flop is left outside the reset synchronizers
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DH|DL)} $name] && ![regexp {^u_[a-z_]*reset_sync/} [$inst getName]]} {
+  if {[regexp {^(DFF|DH|DL)} $name] && ![regexp $scan_unchained [$inst getName]]} {
     error "flop [$inst getName] ($name) has no scan twin"
   }
 }

@@ -9,15 +9,12 @@ module mau_reset_sync (
   logic first;
   logic second;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first <= 1'b0;
-      second <= 1'b0;
-    end else begin
-      first <= 1'b1;
-      second <= first;
-    end
+  // Synchronize assertion as well as release
+  // The flops behind it take the reset on their D side, so an asynchronous
+  // assertion could reach some of them a cycle before others.
+  always_ff @(posedge clk) begin
+    first <= rst_n;
+    second <= first;
   end
 
   assign rst_sync_n = test_mode ? rst_n : second;

@@ -4,7 +4,8 @@ module mau_ring_node
 (
   input  logic                            ring_clk,
   input  logic                            ring_rst_n,
-  input  logic                            core_rst_n,
+  input  logic                            command_flush,
+  output logic                            flush_seen,
   input  logic                            scan_en,
 
   input  logic                            ring_in_valid,
@@ -58,6 +59,20 @@ module mau_ring_node
 
   assign buffer_free = !command_request && !acknowledge_sync;
 
+  // Synchronize the core's flush after its reset
+  logic flush_sync;
+
+  mau_sync u_flush_sync (
+    .clk(ring_clk),
+    .d  (command_flush),
+    .q  (flush_sync)
+  );
+
+  // Echo the flush in the cycle that drops the request
+  always_ff @(posedge ring_clk) begin
+    flush_seen <= flush_sync;
+  end
+
   // Classify the word
   logic       receiving;
   logic       taking;
@@ -73,8 +88,8 @@ module mau_ring_node
   assign header_word = word_accept && ring_in_first;
   assign data_word = word_accept && !ring_in_first && receiving && words_left != 5'd0;
   assign status_word = word_accept && !ring_in_first && receiving && words_left == 5'd0;
-  assign header_take = header_word && word_hop == '0 && core_rst_n && buffer_free && word_target <= TARGET_CLEAR;
-  assign status_take = status_word && taking && core_rst_n && buffer_free;
+  assign header_take = header_word && word_hop == '0 && !flush_sync && buffer_free && word_target <= TARGET_CLEAR;
+  assign status_take = status_word && taking && !flush_sync && buffer_free;
   assign buffer_write = data_word && taking;
 
   // Track the command in progress
@@ -170,9 +185,10 @@ module mau_ring_node
 
   // Hand the command to the core
   // A ring reset alone keeps the request, so that a command already handed
-  // over completes its handshake. Only both resets together drop it.
+  // over completes its handshake. A core reset discards the command, and the
+  // core's flush drops the request.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n && !core_rst_n) begin
+    if (flush_sync) begin
       command_request <= 1'b0;
     end else if (status_take && command_target != TARGET_NOOP) begin
       command_request <= 1'b1;

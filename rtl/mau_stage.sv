@@ -29,7 +29,6 @@ module mau_stage
   // Resets
   logic core_rst_n;
   logic ring_side_rst_n;
-  logic ring_core_rst_n;
 
   mau_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -45,17 +44,11 @@ module mau_stage
     .rst_sync_n(ring_side_rst_n)
   );
 
-  // Core reset as the ring node sees it
-  mau_reset_sync u_ring_core_reset_sync (
-    .clk       (ring_clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_sync_n(ring_core_rst_n)
-  );
-
   // Ring node and command buffer
   logic                            command_request;
   logic                            command_acknowledge;
+  logic                            command_flush;
+  logic                            flush_seen;
   logic [3:0]                      command_target;
   logic [COMMAND_ADDRESS_BITS-1:0] command_address;
   logic [PROGRAM_BITS-1:0]         command_data;
@@ -63,7 +56,8 @@ module mau_stage
   mau_ring_node u_ring_node (
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_side_rst_n),
-    .core_rst_n         (ring_core_rst_n),
+    .command_flush      (command_flush),
+    .flush_seen         (flush_seen),
     .scan_en            (scan_en),
     .ring_in_valid      (ring_in_valid),
     .ring_in_first      (ring_in_first),
@@ -94,6 +88,8 @@ module mau_stage
     .scan_en            (scan_en),
     .command_request    (command_request),
     .command_acknowledge(command_acknowledge),
+    .flush_seen         (flush_seen),
+    .command_flush      (command_flush),
     .command_target     (command_target),
     .command_address    (command_address),
     .command_data       (command_data),

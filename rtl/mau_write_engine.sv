@@ -8,6 +8,8 @@ module mau_write_engine
 
   input  logic                            command_request,
   output logic                            command_acknowledge,
+  input  logic                            flush_seen,
+  output logic                            command_flush,
   input  logic [3:0]                      command_target,
   input  logic [COMMAND_ADDRESS_BITS-1:0] command_address,
   input  logic [PROGRAM_BITS-1:0]         command_data,
@@ -41,6 +43,26 @@ module mau_write_engine
     .q  (request_sync)
   );
 
+  // Flush the command taken before a reset
+  // The ring node may have taken a command that the core never wrote. The
+  // flush stays up until the node has dropped its request, so that the
+  // stale request is never served and a new one is never missed.
+  logic flush_seen_sync;
+
+  mau_sync u_flush_seen_sync (
+    .clk(clk),
+    .d  (flush_seen),
+    .q  (flush_seen_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_flush <= 1'b1;
+    end else if (flush_seen_sync && !request_sync) begin
+      command_flush <= 1'b0;
+    end
+  end
+
   // Load the command
   logic load;
   logic clearing;
@@ -51,7 +73,7 @@ module mau_write_engine
   logic kind_register;
   logic kind_clear;
 
-  assign load = rst_n && state == STATE_IDLE && request_sync && !command_acknowledge;
+  assign load = rst_n && !command_flush && state == STATE_IDLE && request_sync && !command_acknowledge;
   assign clearing = command_target == TARGET_CLEAR;
 
   mau_clock_gate u_data_gate (
@@ -155,25 +177,11 @@ module mau_write_engine
     end
   end
 
-  // Note a request that fell before the command was done
-  // After a core reset during the acknowledge phase the engine can repeat a
-  // command whose request is already falling. That repeat must not
-  // acknowledge the next request, so it ends without an acknowledge.
-  logic withdrawn;
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      withdrawn <= 1'b0;
-    end else if (!request_sync) begin
-      withdrawn <= 1'b1;
-    end
-  end
-
   // Acknowledge until the request falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_acknowledge <= 1'b0;
-    end else if (command_done && request_sync && !withdrawn) begin
+    end else if (command_done) begin
       command_acknowledge <= 1'b1;
     end else if (!request_sync) begin
       command_acknowledge <= 1'b0;

@@ -1,5 +1,5 @@
 # Hauerite-MAU stage sign-off
-include = "signoff/mau_stage.limits.toml"
+include = ["signoff/mau_stage.limits.toml", "signoff/mau_stage.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -45,3 +45,20 @@ reason = "scan flops are swapped in and stitched after the floorplan, so the syn
 module = "mau_reset_sync"
 text = ["assign rst_sync_n = test_mode ? rst_n : second;"]
 reason = "the bypass arm serves the test modes alone, and every bench run holds test_mode at 0 as functional mode requires; the scan shift simulation that drives test_mode high runs on the netlist, not on the RTL"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is an asynchronous input in functional mode, sampled for assertion and release by a plain two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.command_request", "u_write_engine.command_acknowledge", "u_write_engine.command_flush", "u_ring_node.flush_seen"]
+reason = "four-phase handshakes between the ring node and the write engine: the request and its acknowledge, and the core's flush after a reset and its echo. Each is a level that holds until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.command_data", "u_ring_node.command_address", "u_ring_node.command_target"]
+reason = "the command buffer, target and address hold from the request's rise until its acknowledge, and the write engine loads them through a clock gate whose enable follows from the synchronized request"

@@ -77,10 +77,12 @@ package mau_bench_pkg;
     logic [RING_BITS-1:0] status;
     bit resolved;
     bit taken;
+    bit discarded;
     int write_count;
     longint header_edge;
     longint status_edge;
     realtime status_time;
+    longint status_idle;
 
     function new(string name, logic [3:0] target, logic [20:0] address, logic [PROGRAM_BITS-1:0] payload);
       this.name = name;
@@ -92,10 +94,12 @@ package mau_bench_pkg;
       status = '0;
       resolved = 0;
       taken = 0;
+      discarded = 0;
       write_count = 0;
       header_edge = -1;
       status_edge = -1;
       status_time = 0;
+      status_idle = 0;
     endfunction
 
     // Fresh copy for a resend
@@ -1097,13 +1101,22 @@ package mau_bench_pkg;
       end
     endfunction
 
-    function bit program_pending();
-      foreach (pending[i]) begin
-        if (pending[i].kind == WRITE_PROGRAM) begin
-          return 1;
+    // Mark what a write may or may not have changed as unknown
+    function void forget(mau_write update);
+      case (update.kind)
+        WRITE_PROGRAM: program_written[update.index] = 0;
+        WRITE_MATCH: match_written[update.unit][update.way][update.index] = 0;
+        WRITE_ACTION: action_written[update.unit][update.index] = 0;
+        WRITE_CLEAR_ROW: begin
+          for (int u = 0; u < UNITS; u++) begin
+            for (int w = 0; w < WAYS; w++) begin
+              match_written[u][w][update.index] = 0;
+            end
+          end
         end
-      end
-      return 0;
+        default: begin
+        end
+      endcase
     endfunction
   endclass
 
@@ -1112,6 +1125,7 @@ package mau_bench_pkg;
     EVENT_IDLE,
     EVENT_HANDOVER,
     EVENT_BOUND,
+    EVENT_PIN,
     EVENT_RESET
   } event_kind_t;
 
@@ -1127,6 +1141,7 @@ package mau_bench_pkg;
     header_t out_data;
     ring_command command;
     int required;
+    string reason;
 
     function new(event_kind_t kind, longint edge_number);
       this.kind = kind;
@@ -1139,6 +1154,7 @@ package mau_bench_pkg;
       out_data = '0;
       command = null;
       required = 0;
+      reason = "";
     endfunction
   endclass
 
@@ -1155,6 +1171,8 @@ package mau_bench_pkg;
     longint vectors_deciding;
     longint seen [string];
     int reported;
+    int reset_unknown;
+    int reset_dropped;
 
     function new();
       history = new();
@@ -1164,6 +1182,8 @@ package mau_bench_pkg;
       vectors_changed = 0;
       vectors_deciding = 0;
       reported = 0;
+      reset_unknown = 0;
+      reset_dropped = 0;
     endfunction
 
     function int last_state();
@@ -1276,6 +1296,33 @@ package mau_bench_pkg;
       feasible = kept;
     endfunction
 
+    // Settle the write order at a core reset. Writes that every feasible
+    // state holds are kept, writes that only some hold may or may not have
+    // landed and their rows become unknown, and the rest are dropped, since
+    // a core reset discards a command that was not yet written. The state
+    // count still advances past all of them to stay in step with the
+    // handed writes.
+    function void settle_reset();
+      int low = feasible[0];
+      int high = feasible[feasible.size() - 1];
+      mau_write undecided [$];
+      history.commit(low - base_index);
+      base_index = low;
+      reset_unknown = high - low;
+      reset_dropped = history.pending.size() - reset_unknown;
+      for (int i = 0; i < reset_unknown; i++) begin
+        undecided.push_back(history.pending[i]);
+      end
+      base_index += history.pending.size();
+      history.pending.delete();
+      feasible.delete();
+      feasible.push_back(base_index);
+      history.reset_core();
+      foreach (undecided[i]) begin
+        history.forget(undecided[i]);
+      end
+    endfunction
+
     // Table rules the vectors reached
     function void tally(mau_result outcome);
       if (!outcome.program_used) begin
@@ -1356,7 +1403,7 @@ package mau_bench_pkg;
             if (!item.command.resolved) begin
               return;
             end
-            if (item.command.taken) begin
+            if (item.command.taken && !item.command.discarded) begin
               item.command.writes(updates);
               foreach (updates[i]) begin
                 history.pending.push_back(updates[i]);
@@ -1371,11 +1418,11 @@ package mau_bench_pkg;
               restrict_from(item.required, $sformatf("%s taken", item.command.describe()));
             end
           end
+          EVENT_PIN: begin
+            restrict_from(item.required, item.reason);
+          end
           EVENT_RESET: begin
-            if (history.program_pending()) begin
-              report_error("bench: a program write may straddle the core reset");
-            end
-            history.reset_core();
+            settle_reset();
           end
         endcase
         void'(events.pop_front());

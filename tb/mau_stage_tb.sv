@@ -9,6 +9,7 @@ module mau_stage_tb;
   localparam int LATENCY = 11;
   localparam realtime RING_PERIOD = 8.0ns;
   localparam realtime RING_PHASE = 0.37ns;
+  localparam realtime FLUSH_WINDOW = 3 * RING_PERIOD;
 
   typedef enum int {
     ROLE_IDLE,
@@ -120,9 +121,18 @@ module mau_stage_tb;
   longint clk_edge;
   check_event in_flight [$];
   bit header_checks;
+  logic [1:0] core_sync;
   bit core_in_reset;
-  int core_release_edges;
+  realtime core_reset_start;
+  realtime core_reset_end;
   realtime core_release_time;
+  longint core_release_edge;
+  longint core_accept_edge;
+  bit first_access_out;
+  longint idle_slots;
+  int watch_entry;
+  int watch_unchanged;
+  int watch_changed;
   bit table_zero_expected;
   bit hold_known;
   logic [TABLE_ID_BITS-1:0] last_out_table;
@@ -134,6 +144,8 @@ module mau_stage_tb;
   int idle_percent;
   int idle_period;
   bit idle_hold;
+  bit idle_once;
+  longint idle_once_edge;
   bit writes_pending;
   int valid_run;
   longint parser_cycle;
@@ -152,8 +164,8 @@ module mau_stage_tb;
   ring_word ring_queue [$];
   ring_word driven;
   bit ring_checks;
+  logic [1:0] ring_sync;
   bit ring_in_reset;
-  int ring_release_edges;
   realtime ring_release_time;
   longint ring_accept_edge;
   bit frame_open;
@@ -179,6 +191,8 @@ module mau_stage_tb;
   int commands_taken;
   int commands_refused;
   int address_noise;
+  ring_command unconfirmed [$];
+  bit core_reset_pending;
 
   // Progress
   function automatic void say(string text);
@@ -221,15 +235,22 @@ module mau_stage_tb;
     in_flight.push_back(item);
   endfunction
 
+  // The core is in reset at an edge when rst_n was sampled low two edges
+  // before, as the two-flop synchronizer delays assertion and release alike
   always @(posedge clk) begin
     check_event item;
+    bit in_reset;
     clk_edge++;
-    if (!rst_n) begin
+    in_reset = !core_sync[1];
+    core_sync = {core_sync[0], rst_n};
+    if (in_reset) begin
       // Vectors in flight are lost, but idle slots they passed still count for writes
       if (!core_in_reset) begin
         core_in_reset = 1;
+        core_reset_start = $realtime;
         hold_known = 0;
-        table_zero_expected = 0;
+        table_zero_expected = 1;
+        first_access_out = 0;
         foreach (in_flight[i]) begin
           if (in_flight[i] != null) begin
             in_flight[i].lost = 1;
@@ -239,20 +260,19 @@ module mau_stage_tb;
         item = new(EVENT_RESET, clk_edge);
         scoreboard.add(item);
       end
-      core_release_edges = 0;
-      advance_line(null);
-    end else if (core_in_reset && core_release_edges < 2) begin
-      core_release_edges++;
-      if (core_release_edges == 1) begin
-        table_zero_expected = 1;
-        hold_known = 0;
-      end
       advance_line(null);
     end else begin
-      core_in_reset = 0;
+      if (core_in_reset) begin
+        core_in_reset = 0;
+        core_reset_end = $realtime;
+        core_accept_edge = clk_edge;
+      end
       item = new(hdr_in_valid ? EVENT_VECTOR : EVENT_IDLE, clk_edge);
       item.entry = hdr_in_table;
       item.data = hdr_in_data;
+      if (!hdr_in_valid) begin
+        idle_slots++;
+      end
       scoreboard.add(item);
       advance_line(item);
     end
@@ -281,6 +301,16 @@ module mau_stage_tb;
       expected.out_table = hdr_out_table;
       expected.out_data = hdr_out_data;
       expected.captured = 1;
+      if (expected.edge_number == core_accept_edge) begin
+        first_access_out = 1;
+      end
+      if (int'(expected.entry) == watch_entry) begin
+        if (hdr_out_table === expected.entry && hdr_out_data === expected.data) begin
+          watch_unchanged++;
+        end else begin
+          watch_changed++;
+        end
+      end
       last_out_table = hdr_out_table;
       last_out_data = hdr_out_data;
       hold_known = 1;
@@ -325,17 +355,20 @@ module mau_stage_tb;
     parser_cycle++;
     if (inject) begin
       idle = 0;
+    end else if (idle_once) begin
+      idle = 1;
+      idle_once = 0;
+      idle_once_edge = clk_edge + 1;
     end else if (!traffic_on) begin
       idle = 1;
+    end else if (idle_hold) begin
+      idle = 0;
     end else if (idle_period > 0) begin
       idle = (parser_cycle % idle_period) == 0;
     end else begin
       idle = rng.chance(idle_percent);
       if (writes_pending && valid_run >= 15) begin
         idle = 1;
-      end
-      if (idle_hold) begin
-        idle = 0;
       end
     end
     if (idle) begin
@@ -427,6 +460,7 @@ module mau_stage_tb;
       if (frame_command != null) begin
         frame_command.status_edge = ring_edge;
         frame_command.status_time = $realtime;
+        frame_command.status_idle = idle_slots;
         if (frame_eligible && write_count(frame_target) > 0) begin
           item = new(EVENT_HANDOVER, clk_edge);
           item.command = frame_command;
@@ -441,8 +475,10 @@ module mau_stage_tb;
     end
   endfunction
 
+  // The ring reset goes through the same two-flop delay as the core's
   always @(posedge ring_clk) begin
     ring_word word;
+    bit in_reset;
     word = driven;
     ring_edge++;
     expect_valid = 0;
@@ -450,14 +486,12 @@ module mau_stage_tb;
     expect_status = 0;
     expect_may_take = 0;
     expect_command = null;
-    if (!ring_rst_n) begin
+    in_reset = !ring_sync[1];
+    ring_sync = {ring_sync[0], ring_rst_n};
+    if (in_reset) begin
       ring_in_reset = 1;
-      ring_release_edges = 0;
       drop_word(word);
       close_frame();
-    end else if (ring_in_reset && ring_release_edges < 2) begin
-      ring_release_edges++;
-      drop_word(word);
     end else begin
       if (ring_in_reset) begin
         ring_in_reset = 0;
@@ -523,9 +557,30 @@ module mau_stage_tb;
         resolve(expect_command, taken);
         if (taken) begin
           commands_taken++;
-          handed_total += write_count(expect_command.target);
+          note_taken(expect_command);
         end
       end
+    end
+  endfunction
+
+  // A command taken before the node sees the core's flush is discarded.
+  // The node sees it within three ring cycles of the core's reset, and
+  // takes nothing more until the flush ends, after the reset.
+  function automatic void note_taken(ring_command command);
+    realtime since;
+    since = command.status_time - core_reset_start;
+    if (since > 0 && since <= FLUSH_WINDOW) begin
+      command.discarded = 1;
+      say($sformatf("%s taken %0.1f ns into a core reset, so it is discarded", command.describe(), since));
+    end else if (since > FLUSH_WINDOW && (core_in_reset || command.status_time < core_reset_end)) begin
+      fail($sformatf("%s taken %0.1f ns into a core reset, after the node must see the flush", command.describe(),
+                     since));
+    end
+    if (!command.discarded) begin
+      handed_total += write_count(command.target);
+    end
+    if (command.target == TARGET_NOOP && !core_reset_pending) begin
+      unconfirmed.delete();
     end
   endfunction
 
@@ -609,10 +664,24 @@ module mau_stage_tb;
     endcase
   endfunction
 
+  // Log each write to this stage until a no-op confirms it
+  function automatic void note_sent(ring_command template);
+    if (template.hop != 0 || !is_write(template.target)) begin
+      return;
+    end
+    foreach (unconfirmed[i]) begin
+      if (unconfirmed[i] == template) begin
+        return;
+      end
+    end
+    unconfirmed.push_back(template);
+  endfunction
+
   // Send until taken, one command in flight
   task automatic send(ring_command template, output ring_command attempt);
     bit must_take;
     realtime started;
+    note_sent(template);
     must_take = stage_quiet && resets_settled();
     started = $realtime;
     if (write_count(template.target) > 0) begin
@@ -655,6 +724,8 @@ module mau_stage_tb;
     ring_command second_attempt;
     ring_command ignored;
     bit must_take;
+    note_sent(request.first);
+    note_sent(request.second);
     first_attempt = request.first.copy();
     second_attempt = request.second.copy();
     must_take = stage_quiet && resets_settled();
@@ -685,6 +756,7 @@ module mau_stage_tb;
     ring_command write_attempt;
     ring_command passing;
     bit must_take;
+    note_sent(request.first);
     write_attempt = request.first.copy();
     passing = request.second.copy();
     must_take = stage_quiet && resets_settled();
@@ -713,6 +785,7 @@ module mau_stage_tb;
           REQUEST_PAIR: send_pair(request);
           REQUEST_PASSING: send_passing(request);
           default: begin
+            note_sent(request.first);
             request.attempt = request.first.copy();
             queue_command(request.attempt);
             wait_resolved(request.attempt);
@@ -734,6 +807,14 @@ module mau_stage_tb;
     controller_request request;
     request = new(REQUEST_SEND, command, null);
     submit(request);
+  endtask
+
+  // Until taken, and the attempt that was
+  task automatic put_attempt(ring_command command, output ring_command attempt);
+    controller_request request;
+    request = new(REQUEST_SEND, command, null);
+    submit(request);
+    attempt = request.attempt;
   endtask
 
   // Once, whatever comes back
@@ -768,6 +849,27 @@ module mau_stage_tb;
     end
   endtask
 
+  // Resend every write sent since the last no-op taken before the core reset
+  task automatic resend_after_core_reset();
+    ring_command commands [$];
+    commands = unconfirmed;
+    unconfirmed.delete();
+    core_reset_pending = 0;
+    say($sformatf("controller resends the %0d writes not confirmed before the core reset", commands.size()));
+    put_all(commands);
+  endtask
+
+  // A no-op after a core reset must not wait on a discarded command
+  task automatic noop_within(realtime limit);
+    finish_writes();
+    if ($realtime - core_release_time > limit) begin
+      fail($sformatf("no-op returned taken %0.1f ns after the core reset ended, bound %0.1f ns",
+                     $realtime - core_release_time, limit));
+    end else begin
+      say($sformatf("no-op taken %0.1f ns after the core reset ended", $realtime - core_release_time));
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Scenario helpers
 
@@ -791,12 +893,48 @@ module mau_stage_tb;
     end
   endtask
 
+  // Ring reset of whole cycles at a random phase of ring_clk
   task automatic ring_reset(int cycles);
-    @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(RING_PERIOD * (0.05 + 0.9 * real'(rng.below(1000)) / 1000.0));
     ring_rst_n = 1'b0;
-    ring_cycles(cycles);
+    #(RING_PERIOD * cycles);
     ring_rst_n = 1'b1;
     ring_release_time = $realtime;
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_reset_pending = 1;
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    core_release_edge = clk_edge + 1;
+  endtask
+
+  // Core reset of whole cycles at a random phase of clk
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk);
+    #(period_ns * (0.05 + 0.9 * real'(rng.below(1000)) / 1000.0));
+    assert_core_reset();
+    #(period_ns * cycles);
+    release_core_reset();
+  endtask
+
+  // The first vector accepted after release is the one sampled two edges after it
+  task automatic check_first_access();
+    while (clk_edge < core_release_edge + LATENCY + 4) begin
+      @(negedge clk);
+    end
+    if (core_accept_edge != core_release_edge + 2) begin
+      fail($sformatf("bench: first accepted edge %0d, release sampled at %0d", core_accept_edge, core_release_edge));
+    end
+    if (!first_access_out) begin
+      fail($sformatf("the vector at the first accepted edge %0d after the core reset did not leave the stage",
+                     core_accept_edge));
+    end
   endtask
 
   task automatic setup_directed();
@@ -1092,82 +1230,393 @@ module mau_stage_tb;
     finish_writes();
   endtask
 
-  task automatic test_core_reset();
-    ring_command late;
-    ring_command during_reset;
-    realtime reset_end;
-    vector_t probe;
-    setup_directed();
-    directed_traffic('{1, 3, 8, 17, 20, 40});
-    stamp_serial = 1;
-    idle_percent = 5;
-    traffic(300);
-
-    // Shortest reset with vectors flowing
-    say("core reset of four cycles in mid-traffic");
-    @(negedge clk);
-    rst_n = 1'b0;
-    idle_hold = 1;
-    clk_cycles(4);
-    rst_n = 1'b1;
-    core_release_time = $realtime;
+  // Let idle slots through again and check the first vector after release
+  task automatic resume_after_core_reset();
     clk_cycles(4);
     idle_hold = 0;
+    check_first_access();
+    say($sformatf("at the reset %0d writes were discarded and %0d may or may not have landed",
+                  scoreboard.reset_dropped, scoreboard.reset_unknown));
+  endtask
+
+  function automatic key_t value_key(int unit, logic [15:0] value);
+    return (unit == 0) ? {32'h0, 16'h00b0, value} : {32'h0, 16'h00d0, value};
+  endfunction
+
+  // Probe vectors on both units, queued ahead of the generated traffic
+  function automatic void probe_keys(int entry, key_t unit0_key, key_t unit1_key, int count);
+    vector_t v;
+    v.entry = TABLE_ID_BITS'(entry);
+    v.data = directed_data.plain_vector();
+    for (int part = 0; part < 2; part++) begin
+      v.data = set_container(v.data, part, unit0_key[16*part +: 16]);
+      v.data = set_container(v.data, 2 + part, unit1_key[16*part +: 16]);
+    end
+    repeat (count) begin
+      directed.push_back(v);
+    end
+  endfunction
+
+  function automatic void probe(int entry, logic [15:0] unit0_value, logic [15:0] unit1_value, int count);
+    probe_keys(entry, value_key(0, unit0_value), value_key(1, unit1_value), count);
+  endfunction
+
+  function automatic bit row_used(int unit, int way, int row);
+    foreach (directed_data.entries[i]) begin
+      if (directed_data.entries[i].unit == unit && directed_data.entries[i].way == way
+          && int'(hash(directed_data.entries[i].key, way)) == row) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Key value for a row of a way, or with row -1 for any unused row but 0
+  function automatic logic [15:0] value_in_row(int unit, int way, int row, int start);
+    for (int value = start; value < 65536; value++) begin
+      int landed;
+      landed = int'(hash(value_key(unit, 16'(value)), way));
+      if ((row >= 0 && landed == row) || (row < 0 && landed != 0 && !row_used(unit, way, landed))) begin
+        return 16'(value);
+      end
+    end
+    fail("bench: no key value for the row");
+    return 16'(start);
+  endfunction
+
+  function automatic void pin_writes(int required, string reason);
+    check_event item;
+    item = new(EVENT_PIN, clk_edge);
+    item.required = required;
+    item.reason = reason;
+    scoreboard.add(item);
+  endfunction
+
+  // Four-cycle reset with vectors in every cycle around it
+  task automatic reset_mid_traffic();
+    say("core reset of four cycles in mid-traffic, vectors in the first cycles after it");
+    idle_hold = 1;
+    core_reset_pulse(4);
+    resume_after_core_reset();
     clk_cycles(100);
+    resend_after_core_reset();
     say("programs written again");
     reprogram_some();
     clk_cycles(200);
+  endtask
 
-    // A write handed over just before a long reset. Idle slots are held back
-    // from its status word on, so the core cannot have written it yet.
-    say("match write handed over, then a long core reset with a command sent in it");
-    late = entry_command(make_entry(0, 1, directed_data.unit_key(0, 8), 4, 16'h4242, 16'h2424), 1).copy();
-    writes_pending = 1;
-    queue_command(late);
-    while (ring_queue.size() > 1) begin
+  // A status word that reaches the node just after the core's reset begins,
+  // before the node can see the flush
+  task automatic discard_at_reset_start();
+    ring_command attempt;
+    say("match write whose status word reaches the node 1 ns after a core reset begins");
+    idle_hold = 1;
+    clk_cycles(20);
+    attempt = entry_command(make_entry(1, 0, directed_data.unit_key(1, 13), 3, 16'h3131, 16'h1313), 1).copy();
+    note_sent(attempt);
+    stage_quiet = 0;
+    queue_command(attempt);
+    while (ring_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    assert_core_reset();
+    #(period_ns * 4);
+    release_core_reset();
+    wait_resolved(attempt);
+    if (attempt.taken && !attempt.discarded) begin
+      fail($sformatf("bench: %s taken %0.1f ns after the core reset began", attempt.describe(),
+                     attempt.status_time - core_reset_start));
+    end
+    if (attempt.taken) begin
+      say($sformatf("status word %0.1f ns after the reset began, taken", attempt.status_time - core_reset_start));
+    end else begin
+      say($sformatf("status word %0.1f ns after the reset began, not taken", attempt.status_time - core_reset_start));
+    end
+    resume_after_core_reset();
+    noop_within(1us);
+    reprogram_some();
+    say("the match write is not visible until the controller sends it again");
+    probe(17, 16'h0a01, 16'h0c0d, 20);
+    traffic(200);
+    resend_after_core_reset();
+    finish_writes();
+    probe(17, 16'h0a01, 16'h0c0d, 20);
+    traffic(200);
+  endtask
+
+  // A program write held back from every idle slot, then a short reset
+  task automatic discard_program();
+    ring_command attempt;
+    program_row_t row;
+    say("program 44 taken while no idle slot is free, then a core reset of four cycles");
+    row = set_default_next(directed_data.program_row(1), 9);
+    idle_hold = 1;
+    clk_cycles(20);
+    transmit(program_command(44, row), attempt);
+    if (!attempt.taken) begin
+      fail($sformatf("%s with the stage quiet was not taken", attempt.describe()));
+    end
+    stage_quiet = 0;
+    clk_cycles(10 + rng.below(40));
+    core_reset_pulse(4);
+    resume_after_core_reset();
+
+    say("entry 44 passes vectors unchanged, since its program write was discarded");
+    watch_entry = 44;
+    watch_unchanged = 0;
+    watch_changed = 0;
+    repeat (20) begin
+      directed.push_back(vector_t'({6'd44, directed_data.plain_vector()}));
+    end
+    noop_within(1us);
+    clk_cycles(200);
+    if (watch_unchanged < 20 || watch_changed != 0) begin
+      fail($sformatf("entry 44 after the reset: %0d vectors unchanged, %0d rewritten", watch_unchanged,
+                     watch_changed));
+    end
+    reprogram_some();
+
+    say("program 44 lands when the controller sends it again");
+    resend_after_core_reset();
+    finish_writes();
+    watch_unchanged = 0;
+    watch_changed = 0;
+    repeat (20) begin
+      directed.push_back(vector_t'({6'd44, directed_data.plain_vector()}));
+    end
+    clk_cycles(200);
+    if (watch_changed < 20 || watch_unchanged != 0) begin
+      fail($sformatf("entry 44 after its program was sent again: %0d vectors unchanged, %0d rewritten",
+                     watch_unchanged, watch_changed));
+    end
+    watch_entry = -1;
+  endtask
+
+  // A clear cut short by a core reset leaves the rows it has not reached
+  task automatic discard_clear();
+    ring_command attempt;
+    ring_command commands [$];
+    longint first_idle;
+    int rows;
+    int handed_before;
+    int kept;
+    say("clear taken, then a core reset of four cycles after about 64 of its 256 rows");
+    idle_hold = 1;
+    clk_cycles(20);
+    handed_before = handed_total;
+    transmit(clear_command(), attempt);
+    if (!attempt.taken) begin
+      fail($sformatf("%s with the stage quiet was not taken", attempt.describe()));
+    end
+    stage_quiet = 0;
+
+    // The request is in the core well before the first idle slot, so each
+    // idle slot from then on writes one row
+    clk_cycles(30);
+    first_idle = idle_slots;
+    idle_period = 16;
+    idle_hold = 0;
+    while (idle_slots - first_idle < 60 + rng.below(10)) begin
       @(negedge clk);
     end
     idle_hold = 1;
-    wait_resolved(late);
-    stage_quiet = 0;
-    if (!late.taken) begin
-      fail("match write before the core reset was not taken");
+    clk_cycles(3);
+    rows = int'(idle_slots - first_idle);
+    pin_writes(handed_before + rows, $sformatf("the clear claims each of the %0d idle slots after its request", rows));
+    idle_period = 0;
+    clk_cycles(2 + rng.below(20));
+    core_reset_pulse(4);
+    resume_after_core_reset();
+
+    kept = 0;
+    foreach (directed_data.entries[i]) begin
+      kept += int'(hash(directed_data.entries[i].key, directed_data.entries[i].way)) >= rows;
     end
-    @(negedge clk);
-    rst_n = 1'b0;
-    idle_hold = 0;
+    say($sformatf("the clear does not resume: rows 0 to %0d are clear, %0d directed entries above them stay",
+                  rows - 1, kept));
+    noop_within(1us);
+    reprogram_some();
+    traffic(2000);
+
+    say("the clear and the entries written again");
+    resend_after_core_reset();
+    foreach (directed_data.entries[i]) begin
+      commands.push_back(entry_command(directed_data.entries[i], 1));
+    end
+    put_all(commands);
+    finish_writes();
+    clk_cycles(200);
+  endtask
+
+  // A write taken before a long reset, and a command sent in the reset
+  task automatic discard_in_long_reset();
+    ring_command attempt;
+    ring_command during_reset;
+    realtime reset_end;
+    say("match write taken while no idle slot is free, then a core reset of 96 cycles with a command sent in it");
+    idle_hold = 1;
+    clk_cycles(20);
+    transmit(entry_command(make_entry(0, 1, directed_data.unit_key(0, 12), 4, 16'h4242, 16'h2424), 1), attempt);
+    if (!attempt.taken) begin
+      fail($sformatf("%s with the stage quiet was not taken", attempt.describe()));
+    end
+    stage_quiet = 0;
+    clk_cycles(rng.below(30));
+    @(posedge clk);
+    #(period_ns * 0.6);
+    assert_core_reset();
     fork
       begin
-        clk_cycles(90);
-        idle_hold = 1;
-        clk_cycles(6);
-        rst_n = 1'b1;
+        #(period_ns * 96);
+        release_core_reset();
         reset_end = $realtime;
-        core_release_time = $realtime;
-        clk_cycles(4);
+      end
+      begin
+        clk_cycles(8);
         idle_hold = 0;
+        clk_cycles(80);
+        idle_hold = 1;
       end
       begin
         clk_cycles(32);
         transmit(register_command(REGISTER_GATEWAY_SKIP, 8'h5a), during_reset);
       end
     join
+    resume_after_core_reset();
     if (during_reset.status_time > reset_end) begin
       fail("bench: the command sent during the core reset ended after it");
     end
     if (during_reset.taken) begin
       fail($sformatf("%s taken during the core reset", during_reset.describe()));
     end
-    say("after release, entries pass unchanged until their programs are written again");
-    clk_cycles(200);
-    put(register_command(REGISTER_GATEWAY_SKIP, 8'h5a));
-    finish_writes();
+
+    say("entries pass unchanged until their programs are written again");
+    traffic(200);
+    noop_within(1us);
     reprogram_some();
-    say("the write handed over before the reset is visible");
-    probe = vector_t'({6'd17, set_container(directed_data.plain_vector(), 0, 16'h0a08)});
-    repeat (20) begin
-      directed.push_back(probe);
+    say("the discarded match write is not visible");
+    probe(17, 16'h0a0c, 16'h0c0c, 20);
+    traffic(200);
+    say("the match write lands when the controller sends it again");
+    resend_after_core_reset();
+    finish_writes();
+    probe(17, 16'h0a0c, 16'h0c0c, 20);
+    traffic(200);
+  endtask
+
+  // Row 0 of every way holds an entry, so a write that went to a reset
+  // address would show
+  key_t row_zero_key [UNITS][WAYS];
+
+  task automatic fill_row_zero();
+    ring_command commands [$];
+    say("entries in row 0 of every way");
+    for (int u = 0; u < UNITS; u++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        foreach (directed_data.entries[i]) begin
+          if (directed_data.entries[i].unit == u && directed_data.entries[i].way == w
+              && hash(directed_data.entries[i].key, w) == 0) begin
+            row_zero_key[u][w] = directed_data.entries[i].key;
+          end
+        end
+        if (!row_used(u, w, 0)) begin
+          row_zero_key[u][w] = value_key(u, value_in_row(u, w, 0, 16'h2000));
+          commands.push_back(entry_command(make_entry(u, w, row_zero_key[u][w], 1 + w + 2 * u,
+                                                      16'h0e00 + 16'(16 * u + w), 16'h0f00 + 16'(16 * u + w)), 1));
+        end
+      end
     end
+    put_all(commands);
+    finish_writes();
+  endtask
+
+  function automatic void probe_row_zero(int count);
+    for (int w = 0; w < WAYS; w++) begin
+      probe_keys(17, row_zero_key[0][w], row_zero_key[1][w], count);
+    end
+  endfunction
+
+  // Reset placed just before a rising edge: the one that writes the match
+  // row, or two edges earlier, so that the core's reset begins at the write
+  task automatic reset_near_strobe(bit early, int way);
+    ring_command attempt;
+    logic [15:0] value;
+    entry_t target;
+    longint slot_edge;
+    value = value_in_row(0, way, -1, 16'h3000 + 16'(way * 16'h100));
+    target = make_entry(0, way, value_key(0, value), 5, 16'h5150 + 16'(way), 16'h1510 + 16'(way));
+    if (early) begin
+      say($sformatf("core reset 0.1 ns before the edge after the idle slot that a write to way %0d row %0d claims",
+                    way, hash(target.key, way)));
+    end else begin
+      say($sformatf("core reset 0.3 ns before the edge that writes way %0d row %0d", way, hash(target.key, way)));
+    end
+    idle_hold = 1;
+    clk_cycles(20);
+    transmit(entry_command(target, 1), attempt);
+    if (!attempt.taken) begin
+      fail($sformatf("%s with the stage quiet was not taken", attempt.describe()));
+    end
+    stage_quiet = 0;
+
+    // One idle slot, long after the request reached the core
+    clk_cycles(30);
+    between_edges();
+    idle_once = 1;
+    @(negedge clk);
+    #(period_ns * 0.1);
+    slot_edge = idle_once_edge;
+    if (idle_once) begin
+      fail("bench: the single idle slot was not driven");
+    end
+    if (early) begin
+      wait (clk_edge == slot_edge);
+      #(period_ns - 0.1);
+    end else begin
+      wait (clk_edge == slot_edge + 2);
+      pin_writes(handed_total, "the match write lands before the core reset begins");
+      #(period_ns - 0.3);
+    end
+    assert_core_reset();
+    #(period_ns * 4);
+    release_core_reset();
+    resume_after_core_reset();
+    say($sformatf("idle slot at edge %0d, reset first sampled at edge %0d", slot_edge, core_release_edge - 4));
+    if (core_release_edge - 4 != slot_edge + (early ? 1 : 3)) begin
+      fail("bench: core reset not placed at the intended edge");
+    end
+    noop_within(1us);
+
+    // A write that may or may not have landed is sent again before lookups read its row
+    if (early) begin
+      resend_after_core_reset();
+      finish_writes();
+    end
+    reprogram_some();
+    say("row 0 of every way keeps its entry, and the written row holds the new one");
+    probe_row_zero(5);
+    probe(17, value, 16'h0c01, 10);
+    traffic(300);
+    if (!early) begin
+      resend_after_core_reset();
+      finish_writes();
+    end
+  endtask
+
+  task automatic test_core_reset();
+    setup_directed();
+    directed_traffic('{1, 3, 8, 17, 20, 40, 44});
+    stamp_serial = 1;
+    idle_percent = 5;
+    traffic(300);
+    reset_mid_traffic();
+    discard_at_reset_start();
+    discard_program();
+    discard_clear();
+    discard_in_long_reset();
+    fill_row_zero();
+    reset_near_strobe(0, 2);
+    reset_near_strobe(1, 1);
     traffic(400);
     drain();
   endtask
@@ -1175,11 +1624,61 @@ module mau_stage_tb;
   //--------------------------------------------------------------------------
   // Ring reset alone in mid-command
 
+  // A command taken after a ring reset must wait for the clear before it
+  function automatic void check_after_clear(ring_command attempt, ring_command clear, string what);
+    longint slots;
+    slots = attempt.status_idle - clear.status_idle;
+    if (!attempt.taken) begin
+      say($sformatf("%s refused, %0d idle slots after the clear", what, slots));
+    end else if (slots < MATCH_ROWS) begin
+      fail($sformatf("%s taken %0d idle slots after the clear, which needs %0d", what, slots, MATCH_ROWS));
+    end else begin
+      say($sformatf("%s taken %0d idle slots after the clear", what, slots));
+    end
+  endfunction
+
+  task automatic clear_across_ring_reset();
+    ring_command clear;
+    ring_command attempt;
+    int refused_before;
+    entry_t fresh;
+    say("clear at one idle slot in 16, then a ring reset about 1 us into it");
+    idle_period = 16;
+    put_attempt(clear_command(), clear);
+    while ($realtime - clear.status_time < 1us) begin
+      @(negedge clk);
+    end
+    ring_reset(5);
+
+    say("a no-op sent at once after ring release");
+    ring_cycles(2);
+    transmit(noop_command(), attempt);
+    check_after_clear(attempt, clear, "no-op");
+    if (attempt.taken) begin
+      stage_quiet = 1;
+    end
+
+    say("a match write sent after release, and again until taken");
+    fresh = make_entry(1, 2, directed_data.unit_key(1, 4), 6, 16'h6161, 16'h1616);
+    refused_before = commands_refused;
+    put_attempt(entry_command(fresh, 1), attempt);
+    check_after_clear(attempt, clear, "match write");
+    say($sformatf("match write refused %0d times", commands_refused - refused_before));
+    put_attempt(noop_command(), attempt);
+    check_after_clear(attempt, clear, "no-op behind it");
+    idle_period = 0;
+
+    say("lookups: every earlier entry cleared, the new one in place");
+    probe(17, 16'h0a02, 16'h0c04, 20);
+    probe(20, 16'h0a07, 16'h0c04, 20);
+    traffic(300);
+  endtask
+
   task automatic test_ring_reset();
     ring_command partial;
     ring_command first_after;
     ring_command handed;
-    ring_word gap;
+    ring_word stray;
     setup_directed();
     directed_traffic('{1, 7, 17, 20, 9});
     idle_percent = 5;
@@ -1202,13 +1701,13 @@ module mau_stage_tb;
     finish_writes();
     clk_cycles(200);
 
-    // A header at the first accepted edge after release
+    // A stray word on the last edge in reset, a header on the first accepted one
     say("ring reset, then a header at the first accepted edge");
     ring_reset(4);
     @(posedge ring_clk);
     first_after = program_command(8, set_default_next(directed_data.program_row(8), 62)).copy();
-    gap = new(0, 0, 32'h0, ROLE_IDLE, null);
-    ring_queue.push_back(gap);
+    stray = new(1, 0, 32'(rng.next()) & ~32'h1, ROLE_STRAY, null);
+    ring_queue.push_back(stray);
     queue_command(first_after);
     wait_resolved(first_after);
     if (first_after.header_edge != ring_accept_edge) begin
@@ -1235,7 +1734,9 @@ module mau_stage_tb;
     finish_writes();
     put(entry_command(directed_data.entries[2], 1));
     finish_writes();
-    traffic(300);
+    clk_cycles(200);
+
+    clear_across_ring_reset();
     drain();
   endtask
 
@@ -1480,9 +1981,18 @@ module mau_stage_tb;
       in_flight.push_back(null);
     end
     header_checks = 0;
+    core_sync = 2'b00;
     core_in_reset = 0;
-    core_release_edges = 0;
+    core_reset_start = -1us;
+    core_reset_end = 0;
     core_release_time = 0;
+    core_release_edge = -100;
+    core_accept_edge = -1;
+    first_access_out = 0;
+    idle_slots = 0;
+    watch_entry = -1;
+    watch_unchanged = 0;
+    watch_changed = 0;
     table_zero_expected = 0;
     hold_known = 0;
     last_out_table = '0;
@@ -1492,6 +2002,8 @@ module mau_stage_tb;
     idle_percent = 0;
     idle_period = 0;
     idle_hold = 0;
+    idle_once = 0;
+    idle_once_edge = 0;
     writes_pending = 0;
     valid_run = 0;
     parser_cycle = 0;
@@ -1503,8 +2015,8 @@ module mau_stage_tb;
     inject_vector = '0;
     ring_queue.delete();
     ring_checks = 0;
+    ring_sync = 2'b00;
     ring_in_reset = 0;
-    ring_release_edges = 0;
     ring_release_time = 0;
     ring_accept_edge = 0;
     frame_open = 0;
@@ -1528,6 +2040,8 @@ module mau_stage_tb;
     commands_taken = 0;
     commands_refused = 0;
     address_noise = 0;
+    unconfirmed.delete();
+    core_reset_pending = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "tables";

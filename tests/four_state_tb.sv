@@ -50,24 +50,39 @@ module four_state_tb;
     end
   endtask
 
-  // Watch from the first rising edge of each clock in reset
+  // Watch from the third rising edge of each clock in reset
+  // Each reset passes a two-flop synchronizer, so the flops behind it take
+  // the reset at the third edge at which it is sampled low.
   logic core_armed = 1'b0;
   logic ring_armed = 1'b0;
-  logic core_in_reset = 1'b0;
-  logic ring_in_reset = 1'b0;
+  logic [2:0] core_history = '0;
+  logic [2:0] ring_history = '0;
+  logic core_in_reset;
+  logic ring_in_reset;
+  int   core_reset_edges = 0;
+  int   ring_reset_edges = 0;
+
+  assign core_in_reset = &core_history;
+  assign ring_in_reset = &ring_history;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      core_armed <= 1'b1;
+      core_reset_edges <= core_reset_edges + 1;
+      if (core_reset_edges >= 2) begin
+        core_armed <= 1'b1;
+      end
     end
-    core_in_reset <= rst_n === 1'b0;
+    core_history <= {core_history[1:0], rst_n === 1'b0};
   end
 
   always @(posedge ring_clk) begin
     if (ring_rst_n === 1'b0) begin
-      ring_armed <= 1'b1;
+      ring_reset_edges <= ring_reset_edges + 1;
+      if (ring_reset_edges >= 2) begin
+        ring_armed <= 1'b1;
+      end
     end
-    ring_in_reset <= ring_rst_n === 1'b0;
+    ring_history <= {ring_history[1:0], ring_rst_n === 1'b0};
   end
 
   // Check the header outputs in the middle of every core cycle
