@@ -21,10 +21,6 @@ set synth_period_ps 1000
 # ABC load, about four BUFx2 inputs
 set synth_load_ff 3.898
 
-# Registers stored inverted, alternating along the header pipeline, with the
-# output register inverted so that its QN drives the pins
-set synth_inverted_registers {*_s2 *_s4 *_s6 *_s9 hdr_out_data}
-
 # Floorplan outline
 set floorplan_utilization 0.55
 set floorplan_aspect 1.6
@@ -106,8 +102,14 @@ set floorplan_m7_strap {0.544 0.256 10.8 1.0}
 set floorplan_m6_m7_cut_pitch {0.34 0.08}
 set floorplan_tap_distance 25
 
-# Scan flop swap
+# The chip's M8 straps, which feed the block where they cross its M7 pins,
+# in um: one strap per rail at this pitch, VDD first at this offset
+set power_m8_pitch 21.6
+set power_m8_offset 5.4
+
+# Scan flop swap, and the reset synchronizers' flops, which stay off the chains
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_unchained {^u_[a-z_]*reset_sync/}
 
 # Placement, margins in ps
 set place_density 0.62
@@ -139,11 +141,19 @@ set cts_setup_margin 0
 set cts_hold_margin 10
 set cts_port_spread_ps 30
 
+# Port registers are brought this close to the mean before repair, to leave
+# room for the routed clock wires
+set cts_port_target_ps 20
+
 # Routing. Global route gives up this share of each layer's tracks. With the
 # platform's 0.25 on every layer it was still removing overflow after six
 # minutes, and with these it had none after two.
 set route_layer_adjustments {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_congestion_iterations 50
+
+# Repair after global route, margins in ps
+set route_setup_margin 0
+set route_hold_margin 5
 
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
