@@ -43,7 +43,7 @@ $(FLOW_BUILD)/settings/%.tcl: flow-force
 	@awk '/^set / { keep = ($$2 ~ /^(platform|$*)_/) } /^(#|$$)/ { keep = 0 } keep' flow/settings.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_BUILD)/1_synth.v: $(call flow_inputs,flow/synth.tcl flow/stored_inverted.v $(FLOW_RTL)) $(FLOW_BUILD)/settings/synth.tcl
+$(FLOW_BUILD)/1_synth.v: $(call flow_inputs,flow/synth.tcl $(FLOW_RTL)) $(FLOW_BUILD)/settings/synth.tcl
 	@mkdir -p $(FLOW_BUILD)/logs
 	@echo "synth: yosys, log in $(FLOW_BUILD)/logs/1_synth.log"
 	yosys -q -l $(FLOW_BUILD)/logs/1_synth.log -c flow/synth.tcl

@@ -18,11 +18,15 @@ set tie_vt [lindex $platform_vts 0]
 repair_tie_fanout TIEHIx1_ASAP7_75t_$tie_vt/H
 repair_tie_fanout TIELOx1_ASAP7_75t_$tie_vt/L
 
-# Electrical repair and legal placement. Case analysis holds scan_en
-# constant, which hides its net from repair_design, so it is lifted for this
-# step alone to get the scan enable buffered.
+# Port buffers, electrical repair and legal placement. Case analysis holds
+# scan_en constant, which hides its net from repair_design, so it is lifted
+# for these steps alone to get the scan enable buffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# Buffer every port that switches, so that each pin sees one cell of known
+# drive and load. test_mode is static in every mode and keeps its case.
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -47,15 +47,6 @@ opt -purge
 # Name each flop after the register it holds
 yosys rename -wire {t:$_*DFF*}
 
-# Store every other pipeline stage inverted. A QN-only flop then feeds the
-# next stage directly, where equal polarity needs an inverter per bit.
-set registers {}
-foreach register $synth_inverted_registers {
-  lappend registers "n:${register}\[\[\$\]*"
-}
-techmap -max_iter 1 -map flow/stored_inverted.v {t:$_DFF_P_} {*}$registers {*}[lrepeat [expr {[llength $registers] - 1}] %u] %i
-opt -purge
-
 # Map flops, with DFFHQx4 barred because it has no scan twin
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
