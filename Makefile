@@ -137,11 +137,13 @@ doc-images: $(FLOW_BUILD)/3_place.odb
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
 
 # Whole sign-off from a clean checkout: the flow to GDS, every check of the
-# sign-off command and the project's own scripts, then one verdict
+# sign-off command and the project's own scripts, then one verdict.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff_own.txt
-	-signoff run $(SIGNOFF_CONFIG) --out $(CHECKS)/signoff | tee $(CHECKS)/signoff.txt
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(CHECKS)/signoff | tee $(CHECKS)/signoff.txt
 	-@$(MAKE) --no-print-directory four-state > $(CHECKS)/four_state.txt 2>&1 && echo "four-state pass" >> $(CHECKS)/signoff_own.txt || echo "four-state FAIL" >> $(CHECKS)/signoff_own.txt
 	-@$(MAKE) --no-print-directory ring-chain > $(CHECKS)/ring_chain.txt 2>&1 && echo "ring-chain pass" >> $(CHECKS)/signoff_own.txt || echo "ring-chain FAIL" >> $(CHECKS)/signoff_own.txt
 	-@$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb > $(CHECKS)/scan_shift.txt 2>&1 && echo "scan-shift pass" >> $(CHECKS)/signoff_own.txt || echo "scan-shift FAIL" >> $(CHECKS)/signoff_own.txt

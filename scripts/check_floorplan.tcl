@@ -393,13 +393,21 @@ foreach inst [$block getInsts] {
 }
 puts "check: [llength $scan_flops] scan flops"
 
-# Chains are not stitched at this stage, so every scan input is tied low
+# Before stitching every scan input is tied low, and after it none is. A
+# database with some of each has a chain cut short.
 set ground [$block findNet VSS]
+set tied 0
 foreach inst $scan_flops {
-  if {[[$inst findITerm SI] getNet] ne $ground} {
-    fail "scan flop [$inst getName] has SI off the tie before stitching"
-    break
+  if {[[$inst findITerm SI] getNet] eq $ground} {
+    incr tied
   }
+}
+if {$tied == [llength $scan_flops]} {
+  puts "check: chains not stitched, every scan input tied low"
+} elseif {$tied == 0} {
+  puts "check: chains stitched, no scan input tied low"
+} else {
+  fail "$tied of [llength $scan_flops] scan inputs are tied low, so some chains are cut short"
 }
 
 # Verdict
