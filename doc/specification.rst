@@ -126,7 +126,9 @@ Clocking
 
 The clocks are asynchronous. Four signals cross between them, each through a two-flop synchronizer: the command request and its acknowledge, and the core's flush and its echo from the ring node. The command buffer, its target and its address cross as held data qualified by the synchronized request. Every crossing path is bounded by a maximum delay and has no hold check.
 
-The clock enters at the middle of the north edge. The tree balances the S1 and S11 port registers to within 30 ps of the mean arrival, and the SRAM clock pins hang on the register tree rather than on a tree of their own.
+The clock enters at the middle of the north edge. The tree builder makes one branch for the ungated registers and one below each clock gate. The flow then balances those groups against the mean arrival of all registers, by taking buffers off the ungated branch or moving a late gate up a level, and by adding whole buffers in front of an early gate. The S1 and S11 port registers, and the ring node's port registers, are then brought within 20 ps of their clock's mean, so that they stay within 30 ps after routing.
+
+The SRAM clock pins are taken off the clock before the tree is built, because the tree builder puts them on a macro tree whose arrival is far from the registers'. They get a small tree of their own from the clock port (a root, a buffer for each half of the core, one for each column and one at each SRAM), whose root is delayed by the whole buffers that bring the SRAM pins to the registers' mean arrival.
 
 Resets
 ------

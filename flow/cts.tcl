@@ -20,7 +20,7 @@ set_wire_rc -clock -layer $cts_wire_layer
 read_constraints $::env(FLOW_SDC)
 
 # Take the SRAM clock pins off the clock, so that the tree builder makes no
-# macro tree for them. They go back on the register tree below.
+# macro tree for them. They get a tree of their own below.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -35,10 +35,8 @@ set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# The tree builder delays the ungated registers to meet the gated ones, and
-# overshoots by two to three buffers. Delay each clock gate's branch by the
-# whole buffers that bring its registers' mean arrival at the slow corner to
-# that of the ungated registers.
+# Mean clock arrival at the slow corner of each group of registers: those
+# behind each clock gate, and the ungated ones under the name ""
 proc clock_gate_of {net} {
   while {1} {
     if {[llength [$net getBTerms]]} {
@@ -52,107 +50,293 @@ proc clock_gate_of {net} {
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      return $inst
+      return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
   }
 }
-estimate_parasitics -placement
-sta::worst_slack -max -scene ss
-set sums {}
-foreach inst [$block getInsts] {
-  if {![string match $cts_flops [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
-  set pin [get_pins [$inst getName]/CLK]
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    set key [list $clock [expr {$gate eq "" ? "" : [$gate getName]}]]
-    dict lappend sums $key [dict get $corners ss]
-  }
-}
-set inserted 0
-foreach clock [lsort -unique [lmap key [dict keys $sums] {lindex $key 0}]] {
-  set free [dict get $sums [list $clock ""]]
-  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-  dict for {key times} $sums {
-    lassign $key key_clock gate
-    if {$key_clock ne $clock || $gate eq ""} {
+proc group_means {clock} {
+  global block cts_flops
+  estimate_parasitics -placement
+  sta::worst_slack -max -scene ss
+  set sums {}
+  foreach inst [$block getInsts] {
+    if {![string match $cts_flops [[$inst getMaster] getName]]} {
       continue
     }
-    set offset [expr {($free_mean - [tcl::mathop::+ {*}$times] / [llength $times]) * 1e12}]
-    set count [expr {int(round($offset / $cts_delay_step_ps))}]
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    if {![dict exists $arrival $clock]} {
+      continue
+    }
+    set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
+    dict lappend sums $gate [expr {[dict get $arrival $clock ss] * 1e12}]
+  }
+  set all {}
+  set means {}
+  dict for {gate times} $sums {
+    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend all {*}$times
+  }
+  return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $means]
+}
+
+# The tree builder delays the ungated registers by a chain of buffers at the
+# clock's root, to meet the latency of the gated branches, and overshoots by
+# two to four buffers. Find that chain: buffers whose output drives exactly
+# one more buffer, starting at the clock port.
+proc root_chain {port} {
+  global block
+  set chain {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set sinks [lmap term [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set term
+      }]
+      if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# Take one buffer out of a chain, moving its load to its input net
+proc remove_chain_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Move a clock pin one level up its tree, to the input of the buffer that
+# drives it
+proc raise_pin {pin} {
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  $pin disconnect
+  $pin connect [[$driver findITerm A] getNet]
+  return 1
+}
+
+# Bring each group of registers to its clock's mean arrival. The ungated
+# registers lose root buffers one at a time while they are late. Each gate's
+# branch gains the whole buffers that bring an early group to the mean, and a
+# late group's gate moves one level up the tree.
+set inserted 0
+proc balance_groups {clock} {
+  global block cts_delay_step_ps cts_buffer inserted
+  set chain [root_chain $clock]
+  while {1} {
+    lassign [group_means $clock] mean means
+    if {![dict exists $means ""] || [dict get $means ""] - $mean < $cts_delay_step_ps / 2.0 || ![llength $chain]} {
+      break
+    }
+    puts [format "cts: %s ungated registers arrive %.1f ps after the mean, root buffer %s removed" \
+      $clock [expr {[dict get $means ""] - $mean}] [[lindex $chain end] getName]]
+    remove_chain_buffer [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+  }
+  dict for {gate gate_mean} $means {
+    if {$gate eq ""} {
+      continue
+    }
+    set offset [expr {$gate_mean - $mean}]
+    set count [expr {int(round(-$offset / $cts_delay_step_ps))}]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins $gate/CLK] -buffer_name clock_delay_$inserted -net_name clock_delay_$inserted
+      insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins $gate/CLK] -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
       incr inserted
     }
     if {$count > 0} {
-      puts [format "cts: %s registers behind %s arrive %.1f ps before the ungated ones, %d buffers added" $clock $gate $offset $count]
+      puts [format "cts: %s registers behind %s arrive %.1f ps before the mean, %d buffers added" $clock $gate [expr {-$offset}] $count]
+    } elseif {$offset > $cts_delay_step_ps / 2.0 && [raise_pin [[$block findInst $gate] findITerm CLK]]} {
+      puts [format "cts: %s registers behind %s arrive %.1f ps after the mean, gate moved up a level" $clock $gate $offset]
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach clock {clk ring_clk} {
+  balance_groups $clock
+}
+detailed_placement
+
+# Give the SRAMs a tree of their own: a root at the clock port, a buffer for
+# each half of the core, one for each column and one at each SRAM's clock pin.
+# Its root is then delayed by the whole buffers that bring the SRAM clock
+# pins to the registers' mean arrival. The tree builder, left to itself, put
+# them on a macro tree that clocked them well apart from the registers.
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+proc clock_buffer {name x y input} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Group the SRAM clock pins by column, west to east
+set columns {}
+foreach {name port} $sram_clocks {
+  set inst [$block findInst $name]
+  set column [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 / ($micron * 10)}]
+  lassign [[$inst findITerm $cts_macro_clock_pin] getAvgXY] found x y
+  dict lappend columns $column [list $inst $x $y]
+}
+set columns [lmap key [lsort -integer [dict keys $columns]] {dict get $columns $key}]
+set halves [list [lrange $columns 0 [expr {[llength $columns] / 2 - 1}]] [lrange $columns [expr {[llength $columns] / 2}] end]]
+
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_net [clock_buffer sram_clock_root [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {[[$block getCoreArea] yMax] - 4 * $micron}] [$clock_port getNet]]
+set column_index 0
+foreach half $halves side {west east} {
+  set pins [concat {*}$half]
+  set half_net [clock_buffer sram_clock_$side [mean_of [lmap pin $pins {lindex $pin 1}]] \
+    [mean_of [lmap pin $pins {lindex $pin 2}]] $root_net]
+  foreach column $half {
+    set column_net [clock_buffer sram_clock_column$column_index [mean_of [lmap pin $column {lindex $pin 1}]] \
+      [mean_of [lmap pin $column {lindex $pin 2}]] $half_net]
+    incr column_index
+    foreach pin $column {
+      lassign $pin inst x y
+      set leaf_net [clock_buffer [$inst getName]_clock $x $y $column_net]
+      [$inst findITerm $cts_macro_clock_pin] connect $leaf_net
     }
   }
 }
 detailed_placement
 
-# Hang each SRAM on the register tree through a buffer of its own, placed at
-# its clock pin and fed from the net above the nearest ungated leaf that
-# clocks flops. The SRAM then sees the leaf's arrival, and the long wire
-# loads a buffer input instead of the leaf's flops.
-proc ungated_leaves {net} {
-  set leaves {}
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match BUF* [$master getName]] && [[$inst findITerm A] getNet] eq $net} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[ungated_leaves $output]
-      }
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      incr flops
-    }
+proc sram_mean {} {
+  global sram_clocks cts_macro_clock_pin
+  estimate_parasitics -placement
+  sta::worst_slack -max -scene ss
+  set times {}
+  foreach {name port} $sram_clocks {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name/$cts_macro_clock_pin] vertices] 0] rise]
+    lappend times [expr {[dict get $arrival clk ss] * 1e12}]
   }
-  if {$flops} {
-    lappend leaves $net
-  }
-  return $leaves
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set buffer_master [[ord::get_db] findMaster $cts_buffer]
-foreach {name port} $sram_clocks {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm $cts_macro_clock_pin]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  foreach net [ungated_leaves [$block findNet $port]] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best [[[$iterm getInst] findITerm A] getNet]
-          set best_distance $distance
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated leaf of $port for $name"
-  }
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock]
-  set width [$buffer_master getWidth]
-  $buffer setLocation [expr {$x - ([$inst getOrient] eq "R0" ? $width : 0)}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "cts: %s hangs below %s, %.1f um from the leaf" $name [$best getName] [expr {$best_distance / double($micron)}]]
+lassign [group_means clk] mean means
+set count [expr {max(0, int(round(($mean - [sram_mean]) / $cts_delay_step_ps)))}]
+for {set i 0} {$i < $count} {incr i} {
+  insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins sram_clock_root/A] -buffer_name sram_clock_delay_$i -net_name sram_clock_delay_net_$i
+}
+puts [format "cts: SRAM clock pins at %.1f ps against the registers' %.1f ps, after %d root buffers" [sram_mean] $mean $count]
+detailed_placement
+
+# Balance the groups again, now that the SRAM tree loads the clock port
+foreach clock {clk ring_clk} {
+  balance_groups $clock
 }
 detailed_placement
+# Registers on port paths, by clock: those that the header or ring inputs
+# reach and those that reach the header or ring outputs
+proc port_registers {inputs outputs} {
+  set found {}
+  foreach inst [get_fanout -flat -endpoints_only -only_cells -from [get_ports $inputs]] {
+    dict set found [sta::get_full_name $inst] 1
+  }
+  foreach inst [get_fanin -flat -startpoints_only -only_cells -to [get_ports $outputs]] {
+    dict set found [sta::get_full_name $inst] 1
+  }
+  return $found
+}
+# Bring each port register to within cts_port_target_ps of its clock's mean
+# arrival. A late one gets a buffer of its own beside it, fed in parallel
+# with its leaf buffer, and that buffer moves up the tree while they are
+# still late. An early one gets a buffer in front of its clock pin.
+set port_buffers 0
+foreach round {1 2 3} {
+  foreach {clock inputs outputs} {clk {hdr_in_*} {hdr_out_*} ring_clk {ring_in_*} {ring_out_*}} {
+    estimate_parasitics -placement
+    sta::worst_slack -max -scene ss
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [expr {[dict get $means ss] * 1e12}]
+    set registers [port_registers $inputs $outputs]
+    set late {}
+    set early {}
+    dict for {pin corners} $pins {
+      if {![dict exists $registers [sta::get_full_name [$pin instance]]]} {
+        continue
+      }
+      set offset [expr {[dict get $corners ss] * 1e12 - $mean}]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$offset > $cts_port_target_ps} {
+        set leaf ""
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+          }
+        }
+        if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+          dict lappend late [$leaf getName] $inst
+        } else {
+          puts [format "cts: %s arrives %.1f ps late behind no leaf buffer" [$inst getName] $offset]
+        }
+      } elseif {$offset < -$cts_port_target_ps} {
+        lappend early $inst
+      }
+    }
+    dict for {leaf insts} $late {
+      if {[string match port_clock_* $leaf]} {
+        if {[raise_pin [[$block findInst $leaf] findITerm A]]} {
+          puts [format "cts: %d %s port registers below %s are still late, it moves up a level" [llength $insts] $clock $leaf]
+        }
+        continue
+      }
+      set parent [[[$block findInst $leaf] findITerm A] getNet]
+      set x [mean_of [lmap inst $insts {lindex [$inst getLocation] 0}]]
+      set y [mean_of [lmap inst $insts {lindex [$inst getLocation] 1}]]
+      set net [clock_buffer port_clock_$port_buffers $x $y $parent]
+      incr port_buffers
+      foreach inst $insts {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+      }
+      puts [format "cts: %d late %s port registers below %s get a leaf buffer of their own" [llength $insts] $clock $leaf]
+    }
+    estimate_parasitics -placement
+    foreach inst $early {
+      insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_name port_clock_$port_buffers -net_name port_clock_${port_buffers}_net
+      incr port_buffers
+      puts [format "cts: early %s port register %s gets a buffer in front" $clock [$inst getName]]
+    }
+  }
+  detailed_placement
+}
+
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 estimate_parasitics -placement
 
@@ -206,50 +390,16 @@ report_checks -scenes ss -path_delay max -group_path_count 10 -fields {slew capa
 report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $reports/cts_hold.txt
 report_clock_skew > $reports/cts_skew.txt
 
-# Clock arrivals at every register, at the SRAMs and at the port registers
-proc port_flops {net direction} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$direction eq "in" && ![$iterm isOutputSignal]} {
-      if {[string match SDFH* $master]} {
-        lappend found [$inst getName]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend found {*}[port_flops [[$inst findITerm Y] getNet] in]
-      }
-    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
-      if {[string match SDFH* $master]} {
-        lappend found [$inst getName]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend found {*}[port_flops [[$inst findITerm A] getNet] out]
-      }
-    }
-  }
-  return $found
-}
-set port_registers {}
-foreach term [$block getBTerms] {
-  if {[string match hdr_in_* [$term getName]]} {
-    set direction in
-  } elseif {[string match hdr_out_* [$term getName]]} {
-    set direction out
-  } else {
-    continue
-  }
-  foreach name [port_flops [$term getNet] $direction] {
-    dict set port_registers [string map {\\ {}} $name] 1
-  }
-}
 set summary [open $reports/cts.txt w]
 puts $summary [format "worst setup slack at ss %.1f ps, total %.1f ps" [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss]]
 puts $summary [format "worst hold slack at ff %.1f ps, total %.1f ps" [sta::worst_slack -min -scene ff] [sta::total_negative_slack -min -scene ff]]
 puts $summary [format "shift mode hold at ff %.1f ps before repair, %.1f ps after, total %.1f ps, %d cells added" \
   $shift_hold_before $shift_hold $shift_hold_total $shift_cells]
 puts $summary "clock     corner  registers  min_ps  mean_ps  max_ps  skew_ps"
-lassign [::clock_arrival::measure clk] name clock_pins clock_means
 foreach clock {clk ring_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
+  dict set clock_pins $clock $pins
+  dict set clock_means $clock $means
   foreach corner {ss ff} {
     set times [lmap {pin corners} $pins {expr {[dict get $corners $corner] * 1e12}}]
     set low [tcl::mathfunc::min {*}$times]
@@ -259,23 +409,32 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# Port registers against the mean arrival of clk, which must hold them within
-# cts_port_spread_ps
+# Port registers against their clock's mean arrival, which must hold them
+# within cts_port_spread_ps
 set spread_fault {}
-puts $summary "port registers  corner  count  min_offset_ps  max_offset_ps"
-foreach corner {ss ff} {
-  set mean [expr {[dict get $clock_means $corner] * 1e12}]
-  set offsets {}
-  dict for {pin corners} $clock_pins {
-    if {[dict exists $port_registers [sta::get_full_name [$pin instance]]]} {
-      lappend offsets [expr {[dict get $corners $corner] * 1e12 - $mean}]
+puts $summary "port registers      corner  count  min_offset_ps  max_offset_ps"
+foreach {clock label inputs outputs} {
+  clk      header {hdr_in_*}  {hdr_out_*}
+  ring_clk ring   {ring_in_*} {ring_out_*}
+} {
+  set registers [port_registers $inputs $outputs]
+  foreach corner {ss ff} {
+    set mean [expr {[dict get $clock_means $clock $corner] * 1e12}]
+    set offsets {}
+    dict for {pin corners} [dict get $clock_pins $clock] {
+      if {[dict exists $registers [sta::get_full_name [$pin instance]]]} {
+        lappend offsets [expr {[dict get $corners $corner] * 1e12 - $mean}]
+      }
     }
-  }
-  set low [tcl::mathfunc::min {*}$offsets]
-  set high [tcl::mathfunc::max {*}$offsets]
-  puts $summary [format "S1 and S11      %-7s %5d %14.1f %14.1f" $corner [llength $offsets] $low $high]
-  if {max(abs($low), abs($high)) > $cts_port_spread_ps} {
-    lappend spread_fault $corner
+    if {![llength $offsets]} {
+      error "no $label port register found on $clock"
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    puts $summary [format "%-8s %-10s %-7s %5d %14.1f %14.1f" $label $clock $corner [llength $offsets] $low $high]
+    if {max(abs($low), abs($high)) > $cts_port_spread_ps} {
+      lappend spread_fault "$label/$corner"
+    }
   }
 }
 
@@ -285,8 +444,8 @@ foreach {name port} $sram_clocks {
   set pin [get_pins $name/$cts_macro_clock_pin]
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   puts $summary [format "  %-45s %7.1f %7.1f" $name \
-    [expr {([dict get $arrival clk ss] - [dict get $clock_means ss]) * 1e12}] \
-    [expr {([dict get $arrival clk ff] - [dict get $clock_means ff]) * 1e12}]]
+    [expr {([dict get $arrival clk ss] - [dict get $clock_means clk ss]) * 1e12}] \
+    [expr {([dict get $arrival clk ff] - [dict get $clock_means clk ff]) * 1e12}]]
 }
 
 puts $summary "cells added by the tree $tree_cells, by all of this stage [expr {[llength [$block getInsts]] - $cells_before}]"

@@ -45,8 +45,29 @@ if {$step eq "global"} {
     error "global route overflows, see $reports/route_congestion.rpt: $message"
   }
 
-  # Timing with the global routes' parasitics. Repair stays with the clock
-  # tree stage, which the global routes here follow closely.
+  # Repair setup and hold with the global routes' parasitics, then route the
+  # nets that repair and legalization changed
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+  # Shift mode hold on the chains, as in the clock tree stage
+  estimate_parasitics -global_routing
+  set ::env(SIGNOFF_MODE) shift
+  source $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $route_hold_margin
+  set ::env(SIGNOFF_MODE) func
+  read_constraints $::env(FLOW_SDC)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_shift.rpt
+
+  # Timing with the global routes' parasitics
   estimate_parasitics -global_routing
   set ::env(SIGNOFF_MODE) shift
   source $::env(FLOW_SDC)
