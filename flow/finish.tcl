@@ -10,9 +10,16 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]
 
-# Fill every free site. Fill cells carry only the rails, so they go in after
-# routing without touching a wire, which decap cells would.
-set fill_masters [lmap name $finish_fill_cells {string cat $name [lindex $platform_vts 0]}]
+# Fill every free site, in each threshold flavour, since the filler placer
+# matches each gap to its neighbours' implant. Fill cells carry only the
+# rails, so they go in after routing without touching a wire, which decap
+# cells would.
+set fill_masters {}
+foreach vt $platform_vts {
+  foreach name $finish_fill_cells {
+    lappend fill_masters $name$vt
+  }
+}
 filler_placement $fill_masters
 set fill_cells [expr {[llength [$block getInsts]] - $cells_before}]
 check_placement
