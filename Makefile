@@ -133,8 +133,9 @@ check-power-sources: $(FLOW_BUILD)/6_final.odb
 	@echo "check-power-sources: the committed sources match the final grid"
 
 # Small layout picture for the README
-doc-images: $(FLOW_BUILD)/3_place.odb
+doc-images: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/6_final.gds
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
+	convert $(FLOW_BUILD)/reports/final.png -resize 600x -colors 64 -set comment "Made by flow/gds_picture.py (make finish) from build/flow/6_final.gds and reduced by make doc-images" doc/images/layout.png
 
 # Whole sign-off from a clean checkout: the flow to GDS, every check of the
 # sign-off command and the project's own scripts, then one verdict.

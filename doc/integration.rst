@@ -12,3 +12,5 @@ Supply pins are the M7 straps of `VDD` and `VSS`. Feed them from M8 straps that 
 The SRAM timing views are typical only. Every timing figure through a macro carries a 10% derate and is an estimate.
 
 Clocks must come from the chip's tree to the `clk` pin at the middle of the north edge. `ring_clk` is asynchronous to `clk`. In `shift` and `capture`, drive both clocks at 100 MHz, hold `test_mode` at 1, and hold `scan_en` at 1 in `shift` and 0 in `capture`.
+
+Each reset is sampled by a two-flop synchronizer in its own domain, so hold `rst_n` for at least four `clk` cycles and `ring_rst_n` for at least four `ring_clk` cycles, and expect the stage to enter reset two edges after the pin falls. After a core reset alone, resend every command sent to the stage since the last no-op that returned taken before the reset, because a command that was taken but not yet written is discarded.

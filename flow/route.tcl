@@ -90,8 +90,13 @@ if {$step eq "global"} {
 }
 
 # Detailed route, signal nets on the platform's signal layers only, which
-# set_routing_layers gave above
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# set_routing_layers gave above. A positive route_end_iteration stops the
+# router after that iteration, violations or not.
+set end_iteration {}
+if {$route_end_iteration > 0} {
+  set end_iteration [list -droute_end_iter $route_end_iteration]
+}
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$end_iteration
 # The technology LEF has no antenna rules, so this counts nothing unless
 # the LEF changes. Its count goes into the summary.
 set antennas [check_antennas -report_file $reports/route_antennas.txt]

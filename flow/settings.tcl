@@ -151,9 +151,19 @@ set cts_port_target_ps 20
 set route_layer_adjustments {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_congestion_iterations 50
 
+# Last detailed route iteration, counted from 0, or 0 for no limit. The
+# first full run went on for 25 to 40 minutes an iteration, from 52,788
+# violations after iteration 0 to about 30,000 after iteration 1, so the
+# router stops after iteration 1 until the cause is found.
+set route_end_iteration 1
+
 # Repair after global route, margins in ps
 set route_setup_margin 0
 set route_hold_margin 5
+
+# Timing ECO on the routed database, margins in ps
+set eco_setup_margin 0
+set eco_hold_margin 2
 
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}

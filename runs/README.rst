@@ -57,6 +57,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - not measured
      - 54,201 instances
 
+   * - :doc:`r06_first_full_pass`
+     - `2ed94c6` (RTL)
+     - GDS and whole sign-off (router stopped after iteration 1)
+     - -68.1
+     - -7,022
+     - -2.3 (`func`), -28.9 (`shift`, `capture`)
+     - 0
+     - 26,253 router violations; 1,412 DRC markers
+     - 6,789
+     - 49,041 placed cells
+
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-The sign-off record of the main figures, which `signoff run --record` writes, will be `runs/signoff.csv` once a whole sign-off run has been made.
+`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r06_first_full_pass`, written by `signoff run --record`. Slack and area of r06 are sign-off's own figures, with extracted parasitics.

@@ -1,0 +1,134 @@
+# Timing ECO on the routed database
+source flow/settings.tcl
+source flow/platform.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_corners
+read_db $build/5_route.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
+set_dont_use $platform_dont_use
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+
+# Extract the routed wires and read them back at each corner
+proc read_routed_parasitics {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst slack in func and in shift, where scan_en is left free as in the
+# earlier stages
+proc slack_summary {} {
+  set setup [sta::worst_slack -max -scene ss]
+  set hold [sta::worst_slack -min -scene ff]
+  set ::env(SIGNOFF_MODE) shift
+  source $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set shift_hold [sta::worst_slack -min -scene ff]
+  set ::env(SIGNOFF_MODE) func
+  read_constraints $::env(FLOW_SDC)
+  return [list $setup $hold $shift_hold]
+}
+
+# Start from the route stage's extraction. Extracting here would drop the
+# router's patches from the wires that are written back.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_route.spef
+}
+lassign [slack_summary] setup_before hold_before shift_before
+puts [format "eco: before, setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
+
+# An ECO reroutes with the detailed router, which would also take up every
+# violation the routed database still has. With any left, the database
+# passes through unchanged.
+set route_violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set route_violations [regexp -all -line {^violation type} [exec cat $reports/route_drc.rpt]]
+}
+if {$route_violations > 0} {
+  puts "eco: the routed database has $route_violations router violations, so it passes through unchanged"
+  file copy -force $build/5_route.odb $build/5_2_eco.odb
+  set summary [open $reports/eco.txt w]
+  puts $summary [format "no ECO: %d router violations; setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" \
+    $route_violations $setup_before $hold_before $shift_before]
+  close $summary
+  puts [exec cat $reports/eco.txt]
+  exit
+}
+
+# Note every cell's master and place, to find what the repair touched
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair with the routed parasitics, in both modes
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+set ::env(SIGNOFF_MODE) shift
+source $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set ::env(SIGNOFF_MODE) func
+read_constraints $::env(FLOW_SDC)
+
+# Legalize, then reroute every net of a cell that is new, resized or moved.
+# Its old wires are destroyed, and the router connects it afresh while the
+# other wires stay.
+global_route -start_incremental
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set changed [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: $changed cells added, [dict size $touched] nets to reroute"
+if {[dict size $touched]} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+} else {
+  global_route -end_incremental
+}
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set violations [regexp -all -line {^violation type} [exec cat $reports/eco_drc.rpt]]
+}
+global_connect
+check_supply_pins $block
+write_db $build/5_2_eco.odb
+
+# Timing after the ECO, with the new wires extracted
+read_routed_parasitics $build/5_2_eco.spef
+lassign [slack_summary] setup_after hold_after shift_after
+report_checks -scenes ss -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/eco_setup.txt
+report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $reports/eco_hold.txt
+set summary [open $reports/eco.txt w]
+puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
+puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
+puts $summary "cells added $changed, nets rerouted [dict size $touched], router violations $violations"
+close $summary
+puts [exec cat $reports/eco.txt]
