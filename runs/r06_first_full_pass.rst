@@ -62,7 +62,7 @@ The tree builder makes a branch for the ungated registers and one below each clo
      - 28
      -
 
-About 2,800 hold buffers remain after the tree: 780 on flop D pins, 724 on scan inputs and the rest in chains or in front of buffers. Most sit on the header pipeline, where each stage's register feeds the next with no logic between them and the stages lie behind different clock gates, which the balancing leaves up to 12 ps apart.
+The stage's hold repair reported 4,026 buffers inserted, and 2,791 hold buffers are in its database: 780 in front of flop D pins, 724 in front of scan inputs and the rest in chains or in front of other buffers. Most sit on the header pipeline, where each stage's register feeds the next with no logic between them and the stages lie behind different clock gates, which the balancing leaves up to 12 ps apart.
 
 Timing through the flow
 -----------------------
@@ -96,7 +96,7 @@ Global route had no overflow.
 Detailed route
 --------------
 
-The first attempt at 10 threads, with other jobs on the machine, gave 52,788 violations after iteration 0 (37 minutes) and 30,740 after iteration 1 (33 minutes), mostly end-of-line keep-out and shorts on M2 and M3. It was stopped at the start of iteration 2. The run that made the database stopped the router after iteration 1 (`route_end_iteration` 1), at 26,253 violations after 45 minutes. Global route with 0.30 on M2 and 0.20 on M3, and with 0.45 and 0.30, had no overflow either and took 16% and 27% of the demand off M2, but was not carried into detailed route for lack of time. With violations left, the ECO stage passes the database through unchanged::
+The first attempt at 10 threads, with other jobs on the machine, gave 52,788 violations after iteration 0 (37 minutes) and 30,740 after iteration 1 (33 minutes), mostly end-of-line keep-out and shorts on M2 and M3. It was stopped at the start of iteration 2. The run that made the database stopped the router after iteration 1 (`route_end_iteration` 1), at 26,253 violations after 45 minutes. Global route alone with 0.30 on M2 and 0.20 on M3, and with 0.45 and 0.30, had no overflow either and took 16% and 29% of the demand off M2. The first of them was then carried through repair at global route (setup -0.7 ps, hold +5.0 ps, 808 cells added against 180) and detailed route at 8 threads, which ended iteration 0 with 39,037 violations against 52,788, in 30 minutes. That run was stopped there and fed nothing else in this record. With violations left, the ECO stage passes the database through unchanged::
 
    no ECO: 26253 router violations; setup -68.1 ps at ss, hold -2.3 ps at ff, shift hold -2.3 ps
 

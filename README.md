@@ -36,7 +36,7 @@ Figures from run r06 (RTL of commit `2ed94c6`, flow of the commit that lands r06
 
 Closed: specification, interface and review documents (findings 1 to 25), reference model, RTL with `ACTION_SLOTS` = 24, testbench (11 runs) and the two-stage ring test, constraints by mode, synthesis, floorplan, scan flop swap and 17 stitched chains, placement, the clock tree balanced by register group with the SRAMs on a tree of their own, global route with repair and no overflow, fill and GDS, the IR sources at the M8 crossings, and these sign-off checks: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, ir and goals.
 
-Open: detailed routing (it converges slowly, and the router was stopped), and with it routing, DRC, LVS and the setup miss on the S7 action path; hold in `shift` and `capture` on the reset synchronizers; the ring node's clock slew; slew and buffers at the scan ports; channel densities C0 and C2; about 4,000 hold buffers, most on the header pipeline between stages behind different clock gates. The ECO revision has not been started. The outline above is ready to join the locked limits.
+Open: detailed routing (it converges slowly, and the router was stopped), and with it routing, DRC, LVS and the setup miss on the S7 action path; hold in `shift` and `capture` on the reset synchronizers; the ring node's clock slew; slew and buffers at the scan ports; channel densities C0 and C2; about 2,800 hold buffers, most on the header pipeline between stages behind different clock gates. The ECO revision has not been started. The outline above is ready to join the locked limits.
 
 ## Tools
 
