@@ -86,6 +86,7 @@ four-state-faults:
 	@echo "four-state-faults: the check failed on the planted fault, as it must"
 
 include tests/ring_chain.mk
+include tests/sram_enables.mk
 include eco/eco.mk
 
 # Shift a pattern through every chain of the stitched netlist. The chain

@@ -10,7 +10,7 @@ Function
 
 A vector arrives with a 6-bit entry-table ID. Two program SRAMs, read at that ID, hold the dependency graph of up to eight logical tables: for each table its gateway, its match unit if any, its predecessor and whether it runs on the predecessor's hit, miss or always. Eight gateway comparators test one selected container each against a range or a masked value. Two exact-match units each build a 64-bit key from four containers through a key crossbar and hash it into four ways. Each way is one 256x128 SRAM holding a tag, a valid bit, an action index and two 16-bit immediates, and the unit compares the tags of all four ways.
 
-Both lookups launch for every vector. One cycle of predicate logic then resolves which tables are enabled and which units apply their actions. Each unit has an action instruction SRAM of 64 entries. An action crossbar feeds each rewritten container's ALU from any container or from the four immediates.
+Both lookups launch for every vector whose program uses them, before the predicate is known. One cycle of predicate logic then resolves which tables are enabled and which units apply their actions. Each unit has an action instruction SRAM of 64 entries. An action crossbar feeds each rewritten container's ALU from any container or from the four immediates.
 
 The parameter `ACTION_SLOTS` in `mau_pkg` sets the number of containers that can be rewritten, from 16 to 24. This build uses 24. Throughput is one vector per cycle whatever its value.
 
@@ -89,7 +89,27 @@ Memories
      - S5
      - Action instructions
 
-Each macro sits behind a wrapper (`sram_64x256`, `sram_256x128`) that holds its chip enable low while `scan_en` is 1. Chip enable is low in every cycle in which neither a vector nor a write uses the memory. Data read in such a cycle is never used.
+Each macro sits behind a wrapper (`sram_64x256`, `sram_256x128`) that holds its chip enable low while `scan_en` is 1.
+
+The SRAMs draw most of the stage's power, so each one is enabled only in the cycles that the next table gives. Each cycle is the one in which the vector or the claimed idle slot is in the SRAM's stage, so that the SRAM reads or writes at the edge that ends it. In every other cycle chip enable is low. That includes every idle slot that no write claims and every cycle in which the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Read for
+     - Written by
+   * - `u_program0`, `u_program1`
+     - Every valid vector in S1, whatever its entry's program-valid flag
+     - A program write, in both at once
+   * - The four ways of unit u
+     - A valid vector in S3 whose entry has its program-valid flag set and a present table that names unit u
+     - A match write to that way, and each row of a clear in all eight ways
+   * - `u_action0`, `u_action1` (unit u)
+     - A valid vector in S5 on the same condition for unit u
+     - An action write to unit u
+
+A unit is read whenever the vector's program names it, even when its owner is not enabled or its gateway is false. The lookups launch before the predicate resolves, and the action address leaves S5 in the same cycle as the predicate, so gating either on the predicate would lengthen the predicate path. The program SRAMs are read without waiting for the program-valid flag, which is looked up in the same cycle. Reads and writes never share a cycle, and write enable is high only in a write cycle. In the cycle before a core reset takes effect, the SRAMs are still read for the vectors then in flight, which the reset loses, and written for a write whose slot is in the SRAM's stage.
 
 The project's own behavioral models of both macros (`macros/`) overwrite a row on a write and give no read while chip enable is low. They stand in for the kit's models, because the kit ships none for the 64x256 macro and its 256x128 model ORs each write into the old word. The Liberty views of both macros are typical only, so every timing figure that depends on them is an estimate and carries a 10% derate.
 

@@ -23,6 +23,41 @@ package mau_model_pkg;
     logic [5:0]  miss_action;
   } table_t;
 
+  // SRAM macros by index: both program halves, the eight ways, the two action memories
+  localparam int SRAMS = 12;
+  localparam int SRAM_PROGRAM = 0;
+  localparam int SRAM_MATCH = 2;
+  localparam int SRAM_ACTION = SRAM_MATCH + UNITS * WAYS;
+
+  function automatic int match_sram(int unit, int way);
+    return SRAM_MATCH + unit * WAYS + way;
+  endfunction
+
+  function automatic int action_sram(int unit);
+    return SRAM_ACTION + unit;
+  endfunction
+
+  function automatic string sram_name(int index);
+    if (index < SRAM_MATCH) begin
+      return $sformatf("u_program%0d", index - SRAM_PROGRAM);
+    end
+    if (index < SRAM_ACTION) begin
+      return $sformatf("u_match%0d_way%0d", (index - SRAM_MATCH) / WAYS, (index - SRAM_MATCH) % WAYS);
+    end
+    return $sformatf("u_action%0d", index - SRAM_ACTION);
+  endfunction
+
+  // Unit whose lookup or action read uses the SRAM, or -1 for a program half
+  function automatic int sram_unit(int index);
+    if (index < SRAM_MATCH) begin
+      return -1;
+    end
+    if (index < SRAM_ACTION) begin
+      return (index - SRAM_MATCH) / WAYS;
+    end
+    return index - SRAM_ACTION;
+  endfunction
+
   // Container access
   function automatic logic [15:0] container(header_t data, int c);
     return data[c*CONTAINER_BITS +: CONTAINER_BITS];
@@ -327,6 +362,18 @@ package mau_model_pkg;
       default_next = 0;
     endfunction
 
+    // Read enable of one SRAM for this vector. Both program halves are read
+    // for every vector. A unit's ways and action memory are read when a
+    // present table of a valid entry names the unit, whether or not its
+    // owner is enabled, because the reads launch before the predicate.
+    function bit reads(int sram);
+      int unit = sram_unit(sram);
+      if (unit < 0) begin
+        return 1;
+      end
+      return program_used && owner[unit] >= 0;
+    endfunction
+
     function bit agrees(header_t actual_data, logic [TABLE_ID_BITS-1:0] actual_table);
       if (actual_table !== next_table) begin
         return 0;
@@ -572,6 +619,17 @@ package mau_model_pkg;
         WRITE_ACTION: memories.write_action(unit, index, value[ACTION_BITS-1:0]);
         WRITE_REGISTER: memories.write_register(index, value[7:0]);
         WRITE_CLEAR_ROW: memories.clear_row(index);
+      endcase
+    endfunction
+
+    // SRAMs that the write enables
+    function bit writes_sram(int sram);
+      case (kind)
+        WRITE_PROGRAM: return sram_unit(sram) < 0;
+        WRITE_MATCH: return sram == match_sram(unit, way);
+        WRITE_ACTION: return sram == action_sram(unit);
+        WRITE_CLEAR_ROW: return sram >= SRAM_MATCH && sram < SRAM_ACTION;
+        default: return 0;
       endcase
     endfunction
 

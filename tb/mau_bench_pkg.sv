@@ -14,6 +14,47 @@ package mau_bench_pkg;
     end
   endfunction
 
+  // SRAM chip enables, as the monitor bound into each macro last sampled them.
+  // The sign-off bench may not reach inside the stage, so only a build with
+  // the monitors checks them, when run with +sram_enables.
+  bit sram_checks = 0;
+  int sram_monitors [SRAMS] = '{default: 0};
+  int sram_strays = 0;
+  logic sram_enable [SRAMS];
+  logic sram_write [SRAMS];
+  longint sram_edges [SRAMS];
+
+  function automatic bit path_has(string path, string name);
+    for (int i = 0; i + name.len() <= path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Find the SRAM of a monitor by the instance name in its path
+  function automatic int sram_register(string path);
+    for (int i = 0; i < SRAMS; i++) begin
+      if (path_has(path, sram_name(i))) begin
+        sram_monitors[i]++;
+        sram_edges[i] = 0;
+        return i;
+      end
+    end
+    sram_strays++;
+    return -1;
+  endfunction
+
+  function automatic void sram_sample(int index, logic enable, logic write);
+    if (index < 0) begin
+      return;
+    end
+    sram_enable[index] = enable;
+    sram_write[index] = write;
+    sram_edges[index]++;
+  endfunction
+
   // Reproducible random numbers, independent of the simulator's own
   class random_source;
     bit [63:0] state;
@@ -1142,6 +1183,8 @@ package mau_bench_pkg;
     ring_command command;
     int required;
     string reason;
+    logic read_enable [SRAMS];
+    bit read_seen [SRAMS];
 
     function new(event_kind_t kind, longint edge_number);
       this.kind = kind;
@@ -1155,6 +1198,23 @@ package mau_bench_pkg;
       command = null;
       required = 0;
       reason = "";
+      for (int i = 0; i < SRAMS; i++) begin
+        read_enable[i] = 1'bx;
+        read_seen[i] = 0;
+      end
+    endfunction
+
+    // Observed unit reads against the model's
+    function bit reads_agree(mau_result expected);
+      if (!sram_checks) begin
+        return 1;
+      end
+      for (int i = SRAM_MATCH; i < SRAMS; i++) begin
+        if (!read_seen[i] || read_enable[i] !== logic'(expected.reads(i))) begin
+          return 0;
+        end
+      end
+      return 1;
     endfunction
   endclass
 
@@ -1173,8 +1233,14 @@ package mau_bench_pkg;
     int reported;
     int reset_unknown;
     int reset_dropped;
+    int writes_landed [SRAMS];
+    int writes_open [SRAMS];
 
     function new();
+      for (int i = 0; i < SRAMS; i++) begin
+        writes_landed[i] = 0;
+        writes_open[i] = 0;
+      end
       history = new();
       base_index = 0;
       feasible.push_back(0);
@@ -1184,6 +1250,29 @@ package mau_bench_pkg;
       reported = 0;
       reset_unknown = 0;
       reset_dropped = 0;
+    endfunction
+
+    // Fold the oldest writes into the contents, counting them per SRAM
+    function void commit(int count);
+      for (int w = 0; w < count; w++) begin
+        count_write(history.pending[w], writes_landed);
+      end
+      history.commit(count);
+    endfunction
+
+    function void count_write(mau_write update, ref int counts [SRAMS]);
+      for (int i = 0; i < SRAMS; i++) begin
+        counts[i] += int'(update.writes_sram(i));
+      end
+    endfunction
+
+    // Writes still in the queue may or may not have been made
+    function int writes_pending(int sram);
+      int count = 0;
+      foreach (history.pending[w]) begin
+        count += int'(history.pending[w].writes_sram(sram));
+      end
+      return count;
     endfunction
 
     function int last_state();
@@ -1224,6 +1313,13 @@ package mau_bench_pkg;
     // Difference between the stage's and the model's vector
     function string difference(mau_result expected, check_event item);
       string text = $sformatf("next table %0d, expected %0d;", item.out_table, expected.next_table);
+      for (int i = SRAM_MATCH; i < SRAMS && sram_checks; i++) begin
+        if (!item.read_seen[i]) begin
+          text = {text, $sformatf(" %s enable not sampled;", sram_name(i))};
+        end else if (item.read_enable[i] !== logic'(expected.reads(i))) begin
+          text = {text, $sformatf(" %s enable %b, expected %0d;", sram_name(i), item.read_enable[i], expected.reads(i))};
+        end
+      end
       for (int c = 0; c < CONTAINERS; c++) begin
         if (expected.defined[c] && container(item.out_data, c) !== container(expected.data, c)) begin
           text = {text, $sformatf(" c%0d 0x%04h, expected 0x%04h;", c, container(item.out_data, c),
@@ -1262,7 +1358,7 @@ package mau_bench_pkg;
           first_result = result;
           tally(result);
         end
-        if (result.agrees(item.out_data, item.out_table)) begin
+        if (result.agrees(item.out_data, item.out_table) && item.reads_agree(result)) begin
           kept.push_back(state);
         end
         previous = state;
@@ -1306,12 +1402,13 @@ package mau_bench_pkg;
       int low = feasible[0];
       int high = feasible[feasible.size() - 1];
       mau_write undecided [$];
-      history.commit(low - base_index);
+      commit(low - base_index);
       base_index = low;
       reset_unknown = high - low;
       reset_dropped = history.pending.size() - reset_unknown;
       for (int i = 0; i < reset_unknown; i++) begin
         undecided.push_back(history.pending[i]);
+        count_write(history.pending[i], writes_open);
       end
       base_index += history.pending.size();
       history.pending.delete();
@@ -1356,6 +1453,9 @@ package mau_bench_pkg;
         end
         if (outcome.applied[u] && outcome.ways_hit[u] > 1) begin
           seen["several ways hit"]++;
+        end
+        if (outcome.reads(action_sram(u)) && !outcome.applied[u]) begin
+          seen["unit read, no action applied"]++;
         end
       end
       if (outcome.default_next) begin
@@ -1427,7 +1527,7 @@ package mau_bench_pkg;
         endcase
         void'(events.pop_front());
         if (feasible[0] > base_index) begin
-          history.commit(feasible[0] - base_index);
+          commit(feasible[0] - base_index);
           base_index = feasible[0];
         end
       end

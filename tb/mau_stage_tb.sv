@@ -135,6 +135,10 @@ module mau_stage_tb;
   int watch_changed;
   bit table_zero_expected;
   bit hold_known;
+  longint reset_start_edge;
+  check_event read_line [$];
+  longint sram_reads [SRAMS];
+  longint sram_writes [SRAMS];
   logic [TABLE_ID_BITS-1:0] last_out_table;
   header_t last_out_data;
   longint valid_outputs;
@@ -230,9 +234,12 @@ module mau_stage_tb;
   //--------------------------------------------------------------------------
   // Header input, taken where the stage samples it
 
+  // Lost vectors stay on the read line, since they read in the cycle before the reset acts
   function automatic void advance_line(check_event item);
     void'(in_flight.pop_front());
     in_flight.push_back(item);
+    void'(read_line.pop_front());
+    read_line.push_back(item);
   endfunction
 
   // The core is in reset at an edge when rst_n was sampled low two edges
@@ -248,6 +255,7 @@ module mau_stage_tb;
       if (!core_in_reset) begin
         core_in_reset = 1;
         core_reset_start = $realtime;
+        reset_start_edge = clk_edge;
         hold_known = 0;
         table_zero_expected = 1;
         first_access_out = 0;
@@ -325,6 +333,94 @@ module mau_stage_tb;
   endfunction
 
   //--------------------------------------------------------------------------
+  // SRAM chip enables, sampled at the edge that ends the SRAM's stage
+
+  // Item in the stage that an SRAM reads in, S1 for the program and S3 and S5 for the units
+  function automatic check_event reader(int sram);
+    int stage = (sram_unit(sram) < 0) ? 1 : (sram < SRAM_ACTION) ? 3 : 5;
+    return read_line[read_line.size() - 1 - stage];
+  endfunction
+
+  function automatic void check_sram_enables();
+    check_event item;
+    logic enable;
+    logic write;
+    bit in_reset;
+    if (!header_checks || !sram_checks) begin
+      return;
+    end
+    in_reset = core_in_reset && clk_edge > reset_start_edge;
+    for (int i = 0; i < SRAMS; i++) begin
+      enable = sram_enable[i];
+      write = sram_write[i];
+      item = reader(i);
+      if (sram_edges[i] != clk_edge) begin
+        fail($sformatf("bench: monitor of %s saw %0d clock edges, the bench %0d", sram_name(i), sram_edges[i],
+                       clk_edge));
+        sram_edges[i] = clk_edge;
+        continue;
+      end
+      if (item != null && item.kind == EVENT_VECTOR) begin
+        // The unit reads are judged with the vector's output, under the same write state
+        if (write !== 1'b0) begin
+          fail($sformatf("%s write enable %b at edge %0d while the vector of edge %0d reads it", sram_name(i), write,
+                         clk_edge, item.edge_number));
+        end else if (sram_unit(i) < 0 && enable !== 1'b1) begin
+          fail($sformatf("%s chip enable %b at edge %0d, expected 1 for the vector of edge %0d", sram_name(i), enable,
+                         clk_edge, item.edge_number));
+        end else if (!item.lost) begin
+          item.read_enable[i] = enable;
+          item.read_seen[i] = 1;
+        end
+        sram_reads[i] += (enable === 1'b1);
+      end else if (enable !== write) begin
+        fail($sformatf("%s chip enable %b, write enable %b at edge %0d, with no vector in its stage", sram_name(i),
+                       enable, write, clk_edge));
+      end else if (write === 1'b1) begin
+        if (in_reset) begin
+          fail($sformatf("%s written at edge %0d in a core reset", sram_name(i), clk_edge));
+        end
+        sram_writes[i]++;
+      end
+    end
+  endfunction
+
+  // Write cycles of each SRAM against the writes that the scoreboard has placed
+  task automatic check_sram_writes();
+    int low;
+    int high;
+    if (!sram_checks) begin
+      return;
+    end
+    say("SRAM enabled cycles");
+    for (int i = 0; i < SRAMS; i++) begin
+      low = scoreboard.writes_landed[i];
+      high = low + scoreboard.writes_open[i] + scoreboard.writes_pending(i);
+      $display("  %s: %0d read cycles, %0d write cycles of %0d to %0d placed", sram_name(i), sram_reads[i],
+               sram_writes[i], low, high);
+      if (sram_writes[i] < low || sram_writes[i] > high) begin
+        fail($sformatf("%s written in %0d cycles, expected %0d to %0d", sram_name(i), sram_writes[i], low, high));
+      end
+    end
+  endtask
+
+  // Every SRAM must have its own monitor, or no enable is checked
+  task automatic check_sram_monitors();
+    if (!sram_checks) begin
+      say("SRAM chip enables not checked, since the run has no +sram_enables");
+      return;
+    end
+    for (int i = 0; i < SRAMS; i++) begin
+      if (sram_monitors[i] != 1) begin
+        fail($sformatf("bench: %0d chip enable monitors found for %s", sram_monitors[i], sram_name(i)));
+      end
+    end
+    if (sram_strays != 0) begin
+      fail($sformatf("bench: %0d chip enable monitors in no known SRAM", sram_strays));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Parser
 
   function automatic vector_t make_vector();
@@ -389,6 +485,7 @@ module mau_stage_tb;
   endfunction
 
   always @(negedge clk) begin
+    check_sram_enables();
     check_header_output();
     scoreboard.process();
     drive_header();
@@ -1980,6 +2077,15 @@ module mau_stage_tb;
     repeat (LATENCY) begin
       in_flight.push_back(null);
     end
+    read_line.delete();
+    repeat (6) begin
+      read_line.push_back(null);
+    end
+    reset_start_edge = 0;
+    for (int i = 0; i < SRAMS; i++) begin
+      sram_reads[i] = 0;
+      sram_writes[i] = 0;
+    end
     header_checks = 0;
     core_sync = 2'b00;
     core_in_reset = 0;
@@ -2049,6 +2155,7 @@ module mau_stage_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    sram_checks = $test$plusargs("sram_enables");
     rng = new(seed);
     scoreboard = new();
     directed_data = new();
@@ -2090,6 +2197,7 @@ module mau_stage_tb;
 
     say("reset");
     ring_cycles(4);
+    check_sram_monitors();
     header_checks = 1;
     ring_checks = 1;
     clk_cycles(8);
@@ -2117,6 +2225,7 @@ module mau_stage_tb;
                   scoreboard.vectors_checked, scoreboard.vectors_changed, scoreboard.vectors_deciding, commands_taken,
                   commands_refused));
     scoreboard.summary();
+    check_sram_writes();
     if (scoreboard.vectors_checked == 0) begin
       fail("no vector was checked");
     end

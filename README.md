@@ -54,6 +54,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
 | `make four-state` | Icarus four-state simulation of the RTL and the synthesized netlist: no control output unknown from the third edge in reset |
 | `make ring-chain` | Two stages chained on the ring: each command is taken by its target alone |
+| `make sram-enables` | Every bench run with a monitor bound into each SRAM macro: each chip enable against the reference model, which the sign-off bench cannot see because it may not reach inside the stage. `sram-enables-faults` is its planted-fault run |
 | `make power-sources` | Writes sign-off's IR sources, the M8 crossings of the floorplan's grid |
 | `make scan-shift` | Shift simulation of every scan chain of the stitched netlist, chains traced from the netlist |
 
