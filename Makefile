@@ -88,6 +88,7 @@ four-state-faults:
 include tests/ring_chain.mk
 include tests/sram_enables.mk
 include eco/eco.mk
+include flow/views.mk
 
 # Shift a pattern through every chain of the stitched netlist. The chain
 # lengths and polarities are traced from the netlist itself.
