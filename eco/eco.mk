@@ -5,10 +5,11 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_RTL := $(ECO_BUILD)/rtl/mau_pkg.sv $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(filter-out rtl/mau_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 ECO_TEST_PATCHES := $(wildcard eco/model.patch eco/bench.patch)
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-layout signoff-eco
 
 eco-sources: $(ECO_BUILD)/sources.done
 eco-synth: $(ECO_FLOW)/1_synth.v
+eco-layout: $(ECO_FLOW)/6_final.gds
 
 # Copy the frozen RTL, model and testbench, then patch the copies. A patch
 # must apply exactly: a hunk that needs an offset or fuzz stops the build,
@@ -53,3 +54,35 @@ $(ECO_FLOW)/1_synth.v: $(ECO_SYNTH_INPUTS)
 	@echo "eco-synth: yosys, log in $(ECO_FLOW)/logs/1_synth.log"
 	FLOW_BUILD=$(ECO_FLOW) FLOW_RTL="$(ECO_RTL)" yosys -q -l $(ECO_FLOW)/logs/1_synth.log -c flow/synth.tcl
 	@tail -n 3 $(ECO_FLOW)/reports/synth_area.txt
+
+# Patch the base's final database with the ECO netlist's changed cones, then
+# repair timing and fill. Each step reruns on a change of content, as the
+# base flow does.
+ECO_BASE ?= $(FLOW_BUILD)/6_final.odb
+ECO_LAYOUT_INPUTS := $(patsubst %,$(ECO_FLOW)/inputs/%,eco/eco.tcl flow/platform.tcl flow/settings.tcl $(FLOW_SDC))
+ECO_OPENROAD = ECO_FLOW=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) $(FLOW_OPENROAD)
+
+$(ECO_FLOW)/1_synth.odb: $(ECO_FLOW)/1_synth.v $(ECO_LAYOUT_INPUTS)
+	@mkdir -p $(ECO_FLOW)/logs
+	ECO_STEP=link $(ECO_OPENROAD) -log $(ECO_FLOW)/logs/1_link.log eco/eco.tcl > /dev/null
+
+$(ECO_FLOW)/5_eco_patch.odb: $(ECO_BASE) $(ECO_FLOW)/1_synth.odb $(ECO_LAYOUT_INPUTS)
+	ECO_STEP=patch $(ECO_OPENROAD) -log $(ECO_FLOW)/logs/5_eco_patch.log eco/eco.tcl
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_eco_patch.odb $(ECO_LAYOUT_INPUTS)
+	ECO_STEP=repair $(ECO_OPENROAD) -log $(ECO_FLOW)/logs/6_final.log eco/eco.tcl
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/inputs/flow/stream.py $(ECO_FLOW)/6_final.odb
+	klayout -zz -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$@ -r flow/stream.py > $(ECO_FLOW)/logs/6_stream.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/6_stream.log; exit 1; }
+
+# Sign-off of the ECO revision and the shift simulation of its chains. The
+# last line is the verdict, and the target fails unless both pass.
+signoff-eco: $(ECO_FLOW)/6_final.gds
+	@mkdir -p $(CHECKS)
+	-signoff run signoff/mau_stage_eco.toml $(SIGNOFF_ARGS) --out $(CHECKS)/signoff_eco | tee $(CHECKS)/signoff_eco.txt
+	@if $(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_FLOW)/6_final.odb SCAN_SHIFT=$(CHECKS)/scan_shift_eco > $(CHECKS)/scan_shift_eco.txt 2>&1; \
+	then shift=pass; else shift=FAIL; fi; \
+	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff_eco.txt | tail -1); \
+	if [ -z "$$verdict" ]; then verdict="SIGNOFF ERROR (no verdict printed)"; fi; \
+	echo "make signoff-eco: $$verdict, scan-shift $$shift"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$shift" = "pass" ]

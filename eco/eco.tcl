@@ -1,0 +1,1047 @@
+# Gateway skip ECO layout
+source flow/settings.tcl
+source flow/platform.tcl
+set build $::env(ECO_FLOW)
+set reports $build/reports
+file mkdir $reports
+set step $::env(ECO_STEP)
+
+# Link the ECO netlist into a database of its own, which the patch step
+# reads beside the base
+if {$step eq "link"} {
+  read_verilog $build/1_synth.v
+  link_design $platform_top
+  write_db $build/1_synth.odb
+  exit
+}
+
+set base_file $::env(ECO_BASE)
+set cell_limit 250
+read_corners
+
+# Cell function, without drive strength and threshold flavour
+proc function_name {master} {
+  regsub {x(p[0-9]+|[0-9][0-9p]*)f?_ASAP7_75t_[LRS]$} [$master getName] {}
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB[0-9])$} [function_name [$inst getMaster]]
+}
+
+proc is_fill {inst} {
+  global finish_fill_cells
+  foreach name $finish_fill_cells {
+    if {[string match $name* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_net {block pin} {
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  [$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc middle {points} {
+  list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Names, masters and places of the cells, fill aside
+proc snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![is_fill $inst]} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return $cells
+}
+
+# Cells added, moved, resized and removed since a snapshot
+proc count_changes {block before} {
+  set added 0
+  set moved 0
+  set resized 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+      continue
+    }
+    incr kept
+    lassign [dict get $before $name] master x y
+    if {[list $x $y] ne [$inst getLocation]} {
+      incr moved
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  list $added $moved $resized [expr {[dict size $before] - $kept}]
+}
+
+# Structural signature of a net: its driver's function over the signatures
+# of its inputs, down to registers, macros, ports and ties. Buffers pass it
+# through and sizes are ignored, so that an equal signature in the two
+# netlists means equal logic. The inputs of a gate whose pins are all
+# interchangeable are sorted, since repair swaps them.
+interp recursionlimit {} 20000
+proc signature {space net} {
+  upvar #0 ${space}_signature memo
+  global signature_ids signature_net
+  set key [$net getId]
+  if {[info exists memo($key)]} {
+    return $memo($key)
+  }
+  set driver [driver_of $net]
+  set text ""
+  if {$driver eq ""} {
+    set text undriven
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        set text "port [$term getName]"
+      }
+    }
+  } else {
+    set inst [$driver getInst]
+    set function [function_name [$inst getMaster]]
+    if {[is_register $inst]} {
+      set text "register [$inst getName]/[[$driver getMTerm] getName]"
+    } elseif {[is_buffer $inst]} {
+      set id [signature $space [[$inst findITerm A] getNet]]
+    } elseif {$function in {TIEHI TIELO}} {
+      set text $function
+    } else {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs [list [[$iterm getMTerm] getName] [signature $space [$iterm getNet]]]
+        }
+      }
+      if {[regexp {^(N?AND|N?OR|XN?OR)[2-5]$|^MAJI?$} $function]} {
+        set inputs [lmap input [lsort -integer -index 1 $inputs] {lindex $input 1}]
+      }
+      set text "$function.[[$driver getMTerm] getName] $inputs"
+    }
+  }
+  if {$text ne ""} {
+    if {![info exists signature_ids($text)]} {
+      set signature_ids($text) [array size signature_ids]
+    }
+    set id $signature_ids($text)
+  }
+  set memo($key) $id
+
+  # Of several base nets with one signature, keep a gate's output before a
+  # buffer's, and a buffer's before a port's
+  if {$space eq "base" && (![info exists signature_net($id)] || [source_rank $net] < [source_rank $signature_net($id)])} {
+    set signature_net($id) $net
+  }
+  return $id
+}
+
+proc source_rank {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 2
+  }
+  is_buffer [$driver getInst]
+}
+
+# Input pins of registers and macros, as INSTANCE/PIN, and their signatures
+proc endpoints {space block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set pins [$inst getName]/[[$iterm getMTerm] getName] [signature $space [$iterm getNet]]
+      }
+    }
+  }
+  return $pins
+}
+
+# Simulation words of 4096 patterns. Each leaf takes a weight of 1/8 to 7/8
+# in each block of 512 patterns, so that rare conditions are exercised too.
+set patterns 4096
+set mask [expr {(1 << $patterns) - 1}]
+expr {srand(20)}
+proc random_word {bits} {
+  set value 0
+  for {set done 0} {$done < $bits} {incr done 30} {
+    set value [expr {($value << 30) | int(rand() * 1073741824)}]
+  }
+  expr {$value & ((1 << $bits) - 1)}
+}
+
+proc random_leaf {} {
+  set value 0
+  for {set part 0} {$part < 8} {incr part} {
+    set a [random_word 512]
+    set b [random_word 512]
+    set c [random_word 512]
+    set word [lindex [list $a [expr {$a & $b}] [expr {$a & $b & $c}] [expr {$a | $b}] [expr {$a | $b | $c}]] [expr {int(rand() * 5)}]]
+    set value [expr {$value | ($word << (512 * $part))}]
+  }
+  return $value
+}
+
+# Liberty function of an output pin, as a Tcl expression over v(PIN)
+proc cell_expression {master pin} {
+  global expressions
+  set key $master/$pin
+  if {![info exists expressions($key)]} {
+    set cell [lindex [get_lib_cells */$master] 0]
+    set text [[$cell find_liberty_port $pin] function]
+    if {$text eq ""} {
+      error "$master/$pin has no function in the Liberty"
+    }
+    regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$v(&)} text
+    set expressions($key) [string map {! ~ * & + |} $text]
+  }
+  return $expressions($key)
+}
+
+# Simulated value of a net. Leaves of one signature share their random
+# word in both netlists.
+proc vector {space net} {
+  global vectors mask
+  set id [signature $space $net]
+  if {[info exists vectors($id)]} {
+    return $vectors($id)
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [is_register [$driver getInst]]} {
+    set value [random_leaf]
+  } else {
+    set inst [$driver getInst]
+    set function [function_name [$inst getMaster]]
+    if {$function eq "TIEHI"} {
+      set value $mask
+    } elseif {$function eq "TIELO"} {
+      set value 0
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set v([[$iterm getMTerm] getName]) [vector $space [$iterm getNet]]
+        }
+      }
+      set value [expr "([cell_expression [[$inst getMaster] getName] [[$driver getMTerm] getName]]) & \$mask"]
+    }
+  }
+  set vectors($id) $value
+  return $value
+}
+
+# A net is matched by function only if it is 1 and 0 on at least 16
+# patterns each. Rare signals, which could agree by chance, are copied.
+proc active {value} {
+  global patterns
+  set ones [string length [string map {0 {}} [format %llb $value]]]
+  expr {$ones >= 16 && $patterns - $ones >= 16}
+}
+
+# Index a base cone by the function of each of its nets
+proc index_cone {net} {
+  global function_net indexed
+  if {[info exists indexed([$net getId])]} {
+    return
+  }
+  set indexed([$net getId]) 1
+  set value [vector base $net]
+  if {![dict exists $function_net $value]} {
+    dict set function_net $value $net
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [is_register [$driver getInst]]} {
+    return
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      index_cone [$iterm getNet]
+    }
+  }
+}
+
+# Source of an ECO net in the patched base: a base net of equal signature
+# or function, the inverse of one, a new register's output, or the output
+# of a copied cell, whose inputs are planned first
+proc plan {net} {
+  global planned copies kept new_flops function_net signature_net mask
+  set key [$net getId]
+  if {[info exists planned($key)]} {
+    return $planned($key)
+  }
+  set id [signature eco $net]
+  set driver [driver_of $net]
+  if {[info exists signature_net($id)]} {
+    set source [list base $signature_net($id)]
+  } elseif {$driver ne "" && [dict exists $new_flops [[$driver getInst] getName]]} {
+    set source [list register [$driver getInst]]
+  } elseif {$driver eq "" || [is_register [$driver getInst]]} {
+    error "net [$net getName] of the ECO netlist starts at a leaf that the base lacks"
+  } elseif {[is_buffer [$driver getInst]]} {
+    set source [plan [[[$driver getInst] findITerm A] getNet]]
+  } else {
+    set value [vector eco $net]
+    set inverse [expr {~$value & $mask}]
+    if {[active $value] && [dict exists $function_net $value]} {
+      set source [list base [dict get $function_net $value]]
+    } elseif {[active $value] && [dict exists $function_net $inverse]} {
+      set source [list inverse [dict get $function_net $inverse]]
+      if {$source ni $copies} {
+        lappend copies $source
+      }
+    } else {
+      set inst [$driver getInst]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          plan [$iterm getNet]
+        }
+      }
+      if {[list cell $inst] ni $copies} {
+        lappend copies [list cell $inst]
+      }
+      set source [list cell $inst [[$driver getMTerm] getName]]
+    }
+  }
+  if {[lindex $source 0] in {base inverse}} {
+    dict set kept [[lindex $source 1] getName] 1
+  }
+  set planned($key) $source
+  return $source
+}
+
+# Net of a planned source, once the copy is made
+proc source_net {source} {
+  global copied new_flops
+  switch [lindex $source 0] {
+    base {
+      return [lindex $source 1]
+    }
+    register {
+      return [[[dict get $new_flops [[lindex $source 1] getName]] findITerm QN] getNet]
+    }
+    inverse {
+      return $copied([[lindex $source 1] getName]/inverse)
+    }
+    cell {
+      return $copied([[lindex $source 1] getName]/[lindex $source 2])
+    }
+  }
+}
+
+# Take the freed base cell of a function that lies nearest to a point
+proc nearest_freed {function near} {
+  global freed
+  if {![dict exists $freed $function] || ![llength [dict get $freed $function]]} {
+    return ""
+  }
+  set cells [dict get $freed $function]
+  set best 0
+  if {[llength $near]} {
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+      if {[distance [center [lindex $cells $index]] $near] < [distance [center [lindex $cells $best]] $near]} {
+        set best $index
+      }
+    }
+  }
+  dict set freed $function [lreplace $cells $best $best]
+  lindex $cells $best
+}
+
+# Name of a new cell or net: its module's path, eco or eco_net, a number
+proc new_name {prefix kind} {
+  global block name_index
+  while {1} {
+    set name $prefix${kind}_[incr name_index]
+    if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
+# Centers of the placed cells on a cell's signal nets, long nets aside
+proc net_points {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [[$other getInst] isPlaced]} {
+        lappend points [center [$other getInst]]
+      }
+    }
+  }
+  return $points
+}
+
+# Follow a scan net through buffers to the scan input that it feeds
+proc next_scan_input {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[is_buffer [$iterm getInst]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Follow a scan net back through buffers to the flop whose QN drives it
+proc previous_flop {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Worst slack in func, and hold in shift and capture
+proc slack_summary {} {
+  set setup [sta::worst_slack -max -scene ss]
+  set hold [sta::worst_slack -min -scene ff]
+  set test_hold 1e9
+  foreach mode {shift capture} {
+    read_mode $mode
+    set test_hold [expr {min($test_hold, [sta::worst_slack -min -scene ff])}]
+  }
+  read_mode func
+  list $setup $hold $test_hold
+}
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  regexp -all -line {^violation type} [exec cat $report]
+}
+
+if {$step eq "patch"} {
+  read_db $base_file
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set before [snapshot $block]
+  puts "eco: base $base_file, [dict size $before] cells"
+
+  set eco_db [odb::dbDatabase_create]
+  odb::read_db $eco_db $build/1_synth.odb
+  set eco_block [[$eco_db getChip] getBlock]
+  puts "eco: ECO netlist $build/1_synth.v, [llength [$eco_block getInsts]] cells"
+
+  # Compare every register and macro input by signature. Of the output
+  # ports, only the scan outputs may differ: the base stitches them, and the
+  # ECO netlist ties them low.
+  set eco_pins [endpoints eco $eco_block]
+  set base_pins [endpoints base $block]
+  foreach term [$eco_block getBTerms] {
+    set name [$term getName]
+    if {[$term getIoType] eq "OUTPUT" && ![string match scan_out* $name]
+        && [signature eco [$term getNet]] != [signature base [[$block findBTerm $name] getNet]]} {
+      error "output port $name differs, and this script patches register and macro inputs only"
+    }
+  }
+  set new_flops {}
+  set differing {}
+  dict for {pin id} $eco_pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[$block findInst $inst_name] eq "NULL"} {
+      dict set new_flops $inst_name 1
+    } elseif {![dict exists $base_pins $pin]} {
+      error "pin $pin of the ECO netlist is missing in the base"
+    } elseif {[dict get $base_pins $pin] != $id} {
+      lappend differing $pin
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && [$eco_block findInst [$inst getName]] eq "NULL"} {
+      error "register [$inst getName] is missing in the ECO netlist, and this script adds registers only"
+    }
+  }
+  puts "eco: [array size signature_ids] signatures, [dict size $new_flops] new registers, [llength $differing] inputs differ in structure"
+
+  # Simulate the inputs that differ in structure. Synthesis numbers the
+  # gates of every module after the patched one anew, and ABC then maps some
+  # of them otherwise, so most of these are equal in function.
+  set changed {}
+  foreach pin $differing {
+    if {[vector eco [pin_net $eco_block $pin]] != [vector base [pin_net $block $pin]]} {
+      lappend changed $pin
+    }
+  }
+  puts "eco: [expr {[llength $differing] - [llength $changed]}] of them equal in simulation"
+  dict for {name unused} $new_flops {
+    foreach iterm [[$eco_block findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        lappend changed $name/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  puts "eco: [llength $changed] changed register inputs:"
+  foreach pin $changed {
+    puts "eco:   $pin"
+  }
+
+  # Index the old cones by function, so that the copy can take any signal
+  # that the base already has, or its inverse
+  set function_net {}
+  foreach pin $changed {
+    if {![dict exists $new_flops [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+      index_cone [pin_net $block $pin]
+    }
+  }
+
+  # Plan the copy of the changed cones
+  set copies {}
+  set kept {}
+  foreach pin $changed {
+    plan [pin_net $eco_block $pin]
+  }
+  puts "eco: [llength $copies] cells to copy, [dict size $kept] base nets taken over"
+
+  # Follow every edit from here in global routing
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  global_route -start_incremental
+  set touched {}
+
+  # Add the new registers as scan flops, named as in the ECO netlist
+  foreach name [dict keys $new_flops] {
+    set eco_flop [$eco_block findInst $name]
+    set master_name [[$eco_flop getMaster] getName]
+    foreach {plain twin} $scan_twins {
+      set master_name [regsub ^${plain}_ $master_name ${twin}_]
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || ![string match $stitch_flops $master_name]} {
+      error "register $name ([[$eco_flop getMaster] getName]) has no scan twin"
+    }
+    set flop [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block [new_name [regsub {[^/]*$} $name {}] eco_net]]
+    [$flop findITerm QN] connect $output
+    dict set new_flops $name $flop
+    dict set touched [$output getName] $output
+  }
+  puts "eco: added [dict size $new_flops] scan flops"
+
+  # Disconnect the changed inputs, then free the base cells that drive
+  # nothing any more. A cell that drives a net the copy takes over stays.
+  set sweep {}
+  foreach pin $changed {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {[dict exists $new_flops [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    lappend sweep [$iterm getNet]
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+  }
+  set freed {}
+  while {[llength $sweep]} {
+    set net [lindex $sweep end]
+    set sweep [lrange $sweep 0 end-1]
+    set driver [driver_of $net]
+    if {[dict exists $kept [$net getName]] || [llength [$net getBTerms]] || $driver eq "" || [is_register [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {[dict exists $kept [[$iterm getNet] getName]]} {
+          set loaded 1
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set loaded 1
+          }
+        }
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set touched [$pin_net getName] $pin_net
+      $iterm disconnect
+      if {[$iterm isInputSignal]} {
+        lappend sweep $pin_net
+      }
+    }
+    dict lappend freed [function_name [$inst getMaster]] $inst
+  }
+  puts "eco: [llength [concat {*}[dict values $freed]]] base cells freed"
+
+  # Copy the planned cells. A freed base cell of the same function is
+  # rewired where it stands, so that it is neither added nor moved. The
+  # others are new cells.
+  set added_cells {}
+  set reused 0
+  set inverter [$db findMaster INVx1_ASAP7_75t_[lindex $platform_vts 0]]
+  foreach copy $copies {
+    lassign $copy kind origin
+    set prefix [regsub {[^/]*$} [$origin getName] {}]
+    if {$kind eq "inverse"} {
+      set inputs [list A $origin]
+      set outputs [list Y [$origin getName]/inverse]
+      set function INV
+      set master $inverter
+    } else {
+      set inputs {}
+      set outputs {}
+      foreach iterm [$origin getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+          lappend inputs $pin [source_net [plan [$iterm getNet]]]
+        } elseif {[$iterm isOutputSignal]} {
+          lappend outputs $pin [$origin getName]/$pin
+        }
+      }
+      set function [function_name [$origin getMaster]]
+      set master [$db findMaster [[$origin getMaster] getName]]
+    }
+    set points [lmap {pin net} $inputs {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![[$driver getInst] isPlaced]} continue
+      center [$driver getInst]
+    }]
+    set inst [nearest_freed $function [expr {[llength $points] ? [middle $points] : ""}]]
+    if {$inst eq ""} {
+      set inst [odb::dbInst_create $block $master [new_name $prefix eco]]
+      dict set added_cells [$inst getName] $inst
+    } else {
+      incr reused
+    }
+    foreach {pin net} $inputs {
+      [$inst findITerm $pin] connect $net
+      dict set touched [$net getName] $net
+    }
+    foreach {pin key} $outputs {
+      set net [odb::dbNet_create $block [new_name $prefix eco_net]]
+      [$inst findITerm $pin] connect $net
+      set copied($key) $net
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: [llength $copies] cells copied, $reused of them onto freed base cells, [dict size $added_cells] new"
+
+  # Connect the changed inputs to the copied cones
+  foreach pin $changed {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set net [source_net [plan [pin_net $eco_block $pin]]]
+    if {[dict exists $new_flops $name]} {
+      set inst [dict get $new_flops $name]
+    } else {
+      set inst [$block findInst $name]
+    }
+    [$inst findITerm [string range $pin [expr {$split + 1}] end]] connect $net
+    dict set touched [$net getName] $net
+  }
+
+  # Remove the freed cells that were not reused, and the nets left empty
+  set removed 0
+  dict for {function cells} $freed {
+    foreach inst $cells {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  dict for {name net} $touched {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+      dict unset touched $name
+    }
+  }
+  puts "eco: $removed dead base cells removed"
+
+  # Start each new cell at the middle of the placed cells that it connects
+  # to, in a few rounds, so that chains of new cells spread out
+  dict for {name flop} $new_flops {
+    dict set added_cells $name $flop
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    dict for {name inst} $added_cells {
+      set points [net_points $inst]
+      if {[llength $points]} {
+        lassign [middle $points] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  dict for {name inst} $added_cells {
+    if {![$inst isPlaced]} {
+      error "new cell $name connects to no placed cell"
+    }
+  }
+
+  # Take out the fill, which sign-off counts neither as added nor as moved,
+  # then legalize the new cells with every other cell locked
+  remove_fillers
+  set_placement_padding -global -right $platform_padding_sites
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $added_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set spans [lmap {name inst} $added_cells {
+    set points [net_points $inst]
+    if {![llength $points]} continue
+    expr {[distance [middle $points] [center $inst]] / double($micron)}
+  }]
+  puts [format "eco: new cells placed, %.1f um on average from the middle of their nets' cells" [expr {[tcl::mathop::+ {*}$spans] / [llength $spans]}]]
+
+  # Clock each new flop from the leaf net of the nearest base flop whose
+  # clock has the same source. The tree gains no buffer.
+  set clocked_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match $stitch_flops [[$inst getMaster] getName]] && ![dict exists $new_flops [$inst getName]]} {
+      lappend clocked_flops [list $inst [signature base [[$inst findITerm CLK] getNet]]]
+    }
+  }
+  dict for {name flop} $new_flops {
+    set source [signature eco [[[$eco_block findInst $name] findITerm CLK] getNet]]
+    set best ""
+    foreach item $clocked_flops {
+      lassign $item inst id
+      if {$id == $source && ($best eq "" || [distance [center $inst] [center $flop]] < [distance [center $best] [center $flop]])} {
+        set best $inst
+      }
+    }
+    if {$best eq ""} {
+      error "no base flop is clocked like $name"
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    [$flop findITerm CLK] connect $leaf
+    dict set touched [$leaf getName] $leaf
+    puts [format "eco: %s on clock net %s, with %s %.1f um away" $name [$leaf getName] [$best getName] [expr {[distance [center $best] [center $flop]] / double($micron)}]]
+  }
+
+  # Walk every chain from its scan input gate
+  set chain_of {}
+  set chain_length {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^scan_in_gate_([0-9]+)$} [$inst getName] -> index]} {
+      continue
+    }
+    set count 0
+    set scan_input [next_scan_input [[$inst findITerm Y] getNet]]
+    while {$scan_input ne ""} {
+      set flop [$scan_input getInst]
+      dict set chain_of [$flop getName] $index
+      incr count
+      set scan_input [next_scan_input [[$flop findITerm QN] getNet]]
+    }
+    dict set chain_length $index $count
+  }
+  if {![dict size $chain_length]} {
+    error "the base has no scan chains"
+  }
+
+  # Insert the new flops between the two neighbours on a chain of their own
+  # clock that lie nearest to them, nearest first. Synchronizer stages and
+  # chains without room are passed over.
+  set flops_middle [middle [lmap {name flop} $new_flops {center $flop}]]
+  set clock_source [signature eco [[[$eco_block findInst [lindex [dict keys $new_flops] 0]] findITerm CLK] getNet]]
+  set best ""
+  foreach item $clocked_flops {
+    lassign $item after id
+    if {$id != $clock_source || ![dict exists $chain_of [$after getName]] || [string match $stitch_synchronizer_first [$after getName]]} {
+      continue
+    }
+    set first [previous_flop [[$after findITerm SI] getNet]]
+    if {$first eq "" || [string match $stitch_synchronizer_first [$first getName]]
+        || [dict get $chain_length [dict get $chain_of [$after getName]]] + [dict size $new_flops] > $stitch_max_length} {
+      continue
+    }
+    set cost [expr {[distance [center $first] $flops_middle] + [distance [center $after] $flops_middle]}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $first $after $cost]
+    }
+  }
+  if {$best eq ""} {
+    error "no chain of the new flops' clock has room for them"
+  }
+  lassign $best first after
+  set order {}
+  set remaining [dict values $new_flops]
+  set here [center $first]
+  while {[llength $remaining]} {
+    set nearest 0
+    for {set index 1} {$index < [llength $remaining]} {incr index} {
+      if {[distance [center [lindex $remaining $index]] $here] < [distance [center [lindex $remaining $nearest]] $here]} {
+        set nearest $index
+      }
+    }
+    set flop [lindex $remaining $nearest]
+    lappend order $flop
+    set here [center $flop]
+    set remaining [lreplace $remaining $nearest $nearest]
+  }
+  set after_input [$after findITerm SI]
+  set net [$after_input getNet]
+  $after_input disconnect
+  dict set touched [$net getName] $net
+  set scan_enable [[$after findITerm SE] getNet]
+  dict set touched [$scan_enable getName] $scan_enable
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    [$flop findITerm SE] connect $scan_enable
+    set net [[$flop findITerm QN] getNet]
+  }
+  $after_input connect $net
+  set chain [dict get $chain_of [$after getName]]
+  puts "eco: [llength $order] flops stitched into chain $chain between [$first getName] and [$after getName], [expr {[dict get $chain_length $chain] + [llength $order]}] flops"
+
+  # Supplies
+  global_connect
+  check_supply_pins $block
+
+  # Count the change against the base
+  lassign [count_changes $block $before] added moved resized removed
+  puts "eco: against the base, $added cells added, $moved moved, $resized resized, $removed removed"
+  if {$added + $moved > $cell_limit} {
+    write_db $build/5_eco_patch-failed.odb
+    error "the ECO adds and moves [expr {$added + $moved}] cells, more than $cell_limit"
+  }
+
+  # Route the touched nets again, their old wires destroyed
+  destroy_wires $touched
+  puts "eco: [dict size $touched] nets to route"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  if {!$routed} {
+    write_db $build/5_eco_patch-unrouted.odb
+    error "the base $base_file has no detailed routes, so the ECO stops after global route"
+  }
+  file delete $reports/eco_drc.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set violations [route_violations $reports/eco_drc.rpt]
+  global_connect
+  check_supply_pins $block
+  if {$violations > 0} {
+    write_db $build/5_eco_patch-failed.odb
+    error "detailed route of the ECO ended with $violations violations, see $reports/eco_drc.rpt"
+  }
+
+  # Write the database before extraction, which drops the router's patches
+  write_db $build/5_eco_patch.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/5_eco_patch.spef
+  set summary [open $reports/eco_patch.txt w]
+  puts $summary "changed register inputs [llength $changed], new registers [dict size $new_flops], cells copied [llength $copies], onto freed base cells $reused"
+  puts $summary "cells added $added, moved $moved, resized $resized, removed $removed; nets routed [dict size $touched], router violations $violations"
+  close $summary
+  puts [exec cat $reports/eco_patch.txt]
+  exit
+}
+
+# Timing repair with the extracted parasitics
+read_db $build/5_eco_patch.odb
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $platform_dont_use
+set_placement_padding -global -right $platform_padding_sites
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_eco_patch.spef
+}
+lassign [slack_summary] setup_before hold_before test_before
+puts [format "eco: before repair, setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
+
+# Repair in every mode
+set before [snapshot $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach mode {shift capture} {
+  read_mode $mode
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+read_mode func
+
+# Legalize the new and resized cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Route the nets of every new, resized or moved cell again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+lassign [count_changes $block $before] repair_added repair_moved repair_resized repair_removed
+puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed; [dict size $touched] nets to route"
+destroy_wires $touched
+file delete $reports/eco_repair_drc.rpt
+if {[dict size $touched]} {
+  global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
+  detailed_route -output_drc $reports/eco_repair_drc.rpt -verbose 1
+} else {
+  global_route -end_incremental
+}
+set violations [route_violations $reports/eco_repair_drc.rpt]
+
+# Fill every free site, in each threshold flavour
+set fill_masters {}
+foreach vt $platform_vts {
+  foreach name $finish_fill_cells {
+    lappend fill_masters $name$vt
+  }
+}
+set cells_before_fill [llength [$block getInsts]]
+filler_placement $fill_masters
+set fill_cells [expr {[llength [$block getInsts]] - $cells_before_fill}]
+check_placement
+global_connect
+check_supply_pins $block
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Count the whole change against the base
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base_file
+lassign [count_changes $block [snapshot [[$base_db getChip] getBlock]]] added moved resized removed
+puts "eco: against the base, $added cells added, $moved moved, $resized resized, $removed removed; $fill_cells fill cells"
+if {$violations > 0} {
+  write_db $build/6_final-failed.odb
+  error "detailed route after repair ended with $violations violations, see $reports/eco_repair_drc.rpt"
+}
+if {$added + $moved > $cell_limit} {
+  write_db $build/6_final-failed.odb
+  error "the ECO adds and moves [expr {$added + $moved}] cells, more than $cell_limit"
+}
+
+# Write the views before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells $fill_masters $build/6_final.v
+
+# Timing of the final database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_final.spef
+}
+lassign [slack_summary] setup_after hold_after test_after
+report_checks -scenes ss -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/eco_setup.txt
+report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $reports/eco_hold.txt
+set summary [open $reports/eco_final.txt w]
+puts $summary [format "before repair: setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
+puts $summary [format "final:         setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_after $hold_after $test_after]
+puts $summary "against the base: cells added $added, moved $moved, resized $resized, removed $removed; fill cells $fill_cells; router violations $violations"
+close $summary
+puts [exec cat $reports/eco_final.txt]
