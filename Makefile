@@ -160,6 +160,10 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	echo "make signoff: $$verdict, $$own"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$own" = "own scripts pass" ]
 
-# The test command
-ci: function prove-shift four-state four-state-faults ring-chain ring-chain-faults early check-floorplan check-floorplan-faults
-	@echo "ci: 9 passed, 0 failed"
+# The test command. The checks run side by side, the sign-off bench and
+# mutants beside the flow through global placement.
+CI_CHECKS := function prove-shift four-state four-state-faults ring-chain ring-chain-faults early check-floorplan check-floorplan-faults
+
+ci:
+	$(MAKE) --no-print-directory -j4 --output-sync=target $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"

@@ -60,7 +60,7 @@ A vector on the input pins at rising edge 0 is held in stage register Sn during 
      - Output registers, driving `hdr_out_*`
      - none
 
-The vector, its valid bit and its entry-table ID travel beside this work, together with the program fields and key copies that later stages need. S9 and S10 carry the vector to the east edge. They give the floorplan room, because the header crosses two macro columns after S8. The header registers of each stage load only with a valid vector, so each stage is behind a clock gate enabled by the valid bit of the stage before it.
+The vector, its valid bit and its entry-table ID travel beside this work, together with the program fields and key copies that later stages need. S9 and S10 only delay the vector, in C4, to fill the fixed 11-cycle schedule. The header crosses column 1 between S1 and S2, column 2 between S4 and S5, column 3 between S5 and S6, and column 4 between S6 and S7. The header registers of each stage load only with a valid vector, so each stage is behind a clock gate enabled by the valid bit of the stage before it.
 
 Memories
 --------
@@ -210,7 +210,7 @@ Structure
 Floorplan
 ---------
 
-The core is a landscape rectangle of 223.88 x 139.86 um (1.60:1) inside a die of 226.04 x 142.02 um. The twelve macros stand upright in four columns of three, each with a 2 um halo. A macro in R0 has its pins on its west side and one in MY on its east side, so that every pin field faces a channel. The origins lie on the M4 track grid, because a 64x256 pin field has a pin on every M4 track.
+The core is a landscape rectangle of 227.77 x 142.29 um (1.60:1) inside a die of 229.93 x 144.45 um (33,214 um2). The twelve macros stand upright in four columns of three, each with a 2 um halo. A macro in R0 has its pins on its west side and one in MY on its east side, so that every pin field faces a channel. The origins lie on the M4 track grid, because a 64x256 pin field has a pin on every M4 track.
 
 .. list-table::
    :header-rows: 1
@@ -222,16 +222,18 @@ The core is a landscape rectangle of 223.88 x 139.86 um (1.60:1) inside a die of
      - `u_program0` (MY)
      - match0 way 0 (R0), way 1 (MY)
    * - 2
-     - match0 way 2 (R0), way 3 (MY)
      - `u_program1` (R0)
+     - match0 way 2 (R0), way 3 (MY)
    * - 3
      - `u_action0` (MY)
      - match1 way 0 (R0), way 1 (MY)
    * - 4
-     - match1 way 2 (R0), way 3 (MY)
      - `u_action1` (R0)
+     - match1 way 2 (R0), way 3 (MY)
 
-The channels between the west edge, the columns and the east edge hold the pipeline in west-to-east order. The header crosses each column on the rows between its two tiers and on M6.
+Every column has its 64x256 macro in the north tier and its two 256x128 macros in the south tier, so the rows between the tiers line up into one channel that runs from the west edge to the east edge. The header pipeline crosses each column in that channel and on M6 above the macros. An earlier plan alternated the tiers from column to column, which left no straight west-to-east channel below M6, and its placement needed 10.6% more wire (720,174 um against 650,933 um in the placement congestion estimate of run r07). The channel between the tiers is 27 rows (7.43 um) high in this outline, between halos on the 11.49 um between the macro bodies, so most of the header still crosses on M6. `make check-floorplan` fails when it has fewer than 12 rows, for example when a smaller cell area lowers the derived height.
+
+The channels between the west edge, the columns and the east edge hold the pipeline in west-to-east order.
 
 .. list-table::
    :header-rows: 1
@@ -240,22 +242,22 @@ The channels between the west edge, the columns and the east edge hold the pipel
      - Contents
      - Width with halos (um)
    * - C0
-     - Header input pins, S1, compare of match0 way 0
-     - 7.02
+     - Header input pins and their buffers, S1, compare of match0 way 0
+     - 9.02
    * - C1
      - Program outputs, S2 to S4, key crossbars, gateways, hashes, compares of match0 ways 1 and 2
-     - 18.09
+     - 18.04
    * - C2
      - Compares of match0 way 3 and match1 way 0, unit results, predicate, ring node, write engine
      - 12.20
    * - C3
      - Both action SRAM pin fields, compares of match1 ways 1 and 2, instruction select, action crossbar
-     - 31.43
+     - 32.40
    * - C4
-     - Compare of match1 way 3, ALUs, S8 to S11, header output pins
-     - 21.22
+     - Compare of match1 way 3, ALUs, S8 to S11, header output pins and their buffers
+     - 22.19
 
-The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 10% for repair, and divides by the 55% utilization to get the free area. Utilization here is standard-cell area over the core less the macros and their halos. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column. The channel widths then share the remaining width in proportion to the logic area that each channel holds, with a floor of 5 um of rows for C0, whose hold buffers on the input flops need room. That puts each channel at about 62% of its rows before repair, under the 70% limit of each channel's own density.
+The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 19% of the synthesized area for port, repair, clock and hold buffers, and divides by the 55% utilization to get the free area. The 19% comes from the final database of run r06, which had 20.6%, less the hold buffers that the later clock tree no longer needs. Utilization here is standard-cell area over the core less the macros and their halos. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column. The channel widths then share the remaining width in proportion to the logic area that each channel holds, with a floor of 7 um of rows for C0, whose port buffers and input flops ended 82.7% full on 5 um in run r06. That puts C1 to C4 at about 65% of their rows before repair and C0 at about 20%, under the 70% limit of each channel's own density. The density counts cell area alone. The padding site adds about 10% on top, for the router. Every cell keeps one free site on its east side, so that the router can reach the M1 pins of abutting cells from M2.
 
 The header pins use M4 on the west and east edges, in container order and at equal heights on both sides, so that abutting stages line up. The clock, resets, ring, scan and test pins use M5 on the north edge, with `clk` at its middle.
 

@@ -13,6 +13,7 @@ set micron [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
 set_dont_use $platform_dont_use
+set_placement_padding -global -right $platform_padding_sites
 
 # Estimate clock wires on M5, which the clock routes mostly use, in place of
 # the platform's estimate, which is about three times M5's resistance
@@ -166,6 +167,12 @@ proc balance_groups {clock} {
     }
     set offset [expr {$gate_mean - $mean}]
     set count [expr {int(round(-$offset / $cts_delay_step_ps))}]
+
+    # Refresh the parasitics after a gate was moved up, or insert_buffer
+    # stops on their stale state (EST-0104)
+    if {$count > 0} {
+      estimate_parasitics -placement
+    }
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins $gate/CLK] -buffer_name clock_delay_$inserted -net_name clock_delay_net_$inserted
       incr inserted
@@ -261,6 +268,69 @@ foreach clock {clk ring_clk} {
   balance_groups $clock
 }
 detailed_placement
+
+# Bring the leaves of each group closer together. A clock gate's registers
+# can spread over two channels, and the tree builder's branches then differ
+# by their wires alone, by up to 50 ps at the slow corner in run r07. Each
+# leaf buffer whose registers arrive more than cts_leaf_window_ps before
+# their group's mean gets a small buffer in front, for up to three rounds.
+proc leaf_offsets {clock} {
+  global block cts_flops
+  estimate_parasitics -placement
+  sta::worst_slack -max -scene ss
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {![string match $cts_flops [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    if {![dict exists $arrival $clock]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set leaf [[$net getFirstDriverInst] getName]
+    set gate [clock_gate_of $net]
+    dict lappend arrivals $gate $leaf [expr {[dict get $arrival $clock ss] * 1e12}]
+  }
+  set offsets {}
+  dict for {gate pairs} $arrivals {
+    set all {}
+    set by_leaf {}
+    foreach {leaf time} $pairs {
+      lappend all $time
+      dict lappend by_leaf $leaf $time
+    }
+    set mean [mean_of $all]
+    dict for {leaf times} $by_leaf {
+      dict set offsets $leaf [expr {[mean_of $times] - $mean}]
+    }
+  }
+  return $offsets
+}
+set leaf_buffers 0
+foreach clock {clk ring_clk} {
+  foreach round {1 2 3} {
+    set early {}
+    dict for {leaf offset} [leaf_offsets $clock] {
+      set inst [$block findInst $leaf]
+      if {$offset < -$cts_leaf_window_ps && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend early $leaf
+      }
+    }
+    puts "cts: $clock round $round, [llength $early] leaves more than $cts_leaf_window_ps ps early"
+    if {![llength $early]} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach leaf $early {
+      insert_buffer -buffer_cell $cts_leaf_buffer -load_pins [get_pins $leaf/A] -buffer_name leaf_delay_$leaf_buffers -net_name leaf_delay_net_$leaf_buffers
+      incr leaf_buffers
+    }
+  }
+  balance_groups $clock
+}
+detailed_placement
+
 # Registers on port paths, by clock: those that the header or ring inputs
 # reach and those that reach the header or ring outputs
 proc port_registers {inputs outputs} {
@@ -279,7 +349,11 @@ proc port_registers {inputs outputs} {
 # still late. An early one gets a buffer in front of its clock pin.
 set port_buffers 0
 foreach round {1 2 3} {
-  foreach {clock inputs outputs} {clk {hdr_in_*} {hdr_out_*} ring_clk {ring_in_*} {ring_out_*}} {
+  # Only the header ports, since the ring ports' budget is 5% of the 8 ns
+  # ring period, which the ring tree meets as built. Moving ring leaf
+  # buffers up the tree put them on long wires, at 146.8 ps of clock slew in
+  # run r06.
+  foreach {clock inputs outputs} {clk {hdr_in_*} {hdr_out_*}} {
     estimate_parasitics -placement
     sta::worst_slack -max -scene ss
     lassign [::clock_arrival::measure $clock] name pins means
@@ -350,20 +424,9 @@ repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 
-# Shift mode hold on the stitched chains. Case analysis would hold scan_en
-# at 1, which stops every clock gate in the timer, so it is lifted to get
-# the gated flops' scan inputs timed, and the check for unconstrained
-# endpoints follows it.
+# Shift mode hold on the stitched chains
 write_db $build/4_1_cts.odb
-set ::env(SIGNOFF_MODE) shift
-source $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints
-set unconstrained [sta::redirect_string_end]
-if {[string trim $unconstrained] ne ""} {
-  error "shift mode leaves endpoints unconstrained:\n$unconstrained"
-}
+read_mode shift
 estimate_parasitics -placement
 set shift_hold_before [sta::worst_slack -min -scene ff]
 set shift_cells_before [llength [$block getInsts]]
@@ -376,8 +439,7 @@ set shift_hold_total [sta::total_negative_slack -min -scene ff]
 report_checks -scenes ff -path_delay min -group_path_count 5 -fields {slew capacitance fanout} > $reports/cts_shift_hold.txt
 
 # Back to functional mode for the reports
-set ::env(SIGNOFF_MODE) func
-read_constraints $::env(FLOW_SDC)
+read_mode func
 check_placement
 global_connect
 check_supply_pins $block

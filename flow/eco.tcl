@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
 set_dont_use $platform_dont_use
+set_placement_padding -global -right $platform_padding_sites
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
@@ -30,13 +31,12 @@ proc read_routed_parasitics {spef} {
 proc slack_summary {} {
   set setup [sta::worst_slack -max -scene ss]
   set hold [sta::worst_slack -min -scene ff]
-  set ::env(SIGNOFF_MODE) shift
-  source $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
+  read_mode shift
   set shift_hold [sta::worst_slack -min -scene ff]
-  set ::env(SIGNOFF_MODE) func
-  read_constraints $::env(FLOW_SDC)
-  return [list $setup $hold $shift_hold]
+  read_mode capture
+  set capture_hold [sta::worst_slack -min -scene ff]
+  read_mode func
+  return [list $setup $hold [expr {min($shift_hold, $capture_hold)}]]
 }
 
 # Start from the route stage's extraction. Extracting here would drop the
@@ -71,15 +71,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair with the routed parasitics, in both modes
+# Repair with the routed parasitics, in every mode
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-set ::env(SIGNOFF_MODE) shift
-source $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
-set ::env(SIGNOFF_MODE) func
-read_constraints $::env(FLOW_SDC)
+foreach mode {shift capture} {
+  read_mode $mode
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+read_mode func
 
 # Legalize, then reroute every net of a cell that is new, resized or moved.
 # Its old wires are destroyed, and the router connects it afresh while the

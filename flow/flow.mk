@@ -1,7 +1,7 @@
 # Implementation flow, from RTL to a placed database
 
 # Results repeat only at a fixed thread count
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 7
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
@@ -70,12 +70,14 @@ $(FLOW_BUILD)/4_1_stitch.odb: $(call flow_inputs,flow/stitch.tcl $(FLOW_PLATFORM
 $(FLOW_BUILD)/4_cts.odb: $(call flow_inputs,flow/cts.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/cts.tcl $(FLOW_BUILD)/4_1_stitch.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/4_cts.log flow/cts.tcl
 
-# One script routes in two steps, each with its own database
+# One script routes in two steps, each with its own database. Detailed route
+# stops after the minutes that the settings give it.
+ROUTE_MINUTES := $(shell awk '$$1 == "set" && $$2 == "route_minutes" { print $$3 }' flow/settings.tcl)
 $(FLOW_BUILD)/5_1_grt.odb: $(call flow_inputs,flow/route.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/route.tcl $(FLOW_BUILD)/4_cts.odb
 	ROUTE_STEP=global $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/route.tcl
 
 $(FLOW_BUILD)/5_route.odb: $(call flow_inputs,flow/route.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/route.tcl $(FLOW_BUILD)/5_1_grt.odb
-	ROUTE_STEP=detail $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log flow/route.tcl
+	ROUTE_STEP=detail timeout $(ROUTE_MINUTES)m $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log flow/route.tcl || { echo "route: failed or stopped after $(ROUTE_MINUTES) minutes, see $(FLOW_BUILD)/logs/5_route.log"; exit 1; }
 
 # Repair of the last timing misses with the routed wires' parasitics
 $(FLOW_BUILD)/5_2_eco.odb: $(call flow_inputs,flow/eco.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/eco.tcl $(FLOW_BUILD)/5_route.odb

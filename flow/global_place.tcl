@@ -10,9 +10,10 @@ set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platfo
 set_dont_use $platform_dont_use
 
 read_constraints $::env(FLOW_SDC)
+set_placement_padding -global -right $platform_padding_sites
 
 # Global placement
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density -pad_right $platform_padding_sites
 
 # Legalize, so that later checks see every cell clear of the macro keep-outs
 detailed_placement

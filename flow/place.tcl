@@ -12,6 +12,7 @@ set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platfo
 set_dont_use $platform_dont_use
 
 read_constraints $::env(FLOW_SDC)
+set_placement_padding -global -right $platform_padding_sites
 
 # Tie cells beside their loads
 set tie_vt [lindex $platform_vts 0]
@@ -31,9 +32,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# Timing repair, setup at the slow corner and hold at the fast one
+# Setup repair at the slow corner. Hold waits for the clock tree, since with
+# ideal clocks every register-to-register link with no logic between looks
+# short and would take buffers that the tree's real arrivals don't need.
 repair_timing -setup -setup_margin $place_setup_margin
-repair_timing -hold -hold_margin $place_hold_margin
 detailed_placement
 check_placement
 

@@ -38,7 +38,7 @@ proc check_supply_pins {block} {
 
 # Read the constraints, failing on any query that finds nothing and on any
 # endpoint that no constraint reaches
-proc read_constraints {sdc} {
+proc read_constraints {sdc {free ""}} {
   foreach command {get_cells get_clocks get_lib_cells get_nets get_pins get_ports} {
     rename ::$command ::sdc_$command
     proc ::$command {args} [format {
@@ -57,10 +57,27 @@ proc read_constraints {sdc} {
   if {$failed} {
     error $message
   }
+  foreach port $free {
+    unset_case_analysis [get_ports $port]
+  }
   sta::redirect_string_begin
   check_setup -unconstrained_endpoints
   set unconstrained [sta::redirect_string_end]
   if {[string trim $unconstrained] ne ""} {
     error "constraints leave endpoints unconstrained:\n$unconstrained"
   }
+}
+
+# Switch the timer to another mode. Reading the constraints again keeps the
+# path exceptions of the mode before, so the exceptions that differ between
+# modes are removed first: the bounds on the resets into their synchronizers,
+# which functional mode alone has, and those at the SRAM inputs. Shift mode
+# leaves scan_en free, since case analysis at 1 would stop every clock gate
+# in the timer and leave the gated flops untimed.
+proc read_mode {mode} {
+  unset_path_exceptions -from [get_ports {rst_n ring_rst_n}]
+  set macros [get_cells -filter "ref_name =~ fakeram*" *]
+  unset_path_exceptions -to [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints $::env(FLOW_SDC) [expr {$mode eq "shift" ? "scan_en" : ""}]
 }

@@ -17,6 +17,7 @@ set cells_before [llength [$block getInsts]]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
 set_dont_use $platform_dont_use
+set_placement_padding -global -right $platform_padding_sites
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
@@ -30,7 +31,7 @@ proc report_step {summary_file header} {
   puts $summary $header
   puts $summary [format "worst setup slack at ss %.1f ps, total %.1f ps" [sta::worst_slack -max -scene ss] [sta::total_negative_slack -max -scene ss]]
   puts $summary [format "worst hold slack at ff %.1f ps, total %.1f ps" [sta::worst_slack -min -scene ff] [sta::total_negative_slack -min -scene ff]]
-  puts $summary [format "shift mode hold at ff %.1f ps" $shift_hold]
+  puts $summary [format "shift and capture mode hold at ff %.1f ps" $shift_hold]
   puts $summary "cells added [expr {[llength [$block getInsts]] - $cells_before}], cells in all [llength [$block getInsts]]"
   close $summary
 }
@@ -55,27 +56,27 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
-  # Shift mode hold on the chains, as in the clock tree stage
+  # Hold in the test modes, the chains in shift and the reset inputs, which
+  # the test modes time into their synchronizers' first flops
   estimate_parasitics -global_routing
-  set ::env(SIGNOFF_MODE) shift
-  source $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $route_hold_margin
-  set ::env(SIGNOFF_MODE) func
-  read_constraints $::env(FLOW_SDC)
+  foreach mode {shift capture} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $route_hold_margin
+  }
+  read_mode func
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_shift.rpt
 
   # Timing with the global routes' parasitics
   estimate_parasitics -global_routing
-  set ::env(SIGNOFF_MODE) shift
-  source $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
-  set shift_hold [sta::worst_slack -min -scene ff]
-  report_checks -scenes ff -path_delay min -group_path_count 5 > $reports/route_global_shift_hold.txt
-  set ::env(SIGNOFF_MODE) func
-  read_constraints $::env(FLOW_SDC)
+  set shift_hold 1e9
+  foreach mode {shift capture} {
+    read_mode $mode
+    set shift_hold [expr {min($shift_hold, [sta::worst_slack -min -scene ff])}]
+    report_checks -scenes ff -path_delay min -group_path_count 5 > $reports/route_global_${mode}_hold.txt
+  }
+  read_mode func
 
   check_placement
   global_connect
@@ -90,13 +91,10 @@ if {$step eq "global"} {
 }
 
 # Detailed route, signal nets on the platform's signal layers only, which
-# set_routing_layers gave above. A positive route_end_iteration stops the
-# router after that iteration, violations or not.
-set end_iteration {}
-if {$route_end_iteration > 0} {
-  set end_iteration [list -droute_end_iter $route_end_iteration]
-}
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$end_iteration
+# set_routing_layers gave above. The router runs until it has no violations
+# or has run route_end_iteration iterations. make stops the stage after
+# route_minutes.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration
 # The technology LEF has no antenna rules, so this counts nothing unless
 # the LEF changes. Its count goes into the summary.
 set antennas [check_antennas -report_file $reports/route_antennas.txt]
@@ -106,6 +104,13 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 global_connect
 check_supply_pins $block
+
+# A route with violations fails the stage, and its database is kept apart
+# for diagnosis
+if {$violations > 0} {
+  write_db $build/5_route-failed.odb
+  error "detailed route ended with $violations violations, see $reports/route_drc.rpt"
+}
 
 # Write the database before extraction, which drops the router's patches
 write_db $build/5_route.odb
@@ -121,13 +126,13 @@ proc report_routed {} {
   foreach corner {ss ff} {
     read_spef -corner $corner $build/5_route.spef
   }
-  set ::env(SIGNOFF_MODE) shift
-  source $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
-  set shift_hold [sta::worst_slack -min -scene ff]
-  report_checks -scenes ff -path_delay min -group_path_count 5 > $reports/route_shift_hold.txt
-  set ::env(SIGNOFF_MODE) func
-  read_constraints $::env(FLOW_SDC)
+  set shift_hold 1e9
+  foreach mode {shift capture} {
+    read_mode $mode
+    set shift_hold [expr {min($shift_hold, [sta::worst_slack -min -scene ff])}]
+    report_checks -scenes ff -path_delay min -group_path_count 5 > $reports/route_${mode}_hold.txt
+  }
+  read_mode func
   report_checks -scenes ss -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/route_setup.txt
   report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $reports/route_hold.txt
   report_step $reports/route.txt "detailed route, extracted parasitics, $violations router violations, $antennas antenna violations"

@@ -31,9 +31,11 @@ set floorplan_halo 2.0
 # Core inside the die, in whole sites and rows
 set floorplan_core_offset {1.08 1.08}
 
-# Area that repair adds to the synthesized cells and scan flops, as a fraction
-# of the synthesized area. Placement added 7 to 12% in the first runs.
-set floorplan_growth 0.10
+# Area that port, repair, clock and hold buffers add to the synthesized cells
+# and scan flops, as a fraction of the synthesized area. The final database
+# of run r06 had 20.6% (6,789 um2 against 5,202 um2 synthesized and 513 um2
+# of scan twins).
+set floorplan_growth 0.19
 
 # Macros in four columns, west to east. Each stands R0 with its pins west or
 # MY with its pins east, at that side of its column, in the north or south tier.
@@ -41,15 +43,15 @@ set floorplan_macros {
   u_program0/    1 north MY
   u_match0_way0/ 1 south R0
   u_match0_way1/ 1 south MY
-  u_match0_way2/ 2 north R0
-  u_match0_way3/ 2 north MY
-  u_program1/    2 south R0
+  u_match0_way2/ 2 south R0
+  u_match0_way3/ 2 south MY
+  u_program1/    2 north R0
   u_action0/     3 north MY
   u_match1_way0/ 3 south R0
   u_match1_way1/ 3 south MY
-  u_match1_way2/ 4 north R0
-  u_match1_way3/ 4 north MY
-  u_action1/     4 south R0
+  u_match1_way2/ 4 south R0
+  u_match1_way3/ 4 south MY
+  u_action1/     4 north R0
 }
 
 # Logic by channel, west to east, as patterns on instance names. The first
@@ -84,8 +86,9 @@ set floorplan_logic {
   C2 {^}
 }
 
-# Rows of a channel with little logic, so that its pins and hold buffers fit
-set floorplan_min_channel 5.0
+# Rows of a channel with little logic, so that its pins and its port and hold
+# buffers fit. C0 had 5 um and ended 82.7% full in run r06.
+set floorplan_min_channel 7.0
 
 # Pins
 set floorplan_pin_layer_west_east M4
@@ -111,10 +114,13 @@ set power_m8_offset 5.4
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_unchained {^u_[a-z_]*reset_sync/}
 
+# Free sites that each cell keeps on its east side in every legalization, so
+# that abutting cells leave the router room to reach their M1 pins from M2
+set platform_padding_sites 1
+
 # Placement, margins in ps
 set place_density 0.62
 set place_setup_margin 0
-set place_hold_margin 10
 
 # Scan stitching
 set stitch_flops SDFH*
@@ -126,8 +132,10 @@ set stitch_max_length 600
 set stitch_band 1.08
 set stitch_synchronizer_first *sync/first*
 
-# Gate that holds each scan port off while scan_en is 0
+# Gate that holds each scan port off while scan_en is 0, and the buffer
+# between it and the port
 set stitch_gate AND2x2_ASAP7_75t_L
+set stitch_port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree, margins in ps
 set cts_buffer BUFx12_ASAP7_75t_L
@@ -137,25 +145,36 @@ set cts_flops SDFH*
 
 # Delay of one tree buffer driving a clock gate, at the slow corner
 set cts_delay_step_ps 24
+
+# Leaves that arrive more than this before their group's mean get a small
+# buffer in front
+set cts_leaf_window_ps 8
+set cts_leaf_buffer BUFx4_ASAP7_75t_L
 set cts_setup_margin 0
-set cts_hold_margin 10
+
+# Hold is repaired with its margin at global route, where the wires are
+# known. A margin of 10 ps here left 2,791 hold buffers in run r06.
+set cts_hold_margin 0
 set cts_port_spread_ps 30
 
 # Port registers are brought this close to the mean before repair, to leave
 # room for the routed clock wires
 set cts_port_target_ps 20
 
-# Routing. Global route gives up this share of each layer's tracks. With the
-# platform's 0.25 on every layer it was still removing overflow after six
-# minutes, and with these it had none after two.
-set route_layer_adjustments {M2 0.10 M3 0.10 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+# Routing. Global route gives up this share of each layer's tracks, most on
+# M2 and M3, which also serve the cells' pin access. In run r06, 0.10 on both
+# left no overflow but 52,788 violations after the first detailed route
+# iteration, mostly on M2 and M3. 0.45 and 0.30 also left no overflow and
+# took 29% of the demand off M2.
+set route_layer_adjustments {M2 0.45 M3 0.30 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 set route_congestion_iterations 50
 
-# Last detailed route iteration, counted from 0, or 0 for no limit. The
-# first full run went on for 25 to 40 minutes an iteration, from 52,788
-# violations after iteration 0 to about 30,000 after iteration 1, so the
-# router stops after iteration 1 until the cause is found.
-set route_end_iteration 1
+# Convergence rule of detailed route: the stage fails when the router still
+# has violations after this many iterations, or when it runs longer than
+# route_minutes at the pinned thread count. The router of run r06 went from
+# 52,788 violations after iteration 0 to about 30,000 after iteration 1.
+set route_end_iteration 64
+set route_minutes 150
 
 # Repair after global route, margins in ps
 set route_setup_margin 0

@@ -272,12 +272,44 @@ proc scan_gate {name flop input} {
   return $output
 }
 
+# Place a buffer at a port's pin, on the core's top row
+proc port_buffer {name term} {
+  global block stitch_port_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stitch_port_buffer] $name]
+  set pin [$term getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [$pin xMin] [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The buffer that a scan input port drives, added here if placement left it
+# unbuffered, since it had no load then
+proc scan_input_net {index} {
+  global block
+  set term [$block findBTerm "scan_in\[$index\]"]
+  set net [$term getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  if {[llength $loads]} {
+    error "scan_in\[$index\] already drives [llength $loads] pins"
+  }
+  set buffer [port_buffer scan_in_buffer_$index $term]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block scan_in_buffer_${index}_out]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
 # Stitch each chain, the scan input on the first flop and each QN on the next
 # flop's SI. Both scan ports are gated off by scan_en, so that in functional
-# mode they carry no path. The scan output port leaves its tie cell.
+# mode they carry no path, and each has a buffer at its pin. The scan output
+# port leaves its tie cell.
 foreach chain $chains {
   lassign $chain index port order
-  set net [scan_gate scan_in_gate_$index [lindex $order 0] [$block findNet "scan_in\[$index\]"]]
+  set net [scan_gate scan_in_gate_$index [lindex $order 0] [scan_input_net $index]]
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
@@ -296,6 +328,10 @@ foreach chain $chains {
   }
   odb::dbNet_destroy $old_net
   set net [scan_gate scan_out_gate_$index [lindex $order end] $net]
+  set buffer [port_buffer scan_out_buffer_$index $out_port]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffer_${index}_out"]
+  [$buffer findITerm Y] connect $net
   $out_port connect $net
 }
 
@@ -306,8 +342,11 @@ puts $report "chain  domain    flops  wire_um  first flop / last flop"
 foreach chain $chains {
   lassign $chain index port order
   set gate [$block findInst scan_in_gate_$index]
-  if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne [$block findNet "scan_in\[$index\]"]} {
-    error "scan_in\[$index\] reaches no scan gate"
+  set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port_loads [$port_net getITerms]
+  if {$gate eq "NULL" || [llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]
+      || [[[[lindex $port_loads 0] getInst] findITerm Y] getNet] ne [[$gate findITerm A] getNet]} {
+    error "scan_in\[$index\] reaches no scan gate through a buffer"
   }
   set net [[$gate findITerm Y] getNet]
   set walked {}
@@ -345,8 +384,10 @@ foreach chain $chains {
     set net [[$inst findITerm QN] getNet]
   }
   set gate [$block findInst scan_out_gate_$index]
-  if {$gate eq "NULL" || [[$gate findITerm A] getNet] ne $net || [[$gate findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]} {
-    error "chain $index does not end on scan_out\[$index\]"
+  set buffer [$block findInst scan_out_buffer_$index]
+  if {$gate eq "NULL" || $buffer eq "NULL" || [[$gate findITerm A] getNet] ne $net || [[$gate findITerm Y] getNet] ne [[$buffer findITerm A] getNet]
+      || [[$buffer findITerm Y] getNet] ne [[$block findBTerm "scan_out\[$index\]"] getNet]} {
+    error "chain $index does not end on scan_out\[$index\] through its gate and buffer"
   }
   if {[string match $stitch_synchronizer_first [[lindex $walked end] getName]]} {
     error "chain $index ends on synchronizer stage [[lindex $walked end] getName]"
@@ -361,13 +402,14 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] is on no chain"
   }
 }
-puts $report "scan port gates added [expr {2 * [llength $chains]}], ties removed from the scan outputs [llength $chains]"
+puts $report "scan port gates added [expr {2 * [llength $chains]}], scan output buffers [llength $chains], ties removed from the scan outputs [llength $chains]"
 
 # Buffer the scan outputs and the QN nets that gained a load, then legalize.
 # The timer reads the netlist only now, after the edits.
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
 set_dont_use $platform_dont_use
+set_placement_padding -global -right $platform_padding_sites
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]

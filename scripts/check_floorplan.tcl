@@ -91,6 +91,11 @@ foreach inst $macros {
   if {($pin_y - $m4_first) % $m4_pitch != 0} {
     fail "[$inst getName] has its pins off the M4 tracks"
   }
+  if {$tier eq "north"} {
+    set north_bottom($column) [expr {[info exists north_bottom($column)] ? min($north_bottom($column), [$box yMin]) : [$box yMin]}]
+  } else {
+    set south_top($column) [expr {[info exists south_top($column)] ? max($south_top($column), [$box yMax]) : [$box yMax]}]
+  }
   set column_west($column) [expr {[info exists column_west($column)] ? min($column_west($column), [$box xMin]) : [$box xMin]}]
   set column_east($column) [expr {[info exists column_east($column)] ? max($column_east($column), [$box xMax]) : [$box xMax]}]
 }
@@ -99,6 +104,27 @@ foreach this [lrange $columns 0 end-1] next [lrange $columns 1 end] {
   if {$column_east($this) >= $column_west($next)} {
     fail "column $this does not lie west of column $next"
   }
+}
+
+# Channel between the tiers: the rows between the halos of the two tiers,
+# common to every column, so that the header has a straight west-to-east
+# channel of at least 12 rows
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set channel_bottom [$core yMin]
+set channel_top [$core yMax]
+foreach column $columns {
+  if {![info exists north_bottom($column)] || ![info exists south_top($column)]} {
+    fail "column $column has no macro in one of its tiers"
+    continue
+  }
+  set channel_bottom [expr {max($channel_bottom, $south_top($column) + round($floorplan_halo * $micron))}]
+  set channel_top [expr {min($channel_top, $north_bottom($column) - round($floorplan_halo * $micron))}]
+}
+set channel_rows [expr {$channel_top > $channel_bottom ? int(($channel_top - $channel_bottom) / $row_height) : 0}]
+puts [format "check: the channel between the tiers has %d rows, from %.2f to %.2f um" $channel_rows [um $channel_bottom] [um $channel_top]]
+if {$channel_rows < 12} {
+  fail "the channel between the tiers has $channel_rows rows common to every column, fewer than 12"
 }
 
 # Keep-outs: a blockage covers each macro and its halo, and no cell stands in it
@@ -185,8 +211,23 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * $cell_area / $free_area}]
 set core_utilization [expr {100 * $all_area / ([$core dx] * double([$core dy]) / ($micron * $micron))}]
 puts [format "check: utilization %.1f%% of the core less macros and halos, %.1f%% of the core with macros and taps" $utilization $core_utilization]
-if {$utilization < 50.0 || $utilization > 60.0} {
-  fail [format "utilization %.1f%% is outside 50%% to 60%%" $utilization]
+
+# The final database must hold 55% within one point. Before the clock tree
+# the clock, hold and port buffers are still to come, so only the upper
+# bound applies there.
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+set lowest [expr {$tree_built ? 54.0 : 0.0}]
+if {$utilization < $lowest || $utilization > 56.0} {
+  fail [format "utilization %.1f%% is outside %.0f%% to 56%%" $utilization $lowest]
+}
+if {!$tree_built} {
+  puts "check: no clock tree yet, so only the upper bound of utilization is judged"
 }
 
 # Channel densities: cells over rows in each channel between the keep-outs

@@ -75,3 +75,9 @@ min = 0.9375
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline: 55% utilization of the core less macros and their 2 um halos, at
+# 1.6:1, from the 6,789 um2 of standard cells placed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 33400
