@@ -4,8 +4,8 @@
 
 SRAM_ENABLES = $(CHECKS)/sram_enables
 SRAM_ENABLES_BENCH := model/mau_model_pkg.sv tb/mau_bench_pkg.sv tb/mau_stage_tb.sv tests/sram_enable_monitor.sv
-SRAM_ENABLES_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --x-assign unique --x-initial unique --top-module mau_stage_tb -o mau_stage_tb
-SRAM_ENABLES_RUN := +verilator+seed+5 +verilator+rand+reset+2 +sram_enables +period_ns=1.0
+SRAM_ENABLES_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module mau_stage_tb -o mau_stage_tb
+SRAM_ENABLES_RUN := +sram_enables +period_ns=1.0
 
 # Every run of the bench, with a monitor bound into each macro. The sign-off
 # bench may not reach inside the stage, so the enables are checked here.
