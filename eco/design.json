@@ -72,7 +72,8 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=gateway_skip"
     ]
   },
   "spec": "doc/specification.rst",
