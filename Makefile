@@ -150,6 +150,7 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(CHECKS)/signoff | tee $(CHECKS)/signoff.txt
 	-@$(MAKE) --no-print-directory four-state > $(CHECKS)/four_state.txt 2>&1 && echo "four-state pass" >> $(CHECKS)/signoff_own.txt || echo "four-state FAIL" >> $(CHECKS)/signoff_own.txt
 	-@$(MAKE) --no-print-directory ring-chain > $(CHECKS)/ring_chain.txt 2>&1 && echo "ring-chain pass" >> $(CHECKS)/signoff_own.txt || echo "ring-chain FAIL" >> $(CHECKS)/signoff_own.txt
+	-@$(MAKE) --no-print-directory sram-enables > $(CHECKS)/sram_enables.txt 2>&1 && echo "sram-enables pass" >> $(CHECKS)/signoff_own.txt || echo "sram-enables FAIL" >> $(CHECKS)/signoff_own.txt
 	-@$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb > $(CHECKS)/scan_shift.txt 2>&1 && echo "scan-shift pass" >> $(CHECKS)/signoff_own.txt || echo "scan-shift FAIL" >> $(CHECKS)/signoff_own.txt
 	-@CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -log $(CHECKS)/floorplan_final.log scripts/check_floorplan.tcl > /dev/null 2>&1 && echo "check-floorplan pass" >> $(CHECKS)/signoff_own.txt || echo "check-floorplan FAIL" >> $(CHECKS)/signoff_own.txt
 	-@$(MAKE) --no-print-directory check-power-sources > $(CHECKS)/power_sources.txt 2>&1 && echo "check-power-sources pass" >> $(CHECKS)/signoff_own.txt || echo "check-power-sources FAIL" >> $(CHECKS)/signoff_own.txt
@@ -162,7 +163,7 @@ signoff: $(FLOW_BUILD)/6_final.gds
 
 # The test command. The checks run side by side, the sign-off bench and
 # mutants beside the flow through global placement.
-CI_CHECKS := function prove-shift four-state four-state-faults ring-chain ring-chain-faults early check-floorplan check-floorplan-faults
+CI_CHECKS := function prove-shift four-state four-state-faults ring-chain ring-chain-faults sram-enables sram-enables-faults early check-floorplan check-floorplan-faults
 
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target $(CI_CHECKS)

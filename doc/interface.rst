@@ -418,7 +418,7 @@ With a valid entry, the tables resolve as follows.
 ECO revision: gateway skip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the ECO revision, a table t is skipped when it is enabled, its `gateway_skip` bit is set and its gateway is false. Its dependents then take the enable, at the same level, of t's own predecessor, or for a root t the entry's own enable, whatever their condition. A skipped table applies no action. A table that is not enabled is never skipped, so the dependents of a table on a branch that was not taken stay disabled. With `gateway_skip` at 0 the ECO revision behaves exactly as the base.
+In the ECO revision, a table t is skipped when it is enabled, its `gateway_skip` bit is set and its gateway is false. Its dependents then take the enable, at the same level, of t's own predecessor, or for a root t the entry's own enable, whatever their condition. A skipped table applies no action, and it still counts as a level, so its dependents keep the level that they have in the base and a table four levels deep never runs. A table that is not enabled is never skipped, so the dependents of a table on a branch that was not taken stay disabled. With `gateway_skip` at 0 the ECO revision behaves exactly as the base.
 
 Writes and idle slots
 ---------------------
