@@ -43,5 +43,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss tt ff} {
   write_spef $views/mau_stage_$corner.spef
   set nets [check_view $views/mau_stage_$corner.spef {^\*D_NET }]
+  if {$nets < $routed} {
+    error "mau_stage_$corner.spef holds $nets nets, and the database has $routed routed signal nets"
+  }
   puts "views: $corner parasitics of $nets nets, $routed routed signal nets in the database"
 }
