@@ -6,7 +6,7 @@ The stage `mau_stage` is hardened once and placed 96 times, in eight pipelines o
 Abutment and header pins
 ------------------------
 
-The `hdr_in_*` pins are on the west edge and the `hdr_out_*` pins on the east edge, all on M4. Both edges carry the header in the same order and at the same heights, from the north corner down, so stage n's outputs meet stage n+1's inputs without routing. The pins are spread evenly over the edge, a whole number of M4 tracks apart, with 2 um kept free at each corner. The LEF view gives the position of every pin.
+The `hdr_in_*` pins are on the west edge and the `hdr_out_*` pins on the east edge, all on M4. Both edges carry the header in the same order and at the same heights, from the north corner down, so stage n's outputs meet stage n+1's inputs without routing. The pins are spread evenly over the edge, a whole number of M4 tracks apart and clear of the corners. The LEF view gives the position of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +77,7 @@ The stage builds its own clock tree below each pin. Every port budget counts fro
 
 Every input was timed with a `BUFx4_ASAP7_75t_R` driver, the header outputs with a 4 fF load and the north outputs with 10 fF.
 
-Between two abutted stages, the stage's own sign-off does not cover the header path. Each stage was timed with 380 ps outside it, so the path between two stages closes when the clock-to-output at `hdr_out_*` of one stage and the setup time at `hdr_in_*` of the next each stay within 380 ps of the mean arrival, and both stages see the `clk` edge at nearly the same time. Time these paths at the chip, with the timing views or flat, and with your own clock arrival at each stage. Hold is the tighter check, because the abutted path has no wire. Its margin is the fast corner's clock-to-output at `hdr_out_*` less the next stage's hold time at `hdr_in_*`, and any delay of the next stage's clock behind this one's comes off it.
+Between two abutted stages, the stage's own sign-off does not cover the header path. Each stage was timed with 380 ps outside it, so the path between two stages closes when the clock-to-output at `hdr_out_*` of one stage and the setup time at `hdr_in_*` of the next each stay within 380 ps, both counted from the mean clock arrival, and both stages see the `clk` edge at nearly the same time. Time these paths at the chip, with the timing views or flat, and with your own clock arrival at each stage. Hold is the tighter check, because the abutted path has no wire. Its margin is the fast corner's clock-to-output at `hdr_out_*` less the next stage's hold time at `hdr_in_*`, and any delay of the next stage's clock behind this one's comes off it.
 
 The ring and scan budgets of 4.0 ns in each direction were set for a far controller. Between two stages on the ring they add up to the whole 8 ns ring period and leave nothing for the wire, so time each hop at the chip in the same way.
 
