@@ -941,9 +941,10 @@ foreach corner {ss ff} {
 lassign [slack_summary] setup_before hold_before test_before
 puts [format "eco: before repair, setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
 
-# Repair in every mode
+# Repair slew and load on the new nets, then timing in every mode
 set before [snapshot $block]
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach mode {shift capture} {
