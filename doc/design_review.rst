@@ -134,7 +134,7 @@ Later findings
      - In the ECO rule a table whose gateway is false and whose skip bit is set counts as skipped even when it is not enabled. A dependent of a table on a branch that was not taken then takes the enable of its grandparent and runs.
      - serious
      - Only an enabled table is skipped, so the dependents of a table that is not enabled stay disabled. The rule is in the interface's ECO section.
-     - ECO bench, with that case (ECO revision, not yet written)
+     - ECO bench `test=gateway_skip` (part `skip_tables`, program 59: table 0 misses, table 1 on its hit with gateway false and bit set, table 2 on table 1's hit stays off), on the patched RTL of `eco/`
    * - 23
      - A core reset of four cycles lasts half a ring cycle, so the ring node's synchronizer can miss it and keep a taken command's request high. After release the core either writes the stale command into a cleared program, or waits for a new request edge and the node stays busy for good.
      - serious
@@ -150,3 +150,73 @@ Later findings
      - serious
      - Each reset passes a plain two-flop synchronizer for assertion as well as release, and the logic behind it is reset from the third edge. No flop has an asynchronous reset.
      - sign-off `crossings` (each reset as a synchronizer), bench `test=core_reset` (a reset just before a write strobe, row 0 read back), `make four-state` (outputs known from the third edge in reset)
+   * - 26
+     - The macro tiers alternated from column to column, so the rows between the tiers did not line up and no west-to-east channel lay below M6. The 384-bit header, the hash-to-address paths and the action crossbar climbed to M6 over every column and came down in narrow channels whose M2 and M3 also serve pin access. Run r06 ended detailed route iteration 0 with 52,788 violations, mostly on M2 and M3.
+     - serious
+     - Every column has its 64x256 macro north and its two 256x128 macros south, so the rows between the tiers form one channel across the core. At placement the wire fell from 720,174 to 650,933 um and the vias from 439,982 to 425,209.
+     - run r07 (both floorplans placed side by side), `make check-floorplan` (one channel of at least 12 rows common to every column)
+   * - 27
+     - Review of finding 26. The height floor of the outline counted the two tiers without their halos or any rows between them, so a smaller cell area could close the new channel before the floor applied.
+     - lesser
+     - `make check-floorplan` fails when the channel between the tiers has fewer than 12 rows common to every column. The outline of run r07 has 27.
+     - `make check-floorplan` (27 rows, from 87.10 to 94.53 um, in run r07)
+   * - 28
+     - Review of finding 26. The pipeline text said that S9 and S10 carry the header across two macro columns, but S8 to S11 all sit in C4. The floorplan text also gave the wire saving as 9.6% more wire, and the channel densities without saying that C0 is far below the others.
+     - lesser
+     - The specification names the cycle in which the header crosses each column, calls S9 and S10 delay stages in C4, and states the figures as measured.
+     - text only
+   * - 29
+     - Every pin was centred on the die edge, so each reached 0.1 um outside the die, and abutted stages would overlap by 0.2 um.
+     - serious
+     - Each pin's centre stands half its length inside the edge, and the floorplan stage fails on a pin outside the die.
+     - floorplan stage check; sign-off `routing` (pins inside the die) in run r08
+   * - 30
+     - The outline was sized from the synthesized area plus 10%, while scan, repair, port, clock and hold buffers took the standard cells from 5,202 to 6,789 um2. The final database of run r06 was at 59.5% against the specification's 55%.
+     - serious
+     - The outline is sized with 19% of the synthesized area for buffers, from the 20.6% that r06 measured (die 33,214 um2 against the 33,400 um2 goal). `make check-floorplan` holds a database with a clock tree to 54 to 56%.
+     - `make check-floorplan` on the final database of run r08
+   * - 31
+     - Global route was told about M2 and M3 tracks that the detailed router could not use (0.10 adjustment), so its zero overflow predicted nothing about the 52,788 violations of run r06.
+     - serious
+     - Adjustments of 0.45 on M2, 0.30 on M3 and 0.10 on M4 take 29% of the demand off M2 with no overflow. Detailed route iteration 0 on that global route was measured in run r07.
+     - run r07 (detailed route iteration 0 on the r07 global route)
+   * - 32
+     - C0, the narrowest channel, held the 392 header input buffers and S1 and ended 82.7% full on 5 um of rows in run r06, and neither placement stage left room beside the M1 pins.
+     - serious
+     - C0 has a floor of 7 um of rows, every cell keeps one free site on its east side, and the channel densities are measured on the final database.
+     - `make check-floorplan` on the final database of run r08
+   * - 33
+     - About 2,800 hold buffers were made by a clock tree stage that repaired hold with a 10 ps margin on placement parasitics, and by a placement stage that repaired hold with ideal clocks.
+     - lesser
+     - No hold repair before the tree, none with a margin in the tree stage, the margin only at global route, and the leaves of each clock gate's branch brought within 8 ps of its mean. The counts by cause are in run r07.
+     - run r07 (hold buffers by cause, `scripts/hold_buffers.tcl`)
+   * - 34
+     - The tree stage balanced clock branches on M5's wire resistance, while global route's parasitics put the same arrivals 40 to 80 ps later and twice as spread, so balancing ahead of routing works on the wrong delays.
+     - lesser
+     - Open. The platform's clock estimate was tried and made the tree worse (6,114 cells added by the stage against 3,904), so the stage keeps M5 and global route repairs the rest.
+     - run r07
+   * - 35
+     - Hold repair after global route put two buffers on the reset synchronizer's output, which feeds every clock gate's enable. Hold repair does not see the clock gates' enable checks, which then missed setup by 54.6 ps.
+     - serious
+     - Global route repairs functional setup and hold once more after the test modes' hold repair.
+     - run r08 (global route slack)
+   * - 36
+     - In the test modes the flow kept the functional mode's exceptions, since reading the constraints again keeps path exceptions, so it never saw the reset inputs' hold into their synchronizers' first flops (-28.9 ps at sign-off in run r06).
+     - serious
+     - The flow switches modes through one procedure that removes the mode-dependent exceptions first, and repairs hold in shift and capture.
+     - sign-off `slack` (hold/shift, hold/capture) in run r08
+   * - 37
+     - Moving the ring port registers' own leaf buffers up the tree put them on long wires (146.8 ps of clock slew at 108 pins in run r06), and without any port balancing one ring register arrived 98 ps after the mean at FF and its input missed hold by 15 ps.
+     - lesser
+     - Ring port registers get their own leaf buffer or a buffer in front, but their leaf buffers are not moved up the tree.
+     - sign-off `clocks` and `slack` in run r08
+   * - 38
+     - Stitching put the scan port gates after the port buffers and repair, so 22 scan ports met logic with no buffer and one scan input gate saw 0.41 ns of slew.
+     - lesser
+     - Stitching puts a buffer at each scan port's pin, between the port and its gate.
+     - sign-off `electrical` in run r08
+   * - 39
+     - A program SRAM's chip enable held at 1 survived the mutants. The SRAMs are most of the stage's power, and the specification did not say when each is enabled.
+     - lesser
+     - The specification states each SRAM's enable rule. The bench checks every SRAM's enabled cycles against the model when run with its monitor.
+     - `make sram-enables`, which fails on the planted stuck enable (`make sram-enables-faults`)

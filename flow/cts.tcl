@@ -273,7 +273,7 @@ detailed_placement
 # can spread over two channels, and the tree builder's branches then differ
 # by their wires alone, by up to 50 ps at the slow corner in run r07. Each
 # leaf buffer whose registers arrive more than cts_leaf_window_ps before
-# their group's mean gets a small buffer in front, for up to three rounds.
+# their group's mean gets a small buffer in front, for up to six rounds.
 proc leaf_offsets {clock} {
   global block cts_flops
   estimate_parasitics -placement
@@ -309,7 +309,7 @@ proc leaf_offsets {clock} {
 }
 set leaf_buffers 0
 foreach clock {clk ring_clk} {
-  foreach round {1 2 3} {
+  foreach round {1 2 3 4 5 6} {
     set early {}
     dict for {leaf offset} [leaf_offsets $clock] {
       set inst [$block findInst $leaf]
@@ -349,11 +349,7 @@ proc port_registers {inputs outputs} {
 # still late. An early one gets a buffer in front of its clock pin.
 set port_buffers 0
 foreach round {1 2 3} {
-  # Only the header ports, since the ring ports' budget is 5% of the 8 ns
-  # ring period, which the ring tree meets as built. Moving ring leaf
-  # buffers up the tree put them on long wires, at 146.8 ps of clock slew in
-  # run r06.
-  foreach {clock inputs outputs} {clk {hdr_in_*} {hdr_out_*}} {
+  foreach {clock inputs outputs} {clk {hdr_in_*} {hdr_out_*} ring_clk {ring_in_*} {ring_out_*}} {
     estimate_parasitics -placement
     sta::worst_slack -max -scene ss
     lassign [::clock_arrival::measure $clock] name pins means
@@ -384,8 +380,11 @@ foreach round {1 2 3} {
       }
     }
     dict for {leaf insts} $late {
+      # A ring port register's own leaf buffer stays where it is. Moved up
+      # the tree, such buffers sat on long wires, at 146.8 ps of clock slew
+      # in run r06, and the ring ports' budget is wide.
       if {[string match port_clock_* $leaf]} {
-        if {[raise_pin [[$block findInst $leaf] findITerm A]]} {
+        if {$clock eq "clk" && [raise_pin [[$block findInst $leaf] findITerm A]]} {
           puts [format "cts: %d %s port registers below %s are still late, it moves up a level" [llength $insts] $clock $leaf]
         }
         continue
@@ -471,14 +470,14 @@ foreach clock {clk ring_clk} {
   }
 }
 
-# Port registers against their clock's mean arrival, which must hold them
-# within cts_port_spread_ps
+# Port registers against their clock's mean arrival, the header ports within
+# cts_port_spread_ps and the ring ports within cts_ring_port_spread_ps
 set spread_fault {}
 puts $summary "port registers      corner  count  min_offset_ps  max_offset_ps"
-foreach {clock label inputs outputs} {
-  clk      header {hdr_in_*}  {hdr_out_*}
-  ring_clk ring   {ring_in_*} {ring_out_*}
-} {
+foreach {clock label inputs outputs limit} [list \
+  clk      header {hdr_in_*}  {hdr_out_*}  $cts_port_spread_ps \
+  ring_clk ring   {ring_in_*} {ring_out_*} $cts_ring_port_spread_ps \
+] {
   set registers [port_registers $inputs $outputs]
   foreach corner {ss ff} {
     set mean [expr {[dict get $clock_means $clock $corner] * 1e12}]
@@ -494,7 +493,7 @@ foreach {clock label inputs outputs} {
     set low [tcl::mathfunc::min {*}$offsets]
     set high [tcl::mathfunc::max {*}$offsets]
     puts $summary [format "%-8s %-10s %-7s %5d %14.1f %14.1f" $label $clock $corner [llength $offsets] $low $high]
-    if {max(abs($low), abs($high)) > $cts_port_spread_ps} {
+    if {max(abs($low), abs($high)) > $limit} {
       lappend spread_fault "$label/$corner"
     }
   }
@@ -515,5 +514,5 @@ close $summary
 puts [exec cat $reports/cts.txt]
 
 if {[llength $spread_fault]} {
-  error "port registers lie beyond $cts_port_spread_ps ps of the mean arrival at $spread_fault"
+  error "port registers lie beyond their limit from the mean arrival at $spread_fault"
 }

@@ -247,9 +247,12 @@ set side_first [expr {[lindex [[$block findTrackGrid $side_layer] getGridY] 0] /
 set tracks [expr {floor(($die_height - 2 * $floorplan_pin_margin) / $side_pitch / [llength $header_ports])}]
 set step [expr {$tracks * $side_pitch}]
 set y [expr {$side_first + floor(($die_height - $floorplan_pin_margin - $side_first) / $side_pitch) * $side_pitch}]
+# place_pin centres a pin on its location, so each pin's centre stands half
+# its length inside the edge, to keep the pin inside the die
+set inset [expr {$floorplan_pin_length / 2}]
 foreach port $header_ports {
-  place_pin -pin_name hdr_in_$port -layer $floorplan_pin_layer_west_east -location [list 0 $y] -pin_size [list $floorplan_pin_length $side_width]
-  place_pin -pin_name hdr_out_$port -layer $floorplan_pin_layer_west_east -location [list $die_width $y] -pin_size [list $floorplan_pin_length $side_width]
+  place_pin -pin_name hdr_in_$port -layer $floorplan_pin_layer_west_east -location [list $inset $y] -pin_size [list $floorplan_pin_length $side_width]
+  place_pin -pin_name hdr_out_$port -layer $floorplan_pin_layer_west_east -location [list [expr {$die_width - $inset}] $y] -pin_size [list $floorplan_pin_length $side_width]
   set y [expr {$y - $step}]
 }
 
@@ -260,7 +263,7 @@ set north_width [expr {[$north_layer getWidth] / double($micron)}]
 set north_first [expr {[lindex [[$block findTrackGrid $north_layer] getGridX] 0] / double($micron)}]
 set step [expr {round($floorplan_north_pin_pitch / $north_pitch) * $north_pitch}]
 set middle [expr {$north_first + round(($die_width / 2 - $north_first) / $north_pitch) * $north_pitch}]
-place_pin -pin_name clk -layer $floorplan_pin_layer_north -location [list $middle $die_height] -pin_size [list $north_width $floorplan_pin_length]
+place_pin -pin_name clk -layer $floorplan_pin_layer_north -location [list $middle [expr {$die_height - $inset}]] -pin_size [list $north_width $floorplan_pin_length]
 set west_ports {ring_clk rst_n ring_rst_n ring_in_valid ring_in_first}
 for {set i 0} {$i < 32} {incr i} {
   lappend west_ports "ring_in_data\[$i\]"
@@ -278,19 +281,27 @@ for {set i 0} {$i < 17} {incr i} {
 }
 set x [expr {$middle - $step}]
 foreach port $west_ports {
-  place_pin -pin_name $port -layer $floorplan_pin_layer_north -location [list $x $die_height] -pin_size [list $north_width $floorplan_pin_length]
+  place_pin -pin_name $port -layer $floorplan_pin_layer_north -location [list $x [expr {$die_height - $inset}]] -pin_size [list $north_width $floorplan_pin_length]
   set x [expr {$x - $step}]
 }
 set x [expr {$middle + $step}]
 foreach port $east_ports {
-  place_pin -pin_name $port -layer $floorplan_pin_layer_north -location [list $x $die_height] -pin_size [list $north_width $floorplan_pin_length]
+  place_pin -pin_name $port -layer $floorplan_pin_layer_north -location [list $x [expr {$die_height - $inset}]] -pin_size [list $north_width $floorplan_pin_length]
   set x [expr {$x + $step}]
 }
 
-# Check that every port has its pin
+# Check that every port has its pin, inside the die
+set die [$block getDieArea]
 foreach term [$block getBTerms] {
-  if {[$term getSigType] ni {POWER GROUND} && [$term getFirstPinPlacementStatus] eq "NONE"} {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} {
     error "port [$term getName] has no pin"
+  }
+  set box [$term getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "the pin of port [$term getName] reaches outside the die"
   }
 }
 

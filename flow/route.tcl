@@ -64,6 +64,14 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $route_hold_margin
   }
   read_mode func
+
+  # The test modes' hold buffers are placed without sight of functional
+  # setup, and the hold buffers of either mode without sight of the clock
+  # gates' enable checks, which cost 54.6 ps of setup in run r07. Repair
+  # functional setup and hold once more.
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_shift.rpt

@@ -157,6 +157,9 @@ set cts_setup_margin 0
 set cts_hold_margin 0
 set cts_port_spread_ps 30
 
+# Ring port registers, 5% of the 8 ns ring period
+set cts_ring_port_spread_ps 400
+
 # Port registers are brought this close to the mean before repair, to leave
 # room for the routed clock wires
 set cts_port_target_ps 20
