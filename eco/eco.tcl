@@ -266,6 +266,31 @@ proc vector {space net} {
   return $value
 }
 
+# Gates between a net and the registers, ports and macros behind it,
+# buffers not counted
+proc depth {space net} {
+  upvar #0 ${space}_depth memo
+  set key [$net getId]
+  if {[info exists memo($key)]} {
+    return $memo($key)
+  }
+  set driver [driver_of $net]
+  set level 0
+  if {$driver ne "" && ![is_register [$driver getInst]]} {
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set level [expr {max($level, [depth $space [$iterm getNet]])}]
+      }
+    }
+    if {![is_buffer $inst]} {
+      incr level
+    }
+  }
+  set memo($key) $level
+  return $level
+}
+
 # A net is matched by function only if it is 1 and 0 on at least 16
 # patterns each. Rare signals, which could agree by chance, are copied.
 proc active {value} {
@@ -298,7 +323,10 @@ proc index_cone {net} {
 
 # Source of an ECO net in the patched base: a base net of equal signature
 # or function, the inverse of one, a new register's output, or the output
-# of a copied cell, whose inputs are planned first
+# of a copied cell, whose inputs are planned first. A base net of equal
+# function is taken only if it lies no more gates deep than the ECO net,
+# since the base's own output of a cone can be a late input of the new one,
+# which would put one cone behind the other on the predicate path.
 proc plan {net} {
   global planned copies kept new_flops function_net signature_net mask
   set key [$net getId]
@@ -318,9 +346,10 @@ proc plan {net} {
   } else {
     set value [vector eco $net]
     set inverse [expr {~$value & $mask}]
-    if {[active $value] && [dict exists $function_net $value]} {
+    set level [depth eco $net]
+    if {[active $value] && [dict exists $function_net $value] && [depth base [dict get $function_net $value]] <= $level} {
       set source [list base [dict get $function_net $value]]
-    } elseif {[active $value] && [dict exists $function_net $inverse]} {
+    } elseif {[active $value] && [dict exists $function_net $inverse] && [depth base [dict get $function_net $inverse]] < $level} {
       set source [list inverse [dict get $function_net $inverse]]
       if {$source ni $copies} {
         lappend copies $source
@@ -766,7 +795,7 @@ if {$step eq "patch"} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  detailed_placement -max_displacement {100 100}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -880,6 +909,13 @@ if {$step eq "patch"} {
   set chain [dict get $chain_of [$after getName]]
   puts "eco: [llength $order] flops stitched into chain $chain between [$first getName] and [$after getName], [expr {[dict get $chain_length $chain] + [llength $order]}] flops"
 
+  # Note the inputs whose cones the ECO changed, for the repair step
+  set scope [open $build/5_eco_patch.scope w]
+  foreach pin [concat $changed [list [$after getName]/SI] [lmap flop $order {string cat [$flop getName]/SI}]] {
+    puts $scope $pin
+  }
+  close $scope
+
   # Supplies
   global_connect
   check_supply_pins $block
@@ -941,6 +977,44 @@ foreach corner {ss ff} {
 lassign [slack_summary] setup_before hold_before test_before
 puts [format "eco: before repair, setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
 
+# Keep the repair to the cones that the ECO changed, their nets and every
+# cell on them. Every other cell and net is held dont_touch while it runs,
+# so that the base's own misses, which its own flow answers for, take none
+# of the ECO's cells.
+proc mark_cone {net} {
+  global in_scope
+  if {[dict exists $in_scope $net]} {
+    return
+  }
+  dict set in_scope $net 1
+  foreach iterm [$net getITerms] {
+    dict set in_scope [$iterm getInst] 1
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || [is_register [$driver getInst]]} {
+    return
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      mark_cone [$iterm getNet]
+    }
+  }
+}
+set in_scope {}
+set scope [open $build/5_eco_patch.scope]
+foreach pin [split [string trim [read $scope]] \n] {
+  mark_cone [pin_net $block $pin]
+}
+close $scope
+set held {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {![dict exists $in_scope $object] && ![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend held $object
+  }
+}
+puts "eco: repair kept to [dict size $in_scope] cells and nets of the changed cones"
+
 # Repair slew and load on the new nets, then timing in every mode
 set before [snapshot $block]
 global_route -start_incremental
@@ -952,6 +1026,9 @@ foreach mode {shift capture} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 read_mode func
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # Legalize the new and resized cells with every other cell locked
 set locked {}
@@ -962,7 +1039,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {100 100}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
