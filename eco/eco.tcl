@@ -521,18 +521,9 @@ if {$step eq "patch"} {
   set eco_block [[$eco_db getChip] getBlock]
   puts "eco: ECO netlist $build/1_synth.v, [llength [$eco_block getInsts]] cells"
 
-  # Compare every register and macro input by signature. Of the output
-  # ports, only the scan outputs may differ: the base stitches them, and the
-  # ECO netlist ties them low.
+  # Compare every register and macro input by signature
   set eco_pins [endpoints eco $eco_block]
   set base_pins [endpoints base $block]
-  foreach term [$eco_block getBTerms] {
-    set name [$term getName]
-    if {[$term getIoType] eq "OUTPUT" && ![string match scan_out* $name]
-        && [signature eco [$term getNet]] != [signature base [[$block findBTerm $name] getNet]]} {
-      error "output port $name differs, and this script patches register and macro inputs only"
-    }
-  }
   set new_flops {}
   set differing {}
   dict for {pin id} $eco_pins {
@@ -562,6 +553,17 @@ if {$step eq "patch"} {
     }
   }
   puts "eco: [expr {[llength $differing] - [llength $changed]}] of them equal in simulation"
+
+  # Of the output ports, only the scan outputs may differ: the base stitches
+  # them, and the ECO netlist ties them low
+  foreach term [$eco_block getBTerms] {
+    set name [$term getName]
+    set base_net [[$block findBTerm $name] getNet]
+    if {[$term getIoType] eq "OUTPUT" && ![string match scan_out* $name] && [signature eco [$term getNet]] != [signature base $base_net]
+        && [vector eco [$term getNet]] != [vector base $base_net]} {
+      error "output port $name differs, and this script patches register and macro inputs only"
+    }
+  }
   dict for {name unused} $new_flops {
     foreach iterm [[$eco_block findInst $name] getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
