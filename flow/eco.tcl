@@ -80,11 +80,23 @@ foreach mode {shift capture} {
 }
 read_mode func
 
-# Legalize, then reroute every net of a cell that is new, resized or moved.
-# Its old wires are destroyed, and the router connects it afresh while the
-# other wires stay.
+# Legalize with every untouched cell locked, so that only new and resized
+# cells move, then reroute every net of a cell that is new, resized or
+# moved. Its old wires are destroyed, and the router connects it afresh
+# while the other wires stay.
 global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -118,6 +130,12 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 global_connect
 check_supply_pins $block
+
+# Violations left by the ECO's route fail the stage, as in the route stage
+if {$violations > 0} {
+  write_db $build/5_2_eco-failed.odb
+  error "the ECO's detailed route ended with $violations violations, see $reports/eco_drc.rpt"
+}
 write_db $build/5_2_eco.odb
 
 # Timing after the ECO, with the new wires extracted
