@@ -393,25 +393,6 @@ proc source_net {source} {
   }
 }
 
-# Take the freed base cell of a function that lies nearest to a point
-proc nearest_freed {function near} {
-  global freed
-  if {![dict exists $freed $function] || ![llength [dict get $freed $function]]} {
-    return ""
-  }
-  set cells [dict get $freed $function]
-  set best 0
-  if {[llength $near]} {
-    for {set index 1} {$index < [llength $cells]} {incr index} {
-      if {[distance [center [lindex $cells $index]] $near] < [distance [center [lindex $cells $best]] $near]} {
-        set best $index
-      }
-    }
-  }
-  dict set freed $function [lreplace $cells $best $best]
-  lindex $cells $best
-}
-
 # Name of a new cell or net: its module's path, eco or eco_net, a number
 proc new_name {prefix kind} {
   global block name_index
@@ -438,6 +419,21 @@ proc net_points {inst} {
     }
   }
   return $points
+}
+
+# Move each of a set of cells to the middle of the placed cells on its
+# nets, in a few rounds, so that chains of new cells spread out
+proc spread {cells} {
+  for {set round 0} {$round < 4} {incr round} {
+    dict for {name inst} $cells {
+      set points [net_points $inst]
+      if {[llength $points]} {
+        lassign [middle $points] x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
 }
 
 # Follow a scan net through buffers to the scan input that it feeds
@@ -682,49 +678,30 @@ if {$step eq "patch"} {
   }
   puts "eco: [llength [concat {*}[dict values $freed]]] base cells freed"
 
-  # Copy the planned cells. A freed base cell of the same function is
-  # rewired where it stands, so that it is neither added nor moved. The
-  # others are new cells.
+  # Copy the planned cells as new cells
   set added_cells {}
-  set reused 0
   set inverter [$db findMaster INVx1_ASAP7_75t_[lindex $platform_vts 0]]
   foreach copy $copies {
     lassign $copy kind origin
     set prefix [regsub {[^/]*$} [$origin getName] {}]
     if {$kind eq "inverse"} {
-      set inputs [list A $origin]
+      set inst [odb::dbInst_create $block $inverter [new_name $prefix eco]]
+      [$inst findITerm A] connect $origin
+      dict set touched [$origin getName] $origin
       set outputs [list Y [$origin getName]/inverse]
-      set function INV
-      set master $inverter
     } else {
-      set inputs {}
+      set inst [odb::dbInst_create $block [$db findMaster [[$origin getMaster] getName]] [new_name $prefix eco]]
       set outputs {}
       foreach iterm [$origin getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isInputSignal]} {
-          lappend inputs $pin [source_net [plan [$iterm getNet]]]
+          set net [source_net [plan [$iterm getNet]]]
+          [$inst findITerm $pin] connect $net
+          dict set touched [$net getName] $net
         } elseif {[$iterm isOutputSignal]} {
           lappend outputs $pin [$origin getName]/$pin
         }
       }
-      set function [function_name [$origin getMaster]]
-      set master [$db findMaster [[$origin getMaster] getName]]
-    }
-    set points [lmap {pin net} $inputs {
-      set driver [driver_of $net]
-      if {$driver eq "" || ![[$driver getInst] isPlaced]} continue
-      center [$driver getInst]
-    }]
-    set inst [nearest_freed $function [expr {[llength $points] ? [middle $points] : ""}]]
-    if {$inst eq ""} {
-      set inst [odb::dbInst_create $block $master [new_name $prefix eco]]
-      dict set added_cells [$inst getName] $inst
-    } else {
-      incr reused
-    }
-    foreach {pin net} $inputs {
-      [$inst findITerm $pin] connect $net
-      dict set touched [$net getName] $net
     }
     foreach {pin key} $outputs {
       set net [odb::dbNet_create $block [new_name $prefix eco_net]]
@@ -732,8 +709,8 @@ if {$step eq "patch"} {
       set copied($key) $net
       dict set touched [$net getName] $net
     }
+    dict set added_cells [$inst getName] $inst
   }
-  puts "eco: [llength $copies] cells copied, $reused of them onto freed base cells, [dict size $added_cells] new"
 
   # Connect the changed inputs to the copied cones
   foreach pin $changed {
@@ -748,13 +725,61 @@ if {$step eq "patch"} {
     [$inst findITerm [string range $pin [expr {$split + 1}] end]] connect $net
     dict set touched [$net getName] $net
   }
+  dict for {name flop} $new_flops {
+    dict set added_cells $name $flop
+  }
+
+  # Start each new cell at the middle of the placed cells that it connects to
+  spread $added_cells
+
+  # Hand each copy over to a freed base cell of the same function, nearest
+  # pairs first. The freed cell is rewired where it stands, so that it is
+  # neither added nor moved.
+  set pairs {}
+  dict for {name inst} $added_cells {
+    set function [function_name [$inst getMaster]]
+    if {[dict exists $new_flops $name] || ![dict exists $freed $function]} {
+      continue
+    }
+    foreach base_cell [dict get $freed $function] {
+      lappend pairs [list [distance [center $inst] [center $base_cell]] $inst $base_cell]
+    }
+  }
+  set reused {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair span inst base_cell
+    if {[dict exists $reused $inst] || [dict exists $reused $base_cell]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+        [$base_cell findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    dict set reused $inst 1
+    dict set reused $base_cell 1
+    dict unset added_cells [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  set reused_count [expr {[dict size $reused] / 2}]
+  puts "eco: [llength $copies] cells copied, $reused_count of them onto freed base cells, [expr {[dict size $added_cells] - [dict size $new_flops]}] new"
+  spread $added_cells
+  dict for {name inst} $added_cells {
+    if {![$inst isPlaced]} {
+      error "new cell $name connects to no placed cell"
+    }
+  }
 
   # Remove the freed cells that were not reused, and the nets left empty
   set removed 0
   dict for {function cells} $freed {
     foreach inst $cells {
-      odb::dbInst_destroy $inst
-      incr removed
+      if {![dict exists $reused $inst]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
     }
   }
   dict for {name net} $touched {
@@ -764,27 +789,6 @@ if {$step eq "patch"} {
     }
   }
   puts "eco: $removed dead base cells removed"
-
-  # Start each new cell at the middle of the placed cells that it connects
-  # to, in a few rounds, so that chains of new cells spread out
-  dict for {name flop} $new_flops {
-    dict set added_cells $name $flop
-  }
-  for {set round 0} {$round < 4} {incr round} {
-    dict for {name inst} $added_cells {
-      set points [net_points $inst]
-      if {[llength $points]} {
-        lassign [middle $points] x y
-        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-      }
-    }
-  }
-  dict for {name inst} $added_cells {
-    if {![$inst isPlaced]} {
-      error "new cell $name connects to no placed cell"
-    }
-  }
 
   # Take out the fill, which sign-off counts neither as added nor as moved,
   # then legalize the new cells with every other cell locked
@@ -954,7 +958,7 @@ if {$step eq "patch"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/5_eco_patch.spef
   set summary [open $reports/eco_patch.txt w]
-  puts $summary "changed register inputs [llength $changed], new registers [dict size $new_flops], cells copied [llength $copies], onto freed base cells $reused"
+  puts $summary "changed register inputs [llength $changed], new registers [dict size $new_flops], cells copied [llength $copies], onto freed base cells $reused_count"
   puts $summary "cells added $added, moved $moved, resized $resized, removed $removed; nets routed [dict size $touched], router violations $violations"
   close $summary
   puts [exec cat $reports/eco_patch.txt]
