@@ -497,6 +497,33 @@ proc destroy_wires {nets} {
   }
 }
 
+# Detailed route. On a routed database the router can stop at a pin that
+# it finds no access to, on a net that the ECO did not touch (DRT-1231).
+# The wires of such a net are destroyed and the route is run again.
+proc route_detail {report} {
+  global block
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 4} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [pin_net $block $pin]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: no access to $pin, wires of [$net getName] destroyed, routing again"
+    }
+  }
+}
+
 proc route_violations {report} {
   if {![file exists $report]} {
     return 0
@@ -942,8 +969,7 @@ if {$step eq "patch"} {
     write_db $build/5_eco_patch-unrouted.odb
     error "the base $base_file has no detailed routes, so the ECO stops after global route"
   }
-  file delete $reports/eco_drc.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  route_detail $reports/eco_drc.rpt
   set violations [route_violations $reports/eco_drc.rpt]
   global_connect
   check_supply_pins $block
@@ -1071,7 +1097,7 @@ destroy_wires $touched
 file delete $reports/eco_repair_drc.rpt
 if {[dict size $touched]} {
   global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
-  detailed_route -output_drc $reports/eco_repair_drc.rpt -verbose 1
+  route_detail $reports/eco_repair_drc.rpt
 } else {
   global_route -end_incremental
 }
