@@ -71,7 +71,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair with the routed parasitics, in every mode
+# Repair with the routed parasitics, in every mode, inside an incremental
+# global route. Without one open, the first resized cell crashed the repair
+# in run r08 (a segmentation fault in the global router's callback), and
+# without global routes the repair cannot estimate the nets it changes
+# (RSZ-0074) from global routes, which a routed net no longer gets. So the
+# global router is set up on the routed database, and the nets that repair
+# changes are estimated from placement, the others read from the extraction.
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_route.spef
+}
+
+# Slew and load first, with scan_en free as in placement, so that its net
+# to the clock gates' test enables is repaired too (0.485 ns of slew at an
+# enable in run r08)
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach mode {shift capture} {
@@ -84,7 +106,6 @@ read_mode func
 # cells move, then reroute every net of a cell that is new, resized or
 # moved. Its old wires are destroyed, and the router connects it afresh
 # while the other wires stay.
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -93,9 +114,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+set legal [expr {![catch detailed_placement message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Where the new cells find no room among the locked ones, all cells may move
+if {!$legal} {
+  puts "eco: legalization with the untouched cells locked failed ($message), so every cell may move"
+  detailed_placement -max_displacement {1000 200}
 }
 set touched {}
 foreach inst [$block getInsts] {

@@ -67,6 +67,16 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 26,253 router violations; 1,412 DRC markers
      - 6,789
      - 49,041 placed cells
+   * - :doc:`r07_floorplan_and_tree`
+     - `d27827d`
+     - placement (two floorplans), global route (two trees), detailed route to iteration 5 (calibration)
+     - +0.0 to -54.6 (global route)
+     - 0.0 to -294.5
+     - -15.0 to +5.0
+     - 0
+     - 26,281 after iteration 0, 14 after iteration 5 (stopped)
+     - 6,156 to 6,236 (placement)
+     - 42,715 to 43,364 placed cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 

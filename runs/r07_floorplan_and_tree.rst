@@ -79,6 +79,12 @@ The r07a global route was detailed-routed alone, at 7 threads beside two other r
 
    [INFO DRT-0199]   Number of violations = 26281.     (iteration 0)
    [INFO DRT-0199]   Number of violations = 8129.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 618.
+   [INFO DRT-0199]   Number of violations = 76.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 14.        (iteration 5, then stopped)
+
+After iteration 1, by type and layer::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
    CutSpcTbl            0      0      0      0    211      0    196      0     45      0     12      0
@@ -88,4 +94,4 @@ The r07a global route was detailed-routed alone, at 7 threads beside two other r
    Short                0    477     24    297      3    314      5     74      1     14      1      1
    eolKeepOut           0   2220      0    626      0    916      0    234      0     21      0      0
 
-Run r06 had 52,788 violations after iteration 0 and about 30,000 after iteration 1. With the aligned tiers, the 55% outline, the padding and the new adjustments, the first two iterations remove three quarters of the violations each, against less than half in r06. These adjustments are therefore kept as the calibrated ones.
+Iteration 0 took 28 minutes beside two other runs. Run r06 had 52,788 violations after iteration 0 and about 30,000 after iteration 1. With the aligned tiers, the 55% outline, the padding and the new adjustments, the router came down to 14 violations in six iterations, and was stopped there because the next full run (r08) was already under way on the same settings. These adjustments are kept as the calibrated ones: no overflow at global route now predicts a route that converges.

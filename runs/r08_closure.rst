@@ -1,0 +1,86 @@
+Closure run
+===========
+
+The whole flow from synthesis to GDS through make, at the pinned 7 threads, on the RTL of `2ed94c6` with the floorplan, placement, tree and route settings that run r07 decided. The scripts are those of the commit that lands this record. Detailed route reached zero violations on its own, and the sign-off run on the final database is summarized below.
+
+What changed since r06
+----------------------
+
+* Aligned macro tiers, an outline sized for 55% from r06's final area (die 33,214 um2), a 7 um floor for C0, and one padding site east of every cell (design review findings 26, 30, 32).
+* Global route adjustments of 0.45, 0.30 and 0.10 on M2, M3 and M4 (finding 31).
+* No hold repair before the tree and no hold margin in the tree stage, leaves balanced inside each clock gate's group, ring port registers balanced without moving their buffers up (findings 33, 37).
+* Modes switched by one procedure that drops the previous mode's exceptions, so hold is repaired in shift and capture on what they time (finding 36), and functional setup and hold repaired again after the test modes (finding 35).
+* A buffer at every scan port (finding 38), and pins inside the die (finding 29).
+* The timing ECO stage now repairs clock net length, slew and load and then setup and hold on the extracted routes, with the untouched cells locked, and fails on router violations left after it.
+
+Through the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Placement
+     - Clock tree
+     - Global route
+     - Detailed route
+   * - Setup at SS
+     - +1.5 ps
+     - -0.3 ps
+     - +0.2 ps
+     - -54.4 ps (extracted)
+   * - Hold at FF, `func`
+     - +2.0 ps (ideal clocks)
+     - 0.0 ps
+     - +4.2 ps
+     - -5.2 ps (extracted)
+   * - Hold at FF, `shift` and `capture`
+     -
+     - -0.2 ps
+     - +2.2 ps
+     - -5.2 ps (extracted)
+   * - Instances with taps and macros
+     - 42,716 placed cells
+     - 3,957 added by the stage
+     - 53,567
+     - 53,567
+
+The tree stage's own estimate gave `clk` a mean of 383.2 ps and a skew of 81.4 ps at SS (64.8 ps at FF), and the header port registers -11.2 to +19.2 ps from the mean. Global route had no overflow and added 1,388 cells in repair. Hold buffers in the globally routed database, by what they drive: 1,020 port input buffers, 504 header pipeline D pins, 384 scan inputs and 116 other D pins (2,025 in all, against 2,791 in r06).
+
+Detailed route ran 78 minutes and converged to zero::
+
+   [INFO DRT-0199]   Number of violations = 27604.
+   [INFO DRT-0199]   Number of violations = 10015.
+   [INFO DRT-0199]   Number of violations = 9736.
+   [INFO DRT-0199]   Number of violations = 1011.
+   [INFO DRT-0199]   Number of violations = 206.
+   [INFO DRT-0199]   Number of violations = 42.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+
+With extracted parasitics the worst setup path was the one of r06, action SRAM `u_action0` read data through the 28-source crossbar to the S7 operands (178 endpoints, -2.9 ns in all), and hold missed by 5.2 ps on a scan input of `header_s4`.
+
+Timing ECO stage
+----------------
+
+The first two attempts of the stage crashed in the resizer: a segmentation fault in the global router's callback when the first cell was resized, and then RSZ-0074, since a routed net has no global route from which the resizer can estimate a changed net. The stage now sets up the global router on the routed database and estimates the changed nets from placement, the others from the extraction.
+
+Sign-off of the routed database before the ECO stage
+----------------------------------------------------
+
+To see every class before the timing ECO, the routed database was filled and streamed as it was, and `signoff run` ran on it with a configuration that differs from `signoff/mau_stage.toml` only in the three file paths (not committed)::
+
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+           note: 38919 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+   FAIL  slack        50 of 54 items passed
+           fail setup/func/SS: -0.054414 ns (at least 0), u_front/u_action_memory/u_action0/u_ram/rd_out[175] to u_back/g_slot[21].g_action.u_slot/operand_s7[2]$_DFF_P_/D; 178 of 16249 endpoints miss, by 2.887 ns in all
+           fail hold/func/FF: -0.005156 ns (at least 0), u_front/header_s4[268]$_DFF_P_/QN to u_front/header_s4[134]$_DFF_P_/SI; 38 of 15726 endpoints miss, by 0.07089 ns in all
+   FAIL  clocks       21 of 24 items passed
+           fail slew/func/TT: 133.96 ps (at most 60), u_ring_node/command_data[293]$_DFF_P_/CLK; 35 of 7040 pins over
+   FAIL  electrical   10 of 19 items passed
+           fail slew/func/SS: 34 pins over; worst u_ring_node/g_buffer[8].u_buffer_gate/u_icg/SE 0.485 ns (at most 0.32), u_front/u_gate_s5/u_icg/SE 0.4185 ns (at most 0.32)
+
+Routing, DRC and LVS, open since r06, pass. The clock slew is on a ring leaf net that the tree builder stretched over 44 um between two channels, and the electrical slew on the scan enable net to the clock gates' test enables, which no stage after placement repaired. The timing ECO stage got `repair_clock_nets` and `repair_design` for these two. Power was 76.06 mW, of which 61.9 mW is the SRAMs: the specification's stated 28 mW, which sign-off adds, and 33.9 mW of the macros' own Liberty power on the workload. Static IR drop was 0.91%.
