@@ -54,12 +54,12 @@ set route_violations 0
 if {[file exists $reports/route_drc.rpt]} {
   set route_violations [regexp -all -line {^violation type} [exec cat $reports/route_drc.rpt]]
 }
-if {$route_violations > 0} {
-  puts "eco: the routed database has $route_violations router violations, so it passes through unchanged"
+if {$route_violations > 0 || !$eco_repair} {
+  puts "eco: $route_violations router violations, repair [expr {$eco_repair ? "on" : "off"}], so the routed database passes through unchanged"
   file copy -force $build/5_route.odb $build/5_2_eco.odb
   set summary [open $reports/eco.txt w]
-  puts $summary [format "no ECO: %d router violations; setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" \
-    $route_violations $setup_before $hold_before $shift_before]
+  puts $summary [format "no ECO: %d router violations, repair %s; setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" \
+    $route_violations [expr {$eco_repair ? "on" : "off"}] $setup_before $hold_before $shift_before]
   close $summary
   puts [exec cat $reports/eco.txt]
   exit
@@ -147,21 +147,49 @@ if {[dict size $touched]} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+  # The router can stop on a pin of an untouched net that has no access
+  # point left (DRT-1231, run r08). That net's wires are destroyed too and
+  # the route runs again, up to three times.
+  set attempts 0
+  while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [exec cat $build/logs/5_2_eco.log]]
+    if {[incr attempts] > 3 || ![llength $pins]} {
+      set violations "a router stop ($message)"
+      break
+    }
+    set pin [lindex $pins end]
+    set split [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    puts "eco: $pin has no access point, the wires of [$net getName] are destroyed and the route runs again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 } else {
   global_route -end_incremental
 }
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set violations [regexp -all -line {^violation type} [exec cat $reports/eco_drc.rpt]]
+if {![info exists violations]} {
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set violations [regexp -all -line {^violation type} [exec cat $reports/eco_drc.rpt]]
+  }
 }
 global_connect
 check_supply_pins $block
 
-# Violations left by the ECO's route fail the stage, as in the route stage
-if {$violations > 0} {
+# An ECO whose own route can't finish clean is dropped: the routed database
+# passes through, and its timing misses stand for sign-off to report
+if {$violations ne "0"} {
   write_db $build/5_2_eco-failed.odb
-  error "the ECO's detailed route ended with $violations violations, see $reports/eco_drc.rpt"
+  file copy -force $build/5_route.odb $build/5_2_eco.odb
+  set summary [open $reports/eco.txt w]
+  puts $summary [format "no ECO: its route ended with %s, see %s; setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" \
+    $violations $reports/eco_drc.rpt $setup_before $hold_before $shift_before]
+  close $summary
+  puts [exec cat $reports/eco.txt]
+  exit
 }
 write_db $build/5_2_eco.odb
 

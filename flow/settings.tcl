@@ -187,5 +187,12 @@ set route_hold_margin 5
 set eco_setup_margin 0
 set eco_hold_margin 2
 
+# The repair of the timing ECO stage, 1 to run it and 0 to pass the routed
+# database through. In run r08 its repair met setup and hold with 89 cells
+# added, but its detailed route stopped on DRT-1231 at an untouched scan
+# input after two iterations (2,743 and 632 violations), so it stays off
+# until that route finishes.
+set eco_repair 0
+
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}

@@ -64,7 +64,25 @@ With extracted parasitics the worst setup path was the one of r06, action SRAM `
 Timing ECO stage
 ----------------
 
-The first two attempts of the stage crashed in the resizer: a segmentation fault in the global router's callback when the first cell was resized, and then RSZ-0074, since a routed net has no global route from which the resizer can estimate a changed net. The stage now sets up the global router on the routed database and estimates the changed nets from placement, the others from the extraction.
+The stage was meant to close the last misses on the routed database. It did not reach a database in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What stopped it
+   * - 1
+     - a segmentation fault in the global router's callback (`grt::GlobalRouter::addDirtyNet` from `dbInst::swapMaster`) at the first threshold swap, since no incremental global route was open
+   * - 2
+     - RSZ-0074: with the incremental global route open, the resizer found no global route for a changed net, which a routed net no longer has
+   * - 3
+     - after `repair_clock_nets -max_wire_length 30` (290 clock buffers on 127 nets, then 1,698 hold misses and 470 hold buffers), legalization failed on 125 cells with the untouched cells locked and on 65 with every cell free
+   * - 4
+     - without `repair_clock_nets`: `repair_design` (8 buffers), setup from -54.4 to +0.2 ps with 78 cells resized, hold to +2.0 ps with 81 buffers, legalized with the untouched cells locked. The ECO's detailed route of the 443 touched nets had 2,743 and 632 violations after its first two iterations, then stopped with `[ERROR DRT-1231] Pin u_write_engine/write_data\[476\]$_DFF_P_/SI does not have access point`
+   * - 5
+     - the same with the stop mended by destroying that net's wires and routing again, stopped for time during the route
+
+The stage now runs the global router on the routed database before the resizer, estimates the changed nets from placement and the rest from the extraction, repairs slew and load with `scan_en` free, legalizes with the untouched cells locked (all cells free if that fails), and retries the route after DRT-1231. Its repair is switched off in the settings (`eco_repair` 0) until its route finishes, so the final database of this run is the routed database, filled, and the slack, clock slew and electrical misses below stand.
 
 Sign-off of the routed database before the ECO stage
 ----------------------------------------------------
