@@ -208,13 +208,13 @@ Later findings
    * - 37
      - Moving the ring port registers' own leaf buffers up the tree put them on long wires (146.8 ps of clock slew at 108 pins in run r06), and without any port balancing one ring register arrived 98 ps after the mean at FF and its input missed hold by 15 ps.
      - lesser
-     - Ring port registers get their own leaf buffer or a buffer in front, but their leaf buffers are not moved up the tree.
-     - sign-off `clocks` and `slack` in run r08
+     - Ring port registers get their own leaf buffer or a buffer in front, but their leaf buffers are not moved up the tree. The ring input hold passes in run r08, but 35 ring pins still see 134.0 ps of clock slew from one leaf net that the tree builder stretched over 44 um, so the slew stays open.
+     - sign-off `clocks` (open) and `slack` in run r08
    * - 38
      - Stitching put the scan port gates after the port buffers and repair, so 22 scan ports met logic with no buffer and one scan input gate saw 0.41 ns of slew.
      - lesser
      - Stitching puts a buffer at each scan port's pin, between the port and its gate.
-     - sign-off `electrical` in run r08
+     - sign-off `electrical` in run r08 (port buffers pass; the slew now open is on the scan enable net at the clock gates, a separate cause)
    * - 39
      - A program SRAM's chip enable held at 1 survived the mutants. The SRAMs are most of the stage's power, and the specification did not say when each is enabled.
      - lesser

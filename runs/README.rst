@@ -77,7 +77,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 26,281 after iteration 0, 14 after iteration 5 (stopped)
      - 6,156 to 6,236 (placement)
      - 42,715 to 43,364 placed cells
+   * - :doc:`r08_closure`
+     - `6873871`
+     - GDS and whole sign-off (detailed route to zero violations; timing ECO repair off)
+     - -54.4
+     - -2,887
+     - -5.2 (`func`, `shift`, `capture`)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6,735.5
+     - 48,119 standard cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r06_first_full_pass`, written by `signoff run --record`. Slack and area of r06 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r08_closure`, written by `signoff run --record`. Slack and area of r06 and r08 are sign-off's own figures, with extracted parasitics.

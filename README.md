@@ -1,42 +1,46 @@
 # Hauerite-MAU match-action stage
 
-`mau_stage` is one match-action stage of a 4.8 Tb/s switch pipeline, hardened once and placed 96 times (eight pipelines of 12 stages). Each 1.0 GHz cycle it takes a 384-bit header vector of 24 containers, looks it up in up to eight logical tables held in two exact-match units of four SRAM ways each, rewrites containers through 24 action slots, and passes the vector and a next-table ID to the next stage 11 cycles later. Tables and programs are written over a 32-bit register ring at 125 MHz in the idle slots that the parser inserts. It is built in ASAP7 with 12 SRAM macros and 49,041 placed standard cells.
+`mau_stage` is one match-action stage of a 4.8 Tb/s switch pipeline, hardened once and placed 96 times (eight pipelines of 12 stages). Each 1.0 GHz cycle it takes a 384-bit header vector of 24 containers, looks it up in up to eight logical tables held in two exact-match units of four SRAM ways each, rewrites containers through 24 action slots, and passes the vector and a next-table ID to the next stage 11 cycles later. Tables and programs are written over a 32-bit register ring at 125 MHz in the idle slots that the parser inserts. It is built in ASAP7 with 12 SRAM macros and about 48,100 placed standard cells.
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of run r06 (`make finish`): four columns of three SRAMs, with the logic in the five channels between them, header in on the west edge and out on the east.
+GDS of run r08 (`make finish`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east.
 
 ## Status
 
-The first full pass has run from RTL to GDS, and one whole sign-off run has been made on it (run r06). The design is **not signed off**: the verdict is SIGNOFF FAIL, with 22 checks passed and six failed, each listed in `signoff/pending`. Detailed routing was stopped after its second iteration with 26,253 violations, and routing, DRC, LVS and most of the slack misses follow from that.
+The base revision has been built from RTL to GDS by `make` at the pinned 7 threads and signed off in one `make signoff` run (run r08, commit `6873871`). It is **not signed off**: the verdict is SIGNOFF OPEN, with 25 checks passed, routing, DRC and LVS clean, the project's own scripts passing and the floorplan targets met, and these misses open in `signoff/pending`: setup (-54.4 ps on the action SRAM to S7 operand path), hold (-5.2 ps at FF on scan inputs), the clock slew of one ring leaf net (134 ps against 60 ps) and the slew of the scan enable net at the clock gates' test enables (0.485 ns against 0.32 ns). The timing ECO stage met the first two and the last in its repair, but its detailed route stopped on DRT-1231, so its repair is switched off (`eco_repair` in `flow/settings.tcl`) and the final database is the routed one.
 
-RTL freeze: declared at commit `2ed94c6`. From here an RTL change needs a reason from a report, a review finding or a failing test.
+The ECO revision (gateway skip) exists as RTL, model and bench patches in `eco/`, with its own synthesis, layout script and sign-off configuration. Its bench passes on the patched RTL. Its layout has not been run on the final base database, and it has not been signed off. The hand-off views (`make views`) have not been built from the final databases. No release has been tagged.
 
-Figures from run r06 (RTL of commit `2ed94c6`, flow of the commit that lands r06), by sign-off unless marked as the project's own scripts:
+RTL freeze: declared at commit `2ed94c6`. No RTL change was made since.
 
-| Target (specification) | Measured | |
-|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack -68.1 ps in `func` at SS (288 endpoints, S7 action path); +166 ps at TT, +294 ps at FF; +5.1 ns in `shift` and `capture` | **missed** |
-| Hold at FF, 8 ps uncertainty | `func` -2.3 ps at FF (+13.4 at SS); `shift` and `capture` -28.9 ps on the reset synchronizers' first flops | **missed** |
-| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met |
-| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met |
-| S1 and S11 port registers within 30 ps of the mean arrival | 13.2 ps at SS, 12.2 ps at FF (782 registers); ring port registers 35.4 ps | met |
-| Clock tree | `clk` mean insertion 359 ps at SS, skew 78 ps; clock slew 146.8 ps at TT at 108 `ring_clk` pins against 60 ps | **missed** (slew) |
-| Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met |
-| Rectangle about 1.6:1 | core 224.802 x 140.400 um (1.60), die 226.962 x 142.560 um | met |
-| Utilization 55% | 59.5% of the core less macros and halos (own script); 77.3% of the whole core (`utilisation_pct`) | over |
-| Channel density at most about 70% | C0 82.7%, C1 63.9%, C2 71.1%, C3 55.6%, C4 54.2% (own script) | **missed** (C0, C2) |
-| Signal layers M1 to M7 | no wire above M7; the router stopped with violations | **missed** (routing) |
-| SLVT at most 32% of cells | 0% (own script) | met |
-| Static IR drop at most 3% per rail | VDD 1.29%, VSS 1.47%, fed at the 147 and 126 M8 crossings | met |
-| Power | 75.96 mW on the workload run, 62.0 mW of it the SRAMs' stated power | |
-| About 48,000 placed cells, 12 macros | 49,041 placed cells, 6,788.8 um2; 37,143 logic cells synthesized; 12 macros | met |
-| DRC and LVS | 1,412 DRC markers in 16 rules; 344 shorts | **missed** |
-| Coverage 90% of lines and branches | 100% and 100% | met |
+Figures from the sign-off run of run r08 (`make signoff SIGNOFF_ARGS=--record` on commit `6873871`, RTL of `2ed94c6`), by sign-off unless marked as the project's own scripts:
 
-Closed: specification, interface and review documents (findings 1 to 25), reference model, RTL with `ACTION_SLOTS` = 24, testbench (11 runs) and the two-stage ring test, constraints by mode, synthesis, floorplan, scan flop swap and 17 stitched chains, placement, the clock tree balanced by register group with the SRAMs on a tree of their own, global route with repair and no overflow, fill and GDS, the IR sources at the M8 crossings, and these sign-off checks: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, power, ir and goals.
+| Target (specification) | Base revision, run r08 | | ECO revision |
+|---|---|---|---|
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup -54.4 ps in `func` at SS, 178 endpoints (action SRAM `u_action0` through the crossbar to the S7 operands); +171.7 ps at TT, +288.1 ps at FF; +5.0 ns in `shift` and `capture` | **missed** | not run |
+| Hold at FF, 8 ps uncertainty | -5.2 ps at FF in `func`, `shift` and `capture`, 38 endpoints (scan inputs of `header_s4`); +4.5 ps at SS, +0.8 ps at TT | **missed** | not run |
+| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | not run |
+| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | not run |
+| Port registers within 30 ps of the mean arrival | `clocks` passes its port items | met | not run |
+| Clock tree | clock slew 134.0 ps at TT at 35 `ring_clk` pins against 60 ps | **missed** (slew) | not run |
+| Slew and capacitance | 0.485 ns at 34 clock gate test enables on `scan_en` against 0.32 ns | **missed** | not run |
+| Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met | 11; 1.0 and 0.9375 in the ECO bench (not through sign-off) |
+| Rectangle about 1.6:1; die at most 33,400 um2 | core 227.772 x 142.290 um (1.60), die 229.932 x 144.450 um = 33,214 um2 | met | same outline by construction, not run |
+| Utilization 55% | 55.0% of the core less macros and halos (own script) | met | not run |
+| Channel density at most about 70% | C0 66.8%, C1 56.5%, C2 69.5%, C3 51.9%, C4 50.9% (own script) | met | not run |
+| Signal layers M1 to M7 | routing passes, no wire above M7 | met | not run |
+| SLVT at most 32% of cells | 0% (own script) | met | not run |
+| Static IR drop at most 3% per rail | VDD 0.75%, VSS 0.91%, fed at the 147 and 126 M8 crossings | met | not run |
+| Power | 76.06 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | not run |
+| About 48,000 placed cells, 12 macros | about 48,100 standard cells (own script), 6,735.5 um2; 39,114 cells synthesized; 12 macros | met | 8 flops and about 120 cells more in synthesis |
+| DRC and LVS | both pass (38,919 markers in 16 stock rules not judged; ASAP7 has no LVS deck) | met | not run |
+| Coverage 90% of lines and branches | 100% and 100% | met | not run |
+| Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | not run |
 
-Open: detailed routing (it converges slowly, and the router was stopped), and with it routing, DRC, LVS and the setup miss on the S7 action path; hold in `shift` and `capture` on the reset synchronizers; the ring node's clock slew; slew and buffers at the scan ports; channel densities C0 and C2; about 2,800 hold buffers, most on the header pipeline between stages behind different clock gates. The ECO revision has not been started. The outline above is ready to join the locked limits.
+Closed: specification, interface and review documents (findings 1 to 39), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, fill and GDS, the IR sources, and these sign-off checks: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, sdc, constrained, exceptions, power, ir and goals. The project's own scripts on the final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist) and check-floorplan and check-power-sources pass.
+
+Open: setup and hold (the timing ECO stage's route), the ring clock slew, the scan enable slew, the ECO revision's layout and sign-off, the hand-off views from the final databases, and the release.
 
 ## Tools
 
@@ -57,8 +61,10 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `make sram-enables` | Every bench run with a monitor bound into each SRAM macro: each chip enable against the reference model, which the sign-off bench cannot see because it may not reach inside the stage. `sram-enables-faults` is its planted-fault run |
 | `make power-sources` | Writes sign-off's IR sources, the M8 crossings of the floorplan's grid |
 | `make scan-shift` | Shift simulation of every scan chain of the stitched netlist, chains traced from the netlist |
+| `make eco-sources`, `eco-synth`, `eco-layout`, `signoff-eco` | ECO revision: the patched copy of RTL, model and bench under `build/eco/`, its synthesis, its layout stage (`eco/eco.tcl`) on the base's final database, and its sign-off (`signoff/mau_stage_eco.toml`) |
+| `make views` | Hand-off views of both revisions under `build/views/`: GDS, LEF, netlists, SPEF per corner, SDC per mode, and Liberty per corner, each corner in its own session |
 
-`build/` may be a link to a cache folder. Each flow stage reruns only when the content of its script, its settings or its inputs changed. Flow runs use `FLOW_THREADS` threads (6 by default), and results repeat only at a fixed thread count.
+`build/` may be a link to a cache folder. Each flow stage reruns only when the content of its script, its settings or its inputs changed. Flow runs use `FLOW_THREADS` threads (7 by default), and results repeat only at a fixed thread count.
 
 ## Layout of the repository
 
