@@ -57,6 +57,7 @@ if {[file exists $reports/route_drc.rpt]} {
 if {$route_violations > 0 || !$eco_repair} {
   puts "eco: $route_violations router violations, repair [expr {$eco_repair ? "on" : "off"}], so the routed database passes through unchanged"
   file copy -force $build/5_route.odb $build/5_2_eco.odb
+  file mtime $build/5_2_eco.odb [clock seconds]
   set summary [open $reports/eco.txt w]
   puts $summary [format "no ECO: %d router violations, repair %s; setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" \
     $route_violations [expr {$eco_repair ? "on" : "off"}] $setup_before $hold_before $shift_before]
@@ -184,6 +185,7 @@ check_supply_pins $block
 if {$violations ne "0"} {
   write_db $build/5_2_eco-failed.odb
   file copy -force $build/5_route.odb $build/5_2_eco.odb
+  file mtime $build/5_2_eco.odb [clock seconds]
   set summary [open $reports/eco.txt w]
   puts $summary [format "no ECO: its route ended with %s, see %s; setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" \
     $violations $reports/eco_drc.rpt $setup_before $hold_before $shift_before]
