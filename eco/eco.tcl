@@ -488,40 +488,19 @@ proc slack_summary {} {
   list $setup $hold $test_hold
 }
 
-proc destroy_wires {nets} {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Destroy the wires of every signal net, so that the router routes them all
+# anew from the global routes. Kept, the base's wires stalled the router at
+# about 400 violations against the rails and the clock wires, which it would
+# not rip up.
+proc destroy_signal_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
-}
-
-# Detailed route. On a routed database the router can stop at a pin that
-# it finds no access to, on a net that the ECO did not touch (DRT-1231).
-# The wires of such a net are destroyed and the route is run again.
-proc route_detail {report} {
-  global block
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {![llength $pins] || $attempt == 4} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set net [pin_net $block $pin]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: no access to $pin, wires of [$net getName] destroyed, routing again"
-    }
-  }
+  puts "eco: wires of $count signal nets destroyed"
 }
 
 proc route_violations {report} {
@@ -961,15 +940,16 @@ if {$step eq "patch"} {
     error "the ECO adds and moves [expr {$added + $moved}] cells, more than $cell_limit"
   }
 
-  # Route the touched nets again, their old wires destroyed
-  destroy_wires $touched
-  puts "eco: [dict size $touched] nets to route"
+  # Route the changed nets globally, then every signal net in detail
+  puts "eco: [dict size $touched] nets changed"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   if {!$routed} {
     write_db $build/5_eco_patch-unrouted.odb
     error "the base $base_file has no detailed routes, so the ECO stops after global route"
   }
-  route_detail $reports/eco_drc.rpt
+  destroy_signal_wires $block
+  file delete $reports/eco_drc.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
   set violations [route_violations $reports/eco_drc.rpt]
   global_connect
   check_supply_pins $block
@@ -985,7 +965,7 @@ if {$step eq "patch"} {
   write_spef $build/5_eco_patch.spef
   set summary [open $reports/eco_patch.txt w]
   puts $summary "changed register inputs [llength $changed], new registers [dict size $new_flops], cells copied [llength $copies], onto freed base cells $reused_count"
-  puts $summary "cells added $added, moved $moved, resized $resized, removed $removed; nets routed [dict size $touched], router violations $violations"
+  puts $summary "cells added $added, moved $moved, resized $resized, removed $removed; nets changed [dict size $touched], router violations $violations"
   close $summary
   puts [exec cat $reports/eco_patch.txt]
   exit
@@ -1077,7 +1057,7 @@ foreach inst $locked {
 }
 check_placement
 
-# Route the nets of every new, resized or moved cell again
+# Route again if the repair changed any cell
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -1092,12 +1072,12 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [count_changes $block $before] repair_added repair_moved repair_resized repair_removed
-puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed; [dict size $touched] nets to route"
-destroy_wires $touched
+puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed; [dict size $touched] nets changed"
 file delete $reports/eco_repair_drc.rpt
 if {[dict size $touched]} {
   global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
-  route_detail $reports/eco_repair_drc.rpt
+  destroy_signal_wires $block
+  detailed_route -output_drc $reports/eco_repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
 } else {
   global_route -end_incremental
 }
