@@ -72,6 +72,105 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Clock drivers far from their sinks. The tree builder left the leaf
+# buffers of some ring command buffer groups at their branch points in C1,
+# 54 to 66 um from their registers in C2, so that the leaf wire alone gave
+# 79 to 134 ps of slew at TT against the 60 ps limit (run r08, 35 pins).
+# For each clock net with a sink over eco_clock_slew_ps at SS: when the
+# centre of its sinks lies more than eco_clock_distance_um from its driver,
+# the driver and the dummy loads on the net move there, so that the long
+# wire falls on the net into the driver, whose loads are buffers; when the
+# centre is near and single sinks lie far, a buffer of the driver's kind is
+# put at the far sinks. Legalization below places them.
+proc far_clock_drivers {block slew_ps distance_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [get_property $pin slew_max] > $slew_ps} {
+      dict lappend nets [get_full_name $net] $pin
+    }
+  }
+  set count 0
+  dict for {name pins} $nets {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver NULL
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } else {
+        lappend sinks $inst
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $sinks]} {
+      puts "eco: clock net $name has sinks over $slew_ps ps, but no buffer drives it, left as it is"
+      continue
+    }
+    lassign [centre $sinks] cx cy
+    lassign [centre [list $driver]] dx dy
+    set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
+    if {$distance > $distance_um} {
+      foreach inst [list $driver {*}$dummies] {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round($x + $cx - $dx)}] [expr {round($y + $cy - $dy)}]
+      }
+      puts [format "eco: clock net %s, driver %s moved %.1f um to the centre of its %d sinks" $name [$driver getName] $distance [llength $sinks]]
+      incr count
+      continue
+    }
+    set far {}
+    foreach pin $pins {
+      lassign [centre [list [sta::sta_to_db_inst [$pin instance]]]] x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $distance_um} {
+        lappend far $pin
+        lappend far_insts [sta::sta_to_db_inst [$pin instance]]
+      }
+    }
+    if {![llength $far]} {
+      puts "eco: clock net $name has sinks over $slew_ps ps near its driver, left as it is"
+      continue
+    }
+    lassign [centre $far_insts] fx fy
+    set location [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
+    if {[llength $far] > 1} {
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets $name] -load_pins $far \
+        -location $location -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+    } else {
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $far \
+        -location $location -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+    }
+    # The new buffer drives the far sinks' net, which is a clock net
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $far 0]]]
+    $new_net setSigType CLOCK
+    set buffer NULL
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    puts [format "eco: clock net %s, buffer %s at its %d far sinks" $name [$buffer getName] [llength $far]]
+    unset far_insts
+    incr count
+  }
+  return $count
+}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
 # Repair with the routed parasitics, in every mode, inside an incremental
 # global route. Without one open, the first resized cell crashed the repair
 # in run r08 (a segmentation fault in the global router's callback), and
@@ -89,6 +188,8 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/5_route.spef
 }
 
+set clock_changes [far_clock_drivers $block $eco_clock_slew_ps $eco_clock_distance_um]
+
 # Slew and load first, with scan_en free as in placement, so that its net
 # to the clock gates' test enables is repaired too (0.485 ns of slew at an
 # enable in run r08)
@@ -103,14 +204,12 @@ foreach mode {shift capture} {
 }
 read_mode func
 
-# Legalize with every untouched cell locked, so that only new and resized
-# cells move, then reroute every net of a cell that is new, resized or
-# moved. Its old wires are destroyed, and the router connects it afresh
-# while the other wires stay.
+# Legalize with every untouched cell locked, so that only new, resized and
+# moved cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -125,6 +224,7 @@ if {!$legal} {
   puts "eco: legalization with the untouched cells locked failed ($message), so every cell may move"
   detailed_placement -max_displacement {1000 200}
 }
+check_placement
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -139,37 +239,26 @@ foreach inst [$block getInsts] {
   }
 }
 set changed [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "eco: $changed cells added, [dict size $touched] nets to reroute"
-if {[dict size $touched]} {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed cells added, $clock_changes clock nets mended, [dict size $touched] nets changed"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # The router can stop on a pin of an untouched net that has no access
-  # point left (DRT-1231, run r08). That net's wires are destroyed too and
-  # the route runs again, up to three times.
-  set attempts 0
-  while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [exec cat $build/logs/5_2_eco.log]]
-    if {[incr attempts] > 3 || ![llength $pins]} {
-      set violations "a router stop ($message)"
-      break
-    }
-    set pin [lindex $pins end]
-    set split [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
-    set net [$iterm getNet]
-    puts "eco: $pin has no access point, the wires of [$net getName] are destroyed and the route runs again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Route every signal and clock net anew from the global routes. Routing
+# only the changed nets around the routed ones failed in run r08: the
+# router stopped on DRT-1231 at a pin of an untouched net after two
+# iterations (2,743 and 632 violations), and again ten minutes into the
+# retry with that net's wires destroyed. The whole design routed from
+# global routes to zero violations in 78 minutes in the route stage.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-} else {
-  global_route -end_incremental
+}
+puts "eco: wires of $destroyed nets destroyed"
+file delete $reports/eco_drc.rpt
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration} message]} {
+  set violations "a router stop ($message)"
 }
 if {![info exists violations]} {
   set violations 0
@@ -203,6 +292,16 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco.txt w]
 puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
 puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
-puts $summary "cells added $changed, nets rerouted [dict size $touched], router violations $violations"
+puts $summary "cells added $changed, clock nets mended $clock_changes, nets changed [dict size $touched], nets routed anew $destroyed, router violations $violations"
+set over 0
+set worst 0
+foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $eco_clock_slew_ps} {
+    incr over
+  }
+}
+puts $summary [format "clock pins over %.0f ps at ss: %d, worst %.1f ps" $eco_clock_slew_ps $over $worst]
 close $summary
 puts [exec cat $reports/eco.txt]
