@@ -48,7 +48,8 @@ check-floorplan-faults: $(FLOW_BUILD)/3_1_global.odb
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
 GATE_MODEL := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 LVT_MODELS := $(CHECKS)/cells/lvt_models.v
-DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 ICARUS := iverilog -g2012 -gsupported-assertions
 
 $(LVT_MODELS): $(CELL_MODELS)
@@ -58,17 +59,18 @@ $(LVT_MODELS): $(CELL_MODELS)
 
 # No control output unknown from the first clock edge in reset, on the RTL
 # and on the synthesized netlist
-FOUR_STATE := $(CHECKS)/four_state
+FOUR_STATE ?= $(CHECKS)/four_state
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
-four-state: $(FLOW_BUILD)/1_synth.v $(LVT_MODELS)
+four-state: $(FOUR_STATE_NETLIST) $(LVT_MODELS)
 	@mkdir -p $(FOUR_STATE)
-	@test -n "$(DESIGN_RTL)" || { echo "four-state: no RTL files listed in design.json"; exit 1; }
+	@test -n "$(DESIGN_RTL)" || { echo "four-state: no RTL files listed in $(DESIGN_JSON)"; exit 1; }
 	@echo "four-state: RTL"
 	$(ICARUS) -o $(FOUR_STATE)/rtl.vvp -s four_state_tb $(DESIGN_RTL) macros/*.sv $(GATE_MODEL) tests/four_state_tb.sv > $(FOUR_STATE)/rtl_build.log 2>&1 || { cat $(FOUR_STATE)/rtl_build.log; exit 1; }
 	vvp -n -l $(FOUR_STATE)/rtl.log $(FOUR_STATE)/rtl.vvp
 	@grep -q "^four-state: PASS" $(FOUR_STATE)/rtl.log
 	@echo "four-state: synthesized netlist"
-	$(ICARUS) -o $(FOUR_STATE)/netlist.vvp -s four_state_tb rtl/mau_pkg.sv $(FLOW_BUILD)/1_synth.v macros/*.sv $(CELL_MODELS) $(LVT_MODELS) tests/four_state_tb.sv > $(FOUR_STATE)/netlist_build.log 2>&1 || { cat $(FOUR_STATE)/netlist_build.log; exit 1; }
+	$(ICARUS) -o $(FOUR_STATE)/netlist.vvp -s four_state_tb $(firstword $(DESIGN_RTL)) $(FOUR_STATE_NETLIST) macros/*.sv $(CELL_MODELS) $(LVT_MODELS) tests/four_state_tb.sv > $(FOUR_STATE)/netlist_build.log 2>&1 || { cat $(FOUR_STATE)/netlist_build.log; exit 1; }
 	vvp -n -l $(FOUR_STATE)/netlist.log $(FOUR_STATE)/netlist.vvp
 	@grep -q "^four-state: PASS" $(FOUR_STATE)/netlist.log
 	@echo "four-state: passed on the RTL and the synthesized netlist"

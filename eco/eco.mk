@@ -82,7 +82,9 @@ signoff-eco: $(ECO_FLOW)/6_final.gds
 	-signoff run signoff/mau_stage_eco.toml $(SIGNOFF_ARGS) --out $(CHECKS)/signoff_eco | tee $(CHECKS)/signoff_eco.txt
 	@if $(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_FLOW)/6_final.odb SCAN_SHIFT=$(CHECKS)/scan_shift_eco > $(CHECKS)/scan_shift_eco.txt 2>&1; \
 	then shift=pass; else shift=FAIL; fi; \
+	if $(MAKE) --no-print-directory four-state DESIGN_JSON=eco/design.json FOUR_STATE=$(CHECKS)/four_state_eco FOUR_STATE_NETLIST=$(ECO_FLOW)/1_synth.v > $(CHECKS)/four_state_eco.txt 2>&1; \
+	then four=pass; else four=FAIL; fi; \
 	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff_eco.txt | tail -1); \
 	if [ -z "$$verdict" ]; then verdict="SIGNOFF ERROR (no verdict printed)"; fi; \
-	echo "make signoff-eco: $$verdict, scan-shift $$shift"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$shift" = "pass" ]
+	echo "make signoff-eco: $$verdict, scan-shift $$shift, four-state $$four"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$shift" = "pass" ] && [ "$$four" = "pass" ]

@@ -514,6 +514,12 @@ if {$step eq "patch"} {
   read_db $base_file
   set db [ord::get_db]
   set block [ord::get_db_block]
+
+  # Extract the base's wires, which the repair step reads for every net that
+  # the ECO leaves alone
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/5_eco_base.spef
   set micron [$block getDbUnitsPerMicron]
   set before [snapshot $block]
   puts "eco: base $base_file, [dict size $before] cells"
@@ -940,38 +946,32 @@ if {$step eq "patch"} {
     error "the ECO adds and moves [expr {$added + $moved}] cells, more than $cell_limit"
   }
 
-  # Route the changed nets globally, then every signal net in detail
+  # Route the changed nets globally. The repair step routes every net in
+  # detail once it has repaired the changed cones.
   puts "eco: [dict size $touched] nets changed"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   if {!$routed} {
     write_db $build/5_eco_patch-unrouted.odb
-    error "the base $base_file has no detailed routes, so the ECO stops after global route"
+    error "the base $base_file has no detailed routes"
   }
-  destroy_signal_wires $block
-  file delete $reports/eco_drc.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
-  set violations [route_violations $reports/eco_drc.rpt]
   global_connect
   check_supply_pins $block
-  if {$violations > 0} {
-    write_db $build/5_eco_patch-failed.odb
-    error "detailed route of the ECO ended with $violations violations, see $reports/eco_drc.rpt"
+  set nets [open $build/5_eco_patch.nets w]
+  foreach name [dict keys $touched] {
+    puts $nets $name
   }
-
-  # Write the database before extraction, which drops the router's patches
+  close $nets
   write_db $build/5_eco_patch.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/5_eco_patch.spef
   set summary [open $reports/eco_patch.txt w]
   puts $summary "changed register inputs [llength $changed], new registers [dict size $new_flops], cells copied [llength $copies], onto freed base cells $reused_count"
-  puts $summary "cells added $added, moved $moved, resized $resized, removed $removed; nets changed [dict size $touched], router violations $violations"
+  puts $summary "cells added $added, moved $moved, resized $resized, removed $removed; nets changed [dict size $touched]"
   close $summary
   puts [exec cat $reports/eco_patch.txt]
   exit
 }
 
-# Timing repair with the extracted parasitics
+# Timing repair with the base's extracted parasitics, and the changed nets
+# estimated from placement
 read_db $build/5_eco_patch.odb
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -983,9 +983,27 @@ set_dont_use $platform_dont_use
 set_placement_padding -global -right $platform_padding_sites
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+
+# Open an incremental global route on routes of this session's own. Without
+# global routes the resizer can't estimate the nets that it changes
+# (RSZ-0074 in the base's timing ECO stage).
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+global_route -start_incremental
+estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_eco_patch.spef
+  read_spef -corner $corner $build/5_eco_base.spef
 }
+set changed_nets 0
+set nets [open $build/5_eco_patch.nets]
+foreach name [split [string trim [read $nets]] \n] {
+  set net [get_nets -quiet $name]
+  if {[llength $net]} {
+    est::estimate_parasitic_net $net
+    incr changed_nets
+  }
+}
+close $nets
+puts "eco: $changed_nets changed nets estimated from placement"
 lassign [slack_summary] setup_before hold_before test_before
 puts [format "eco: before repair, setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
 
@@ -1029,7 +1047,6 @@ puts "eco: repair kept to [dict size $in_scope] cells and nets of the changed co
 
 # Repair slew and load on the new nets, then timing in every mode
 set before [snapshot $block]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -1042,45 +1059,49 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# Legalize the new and resized cells with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {100 100}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Route again if the repair changed any cell
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+# Legalize the new cells with every cell that stands where it stood locked,
+# resized ones included, since a base cell that moves counts against the
+# ECO's cell limit. Where a resized cell then overlaps a neighbour, only the
+# unchanged cells stay locked.
+proc legalize {block before keep_resized} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [dict get $before $name] master x y
+    if {[list $x $y] eq [$inst getLocation] && ($keep_resized || $master eq [[$inst getMaster] getName])} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  set failed [catch {
+    detailed_placement -max_displacement {100 100}
+    check_placement
+  } message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco: legalization with [llength $locked] cells locked failed ($message)"
+  }
+  return [expr {!$failed}]
 }
+if {![legalize $block $before 1]} {
+  legalize $block $before 0
+  check_placement
+}
+
+# Route every net anew from the global routes. Kept, the base's wires
+# stalled the router at about 400 violations against the rails and the clock
+# wires, which it would not rip up.
 lassign [count_changes $block $before] repair_added repair_moved repair_resized repair_removed
-puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed; [dict size $touched] nets changed"
+puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed"
+global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
+destroy_signal_wires $block
 file delete $reports/eco_repair_drc.rpt
-if {[dict size $touched]} {
-  global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
-  destroy_signal_wires $block
-  detailed_route -output_drc $reports/eco_repair_drc.rpt -verbose 1 -droute_end_iter $route_end_iteration
-} else {
-  global_route -end_incremental
-}
+detailed_route -output_drc $reports/eco_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration
 set violations [route_violations $reports/eco_repair_drc.rpt]
 
 # Fill every free site, in each threshold flavour
