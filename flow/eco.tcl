@@ -72,16 +72,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Clock drivers far from their sinks. The tree builder left the leaf
+# Clock leaf drivers far from their sinks. The tree builder left the leaf
 # buffers of some ring command buffer groups at their branch points in C1,
 # 54 to 66 um from their registers in C2, so that the leaf wire alone gave
 # 79 to 134 ps of slew at TT against the 60 ps limit (run r08, 35 pins).
-# For each clock net with a sink over eco_clock_slew_ps at SS: when the
-# centre of its sinks lies more than eco_clock_distance_um from its driver,
-# the driver and the dummy loads on the net move there, so that the long
-# wire falls on the net into the driver, whose loads are buffers; when the
-# centre is near and single sinks lie far, a buffer of the driver's kind is
-# put at the far sinks. Legalization below places them.
+# On a leaf net with a sink over eco_clock_slew_ps at SS, whose sinks are
+# all registers and clock gates, a driver more than eco_clock_distance_um
+# from the centre of its sinks moves there with the net's dummy loads, so
+# that the long wire falls on the net into the driver, whose loads are
+# buffers. Moving a driver on any other net, or adding a buffer, shifted the
+# arrival of whole clock branches by up to 100 ps in run r09.
 proc far_clock_drivers {block slew_ps distance_um} {
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
@@ -91,73 +91,52 @@ proc far_clock_drivers {block slew_ps distance_um} {
       dict lappend nets [get_full_name $net] $pin
     }
   }
-  set count 0
+  set moved {}
   dict for {name pins} $nets {
     set net [sta::sta_to_db_net [get_nets $name]]
     set driver NULL
     set sinks {}
     set dummies {}
+    set leaf 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[$iterm isOutputSignal]} {
         set driver $inst
       } elseif {[string match clkload* [$inst getName]]} {
         lappend dummies $inst
       } else {
         lappend sinks $inst
+        if {[string match BUF* $master] || [string match INV* $master]} {
+          set leaf 0
+        }
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $sinks]} {
-      puts "eco: clock net $name has sinks over $slew_ps ps, but no buffer drives it, left as it is"
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || !$leaf} {
+      puts "eco: clock net $name has [llength $pins] sinks over $slew_ps ps, but it is no leaf net, left as it is"
       continue
     }
     lassign [centre $sinks] cx cy
     lassign [centre [list $driver]] dx dy
     set distance [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
-    if {$distance > $distance_um} {
-      foreach inst [list $driver {*}$dummies] {
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {round($x + $cx - $dx)}] [expr {round($y + $cy - $dy)}]
-      }
-      puts [format "eco: clock net %s, driver %s moved %.1f um to the centre of its %d sinks" $name [$driver getName] $distance [llength $sinks]]
-      incr count
+    if {$distance <= $distance_um} {
+      puts [format "eco: clock net %s has %d sinks over %s ps, its driver %.1f um from them, left as it is" $name [llength $pins] $slew_ps $distance]
       continue
     }
-    set far {}
-    foreach pin $pins {
-      lassign [centre [list [sta::sta_to_db_inst [$pin instance]]]] x y
-      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $distance_um} {
-        lappend far $pin
-        lappend far_insts [sta::sta_to_db_inst [$pin instance]]
+    foreach inst [list $driver {*}$dummies] {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {round($x + $cx - $dx)}] [expr {round($y + $cy - $dy)}]
+    }
+    set sta_net [get_nets $name]
+    lappend moved $sta_net
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == output"] {
+      foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+        lappend moved [get_nets -of_objects $input]
       }
     }
-    if {![llength $far]} {
-      puts "eco: clock net $name has sinks over $slew_ps ps near its driver, left as it is"
-      continue
-    }
-    lassign [centre $far_insts] fx fy
-    set location [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
-    if {[llength $far] > 1} {
-      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets $name] -load_pins $far \
-        -location $location -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-    } else {
-      insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $far \
-        -location $location -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-    }
-    # The new buffer drives the far sinks' net, which is a clock net
-    set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $far 0]]]
-    $new_net setSigType CLOCK
-    set buffer NULL
-    foreach iterm [$new_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    puts [format "eco: clock net %s, buffer %s at its %d far sinks" $name [$buffer getName] [llength $far]]
-    unset far_insts
-    incr count
+    puts [format "eco: clock net %s, driver %s moved %.1f um to the centre of its %d sinks" $name [$driver getName] $distance [llength $sinks]]
   }
-  return $count
+  return $moved
 }
 
 proc centre {insts} {
@@ -188,7 +167,19 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/5_route.spef
 }
 
-set clock_changes [far_clock_drivers $block $eco_clock_slew_ps $eco_clock_distance_um]
+set clock_nets [far_clock_drivers $block $eco_clock_slew_ps $eco_clock_distance_um]
+
+# Estimate the nets of the moved drivers from their new places, since the
+# extraction still holds their old wires
+set estimated {}
+foreach net $clock_nets {
+  if {![dict exists $estimated [get_full_name $net]]} {
+    dict set estimated [get_full_name $net] 1
+    est::estimate_parasitic_net $net
+  }
+}
+set clock_changes [expr {[llength $clock_nets] / 2}]
+puts "eco: $clock_changes clock leaf drivers moved, [dict size $estimated] nets estimated from placement"
 
 # Slew and load first, with scan_en free as in placement, so that its net
 # to the clock gates' test enables is repaired too (0.485 ns of slew at an
@@ -239,26 +230,64 @@ foreach inst [$block getInsts] {
   }
 }
 set changed [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "eco: $changed cells added, $clock_changes clock nets mended, [dict size $touched] nets changed"
+puts "eco: $changed cells added, $clock_changes clock leaf drivers moved, [dict size $touched] nets changed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Route every signal and clock net anew from the global routes. Routing
-# only the changed nets around the routed ones failed in run r08: the
-# router stopped on DRT-1231 at a pin of an untouched net after two
-# iterations (2,743 and 632 violations), and again ten minutes into the
-# retry with that net's wires destroyed. The whole design routed from
-# global routes to zero violations in 78 minutes in the route stage.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# Route the changed nets, their old wires destroyed, around the others.
+# The router can stop on a pin of an untouched net that has no access point
+# left (DRT-1231, run r08): that net's wires are destroyed too and the route
+# runs again. Keeping the other wires keeps the parasitics that the repair
+# saw. Routing every net anew moved the crossbar's setup by 30 ps in run
+# r09, so it serves only where the changed nets can't be routed.
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
   }
 }
-puts "eco: wires of $destroyed nets destroyed"
-file delete $reports/eco_drc.rpt
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration} message]} {
-  set violations "a router stop ($message)"
+set destroyed [dict size $touched]
+set routed 0
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+  file delete $reports/eco_drc.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_end_iteration} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    set routed [expr {[file exists $reports/eco_drc.rpt] ? [regexp -all -line {^violation type} [exec cat $reports/eco_drc.rpt]] == 0 : 1}]
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$output\n$message"]
+  if {![llength $pins]} {
+    puts "eco: the route of the changed nets stopped ($message)"
+    break
+  }
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "eco: no cell found for $pin"
+      break
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr destroyed
+    puts "eco: $pin has no access point, the wires of [$net getName] are destroyed and the route runs again"
+  }
+}
+if {!$routed} {
+  puts "eco: the changed nets did not route clean, so every net is routed anew"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  file delete $reports/eco_drc.rpt
+  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration} message]} {
+    set violations "a router stop ($message)"
+  }
 }
 if {![info exists violations]} {
   set violations 0
@@ -292,7 +321,7 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco.txt w]
 puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
 puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
-puts $summary "cells added $changed, clock nets mended $clock_changes, nets changed [dict size $touched], nets routed anew $destroyed, router violations $violations"
+puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, nets changed [dict size $touched], nets routed anew $destroyed, router violations $violations"
 set over 0
 set worst 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {

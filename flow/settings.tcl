@@ -183,11 +183,14 @@ set route_minutes 150
 set route_setup_margin 0
 set route_hold_margin 5
 
-# Timing ECO on the routed database, margins in ps. The stage routes every
-# net anew, which moves slack by a few ps either way, so it repairs with
-# margins.
+# Timing ECO on the routed database, margins in ps
 set eco_setup_margin 10
 set eco_hold_margin 5
+
+# Route of the changed nets: attempts after DRT-1231, and the router's
+# iterations in each. Where they fail, every net is routed anew.
+set eco_route_attempts 4
+set eco_route_end_iteration 24
 
 # Clock nets with a sink slew over eco_clock_slew_ps at SS have their driver
 # moved to their sinks, or a buffer at their far sinks, where the driver
@@ -198,9 +201,7 @@ set eco_clock_slew_ps 60
 set eco_clock_distance_um 20
 
 # The repair of the timing ECO stage, 1 to run it and 0 to pass the routed
-# database through. In run r08 its repair met setup and hold with 89 cells
-# added, but its detailed route of the changed nets stopped on DRT-1231, so
-# the stage now routes every net anew.
+# database through
 set eco_repair 1
 
 # Finish, fill cells without their threshold flavour
