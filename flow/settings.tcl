@@ -183,13 +183,18 @@ set route_minutes 150
 set route_setup_margin 0
 set route_hold_margin 5
 
-# Timing ECO on the routed database, margins in ps
-set eco_setup_margin 10
+# Timing ECO on the routed database, margins in ps. Routing every net anew
+# moved the crossbar path by 30 ps after a repair to +10 ps in run r09a, so
+# setup is repaired with room for that.
+set eco_setup_margin 40
 set eco_hold_margin 5
 
-# Route of the changed nets: attempts after DRT-1231, and the router's
-# iterations in each. Where they fail, every net is routed anew.
-set eco_route_attempts 4
+# Route of the changed nets around the kept wires: attempts after DRT-1231,
+# and the router's iterations in each, before every net is routed anew. In
+# run r09b the first attempt stopped on DRT-1231 after two iterations and
+# the second stalled at 925 violations for 20 iterations, 58 minutes in all,
+# so the stage routes every net anew at once.
+set eco_route_attempts 0
 set eco_route_end_iteration 24
 
 # Clock nets with a sink slew over eco_clock_slew_ps at SS have their driver
