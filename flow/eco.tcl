@@ -81,9 +81,16 @@ foreach inst [$block getInsts] {
 # from the centre of its sinks moves there with the net's dummy loads, so
 # that the long wire falls on the net into the driver, whose loads are
 # buffers. Moving a driver on any other net, or adding a buffer, shifted the
-# arrival of whole clock branches by up to 100 ps in run r09.
-proc far_clock_drivers {block slew_ps distance_um} {
+# arrival of whole clock branches by up to 100 ps in run r09a. Only leaves
+# of the clocks in eco_clock_move_clocks move: a moved leaf of clk put
+# scan_en 15.7 ps short of hold at a register in shift mode in run r09c,
+# which hold repair could not mend.
+proc far_clock_drivers {block slew_ps distance_um clocks} {
   set dbu [$block getDbUnitsPerMicron]
+  set movable {}
+  foreach cell [all_registers -clock $clocks -cells] {
+    dict set movable [get_full_name $cell] 1
+  }
   set nets {}
   foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
     set net [get_nets -quiet -of_objects $pin]
@@ -112,8 +119,13 @@ proc far_clock_drivers {block slew_ps distance_um} {
         }
       }
     }
+    foreach pin $pins {
+      if {![dict exists $movable [get_full_name [$pin instance]]]} {
+        set leaf 0
+      }
+    }
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || !$leaf} {
-      puts "eco: clock net $name has [llength $pins] sinks over $slew_ps ps, but it is no leaf net, left as it is"
+      puts "eco: clock net $name has [llength $pins] sinks over $slew_ps ps, but it is no leaf net of $clocks, left as it is"
       continue
     }
     lassign [centre $sinks] cx cy
@@ -167,7 +179,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/5_route.spef
 }
 
-set clock_nets [far_clock_drivers $block $eco_clock_slew_ps $eco_clock_distance_um]
+set clock_nets [far_clock_drivers $block $eco_clock_slew_ps $eco_clock_distance_um $eco_clock_move_clocks]
 
 # Estimate the nets of the moved drivers from their new places, since the
 # extraction still holds their old wires

@@ -205,6 +205,11 @@ set eco_route_end_iteration 24
 set eco_clock_slew_ps 60
 set eco_clock_distance_um 20
 
+# Clocks whose leaf drivers may move. The ring clock runs at 125 MHz with
+# 400 ps of port skew allowed, while a moved leaf of clk left a hold miss
+# that repair could not mend (run r09c).
+set eco_clock_move_clocks {ring_clk}
+
 # The repair of the timing ECO stage, 1 to run it and 0 to pass the routed
 # database through
 set eco_repair 1

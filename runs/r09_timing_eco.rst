@@ -1,7 +1,7 @@
 Timing ECO run
 ==============
 
-The timing ECO stage on the routed database of run r08, whose sign-off left setup, hold, the clock slew of the ring leaves and the scan enable slew open. Everything up to detailed route is r08's, unchanged, so `make` reran only the ECO stage and the finish. Two versions of the stage ran. The first (r09a, commit `367f825`) was discarded, and the second (r09b, commit `2276c03`) made the final database.
+The timing ECO stage on the routed database of run r08, whose sign-off left setup, hold, the clock slew of the ring leaves and the scan enable slew open. Everything up to detailed route is r08's, unchanged, so `make` reran only the ECO stage and the finish. Four versions of the stage ran: r09a (commit `367f825`), r09b (commit `2276c03`) and r09c (commit `76476bb`) were discarded, and r09d made the final database.
 
 Causes in run r08
 -----------------
@@ -34,4 +34,34 @@ Two causes, both read from the paths:
 r09b: leaf drivers only, changed nets routed around the kept wires
 ------------------------------------------------------------------
 
-The stage now moves only leaf drivers (every sink a register or clock gate), estimates the nets of each moved driver from placement before the repair, and routes only the changed nets, with the kept wires as they were. On DRT-1231 it destroys the named pin's net and routes again, and only where that fails are all nets routed anew.
+The stage then moved only leaf drivers (every sink a register or clock gate), estimated the nets of each moved driver from placement before the repair, and routed only the changed nets, with the other wires kept, destroying the named pin's net on DRT-1231 and routing again. The repair matched r09a's (146 cells resized, 155 and 11 hold buffers, 284 cells added), with six leaf drivers moved and the delay buffer and single far sinks left alone. The route of the 1,033 changed nets did not finish::
+
+   [INFO DRT-0199]   Number of violations = 6025.
+   [INFO DRT-0199]   Number of violations = 1069.
+   [ERROR DRT-1231] Pin u_write_engine/write_data\[476\]$_DFF_P_/SI does not have access point
+   eco: u_write_engine/write_data\[476\]$_DFF_P_/SI has no access point, the wires of u_write_engine/_0205_ are destroyed and the route runs again
+   [INFO DRT-0199]   Number of violations = 6955.
+   [INFO DRT-0199]   Number of violations = 2011.
+   ...
+   [INFO DRT-0199]   Number of violations = 925.   (iterations 5 to 24)
+
+The same pin had stopped the route of r08's ECO. After the retry the router stalled at 925 violations for 20 iterations, 58 minutes in all, since it does not rip up the kept wires that the violations are against. The stage was stopped as it began to route every net anew.
+
+r09c: every net anew, with setup margin
+---------------------------------------
+
+The stage now routes every net anew at once (`eco_route_attempts` 0), with the leaf driver moves and estimates of r09b, and repairs setup to 40 ps rather than 10, since the new wires moved the crossbar path by 30 ps in r09a.
+
+Its repair met setup at +40.1 ps (419 cells resized, 13 buffers) and functional hold (154 buffers), but left shift mode's hold at -15.7 ps::
+
+   [INFO RSZ-0046] Found 11 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -30.227 | -123.932 | u_write_engine/state[0]$_DFF_P_/SI
+       final |       0 |       0 |            0 |    +0.0% | -15.716 |  -30.787 | u_write_engine/state[0]$_DFF_P_/SE
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+`state[0]` is a sink of `clknet_3_7_0_clk_regs`, a leaf of `clk` whose driver the stage had moved 37.7 um, so its clock came later and `scan_en` reached its scan enable too early. The stage was stopped before its route.
+
+r09d: ring leaves only
+----------------------
+
+Only leaves of `ring_clk` move now (`eco_clock_move_clocks`). The ring clock runs at 125 MHz with 400 ps of port skew allowed, while the leaves of `clk` sit among paths with a few ps of hold to spare. Four ring leaf drivers move; the two `clk` leaves, the delay buffer net and the ring net with one far clock gate keep their slew.
