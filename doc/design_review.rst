@@ -46,7 +46,7 @@ The plan of the stage was reviewed against the requirements before design work b
      - With `-setup 2 -hold 1` the 50 ps hold check at `wd_in` remains. In shift the write-data register and the SRAM enables toggle every cycle, so the exception is false there. Either way 4,000 to 10,000 hold buffers return.
      - serious
      - `-setup 2 -hold 2` in `func` and `capture`, with an assertion of the load rule in the write engine. SRAM chip enables are held low while `scan_en` is 1, and paths to SRAM inputs are false paths in `shift`.
-     - assertions `hold_before_strobe` and `hold_after_strobe` in every bench run; `make prove-shift` for the shift false paths; fast-corner hold in every mode with the hold-buffer count (first full run, not yet made)
+     - assertions `hold_before_strobe` and `hold_after_strobe` in every bench run; `make prove-shift` for the shift false paths; fast-corner hold in every mode with the hold-buffer count, runs r08 (2,025 hold buffers, -5.2 ps) and r09 (+3.7 ps after the timing ECO)
    * - 8
      - After a core reset alone, flops were cleared while SRAM programs assumed `gateway_skip`, and unwritten or random entries gave unknown outputs.
      - serious
@@ -81,7 +81,7 @@ The plan of the stage was reviewed against the requirements before design work b
      - ECO flops on a clock leaf gated by valid get no edge in the idle slot that writes them.
      - lesser
      - The predicate's configuration flops sit on a leaf that no gate stops in an idle slot.
-     - ECO bench on the ECO netlist (ECO revision, not yet written)
+     - sign-off `gatesim` of the ECO configuration, on the ECO layout's netlist (not run yet: the ECO layout has not been made on the final base database)
    * - 15
      - Capture mode was never timed, so the reset bypass paths were not checked.
      - lesser
@@ -208,13 +208,13 @@ Later findings
    * - 37
      - Moving the ring port registers' own leaf buffers up the tree put them on long wires (146.8 ps of clock slew at 108 pins in run r06), and without any port balancing one ring register arrived 98 ps after the mean at FF and its input missed hold by 15 ps.
      - lesser
-     - Ring port registers get their own leaf buffer or a buffer in front, but their leaf buffers are not moved up the tree. The ring input hold passes in run r08, but 35 ring pins still see 134.0 ps of clock slew from one leaf net that the tree builder stretched over 44 um, so the slew stays open.
-     - sign-off `clocks` (open) and `slack` in run r08
+     - Ring port registers get their own leaf buffer or a buffer in front, but their leaf buffers are not moved up the tree. The ring input hold passes in run r08. The ring leaves whose buffers the tree builder left 54 to 66 um from their registers (134.0 ps of clock slew in r08) have their drivers moved to the registers by the timing ECO stage. Two `clk` leaves, a delay buffer net and one ring clock gate stay over the limit (102.6 ps at 13 pins), so the slew stays open.
+     - sign-off `clocks` (open) and `slack` in runs r08 and r09
    * - 38
      - Stitching put the scan port gates after the port buffers and repair, so 22 scan ports met logic with no buffer and one scan input gate saw 0.41 ns of slew.
      - lesser
      - Stitching puts a buffer at each scan port's pin, between the port and its gate.
-     - sign-off `electrical` in run r08 (port buffers pass; the slew now open is on the scan enable net at the clock gates, a separate cause)
+     - sign-off `electrical` in runs r08 (port buffers pass) and r09 (the scan enable net, repaired by the timing ECO stage with `scan_en` free, passes)
    * - 39
      - A program SRAM's chip enable held at 1 survived the mutants. The SRAMs are most of the stage's power, and the specification did not say when each is enabled.
      - lesser

@@ -88,6 +88,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 6,735.5
      - 48,119 standard cells
 
+   * - :doc:`r09_timing_eco`
+     - `d843492`
+     - timing ECO on r08's routed database (four versions; every net routed anew), GDS and whole sign-off
+     - -14.0
+     - -14.0
+     - +3.7 (`func`, `shift`, `capture`)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6,760.4
+     - 48,427 placed cells
+
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r08_closure`, written by `signoff run --record`. Slack and area of r06 and r08 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r09_timing_eco`, written by `signoff run --record`. Slack and area of r06, r08 and r09 are sign-off's own figures, with extracted parasitics.

@@ -65,3 +65,63 @@ r09d: ring leaves only
 ----------------------
 
 Only leaves of `ring_clk` move now (`eco_clock_move_clocks`). The ring clock runs at 125 MHz with 400 ps of port skew allowed, while the leaves of `clk` sit among paths with a few ps of hold to spare. Four ring leaf drivers move; the two `clk` leaves, the delay buffer net and the ring net with one far clock gate keep their slew.
+
+The repair met setup at +40.1 ps (421 cells resized, 13 buffers, one clone) and hold at +5.0 ps in every mode (154, 37 and no more buffers), with 308 cells added in all. Every net was then routed anew, to zero violations in 79 minutes at 7 threads, along r08's course::
+
+   [INFO DRT-0199]   Number of violations = 27827.  9754.  9686.  819.  132.  36.  20.  20.  0.
+
+With the new wires extracted::
+
+   before: setup -54.4 ps at ss, hold -5.2 ps at ff, shift hold -5.2 ps
+   after:  setup -14.0 ps at ss, hold 3.7 ps at ff, shift hold 3.7 ps
+   cells added 308, clock leaf drivers moved 4, nets changed 1717, nets routed anew 48218, router violations 0
+
+Hold closes in every mode. Setup moved from +40.1 ps at the repair to -14.0 ps once routed, now on the core reset synchronizer's output to a clock gate's enable rather than the crossbar: routing every net anew moved the worst path by 54 ps here and by 30 ps in r09a, so a fixed margin does not cover it. The clock sinks over 60 ps at TT fell from 38 (worst 134.0 ps) to 13 (worst 102.6 ps), on the two `clk` leaves, the delay buffer net and the ring net that stay as they were. Four gate inputs now reach 321.5 ps of slew against 320 ps at SS, on nets that the new route lengthened.
+
+Figures before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r08
+     - r09d
+   * - Setup, `func` at SS
+     - -54.4 ps, 178 endpoints
+     - -14.0 ps
+   * - Hold at FF, every mode
+     - -5.2 ps, 38 endpoints
+     - +3.7 ps
+   * - Clock sink slew at TT
+     - 134.0 ps, 35 pins over 60 ps
+     - 102.6 ps, 13 pins (flow's own TT read)
+   * - Slew limit at SS
+     - 0.485 ns at 34 pins (scan enable at clock gates)
+     - 0.3215 ns at 4 pins
+   * - Detailed route
+     - 0 violations, 78 minutes
+     - 0 violations, 79 minutes
+
+Sign-off
+--------
+
+`make signoff SIGNOFF_ARGS=--record` on commit `57ba971` ran the flow's finish and the whole sign-off. It failed slack on a row that the pending file did not yet hold, and named a setup path other than the one that the flow's summary had reported, so the rows were written as sign-off read them and the command was run again on the same database, on commit `5d9e05e`::
+
+   OPEN  electrical   16 of 19 items passed
+           fail slew/func/SS: 4 pins over; worst u_front/g_gateway[3].u_gateway/u_select/_355_/B2 0.3215 ns (at most 0.32)
+   OPEN  slack        52 of 54 items passed
+           fail hold/shift/FF: -0.003835 ns (at least 0), scan_in[16] to u_ring_node/command_data[347]$_DFF_P_/SI; 1 of 13585 endpoints miss
+           fail setup/func/SS: -0.014046 ns (at least 0), u_core_reset_sync/second$_DFF_P_/QN to u_front/u_gate_s5/u_icg/ENA; 1 of 16249 endpoints miss
+   OPEN  clocks       21 of 24 items passed
+           fail slew/func/TT: 102.56 ps (at most 60), u_back/valid_s10$_SDFF_PN0_/CLK; 10 of 7040 pins over
+   SIGNOFF OPEN mau_stage (not signed off): 25 passed; open: slack, clocks, electrical
+
+The crossbar path now passes at SS. The one setup miss is the core reset synchronizer's output to a clock gate's enable, the net of design review finding 35. The shift hold miss is at a scan input port, which the flow times with `scan_en` free (+3.7 ps there) while sign-off holds it at 1. Hold passes at SS (+8.5 ps) and TT (+6.2 ps), setup at TT (+196.1 ps) and FF (+308.8 ps). The project's own scripts pass on this database (four-state, ring-chain, sram-enables, scan-shift with 17 chains of 7,036 flops, check-floorplan at 55.2% with C2 at 70.0%, check-power-sources). Cell area is 6,760.4 um2 in 48,427 placed cells, IR drop 0.76% and 0.91%, power 76.09 mW. `make views-base` wrote every view of this database.
+
+Next
+----
+
+* A route of the repaired nets that keeps the other wires. It stalls here, so the repair's view of the wires is lost on the critical paths. Either find why the router will not clear the last violations against the kept wires, or repair a second time with the new wires extracted and route only that repair.
+* Place each clock leaf buffer at its registers in the tree stage, not after routing, so that no `clk` leaf needs moving. The two `clk` leaves that remain span up to 116 um and need splitting in the tree.
+* The ECO revision's layout on this database, its sign-off, and its views.
