@@ -489,9 +489,7 @@ proc slack_summary {} {
 }
 
 # Destroy the wires of every signal net, so that the router routes them all
-# anew from the global routes. With the base's wires kept, one trial route
-# of the patch stalled at about 400 violations against the rails and the
-# clock wires, which the router would not rip up.
+# anew from the global routes
 proc destroy_signal_wires {block} {
   set count 0
   foreach net [$block getNets] {
@@ -1093,70 +1091,15 @@ if {![legalize $block $before 1]} {
   check_placement
 }
 
-# Route the changed nets, the patch's and the repair's, around the base's
-# wires, which keeps the parasitics that the repair saw. The router can
-# stop on a pin of an untouched net that has no access point left
-# (DRT-1231): that net's wires are destroyed too and the route runs again.
-# Where the changed nets don't route clean, every net is routed anew.
+# Route every net anew from the global routes. Routes of only the changed
+# nets around the kept wires stalled, here on a trial of the patch at about
+# 400 violations and in the base's timing ECO at 925 (run r09b).
 lassign [count_changes $block $before] repair_added repair_moved repair_resized repair_removed
 puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed"
 global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
-set nets [open $build/5_eco_patch.nets]
-set changed_names [split [string trim [read $nets]] \n]
-close $nets
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend changed_names [$net getName]
-    }
-  }
-}
-set destroyed 0
-foreach name [lsort -unique $changed_names] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: wires of $destroyed changed nets destroyed"
-# A clean route of the base took nine iterations, so a route of the changed
-# nets that needs more has stalled
-set changed_route_end_iteration 9
-set routed 0
-for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  file delete $reports/eco_repair_drc.rpt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_repair_drc.rpt -verbose 1 -droute_end_iter $changed_route_end_iteration} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    set routed [expr {[route_violations $reports/eco_repair_drc.rpt] == 0}]
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$output\n$message"]
-  if {![llength $pins]} {
-    puts "eco: the route of the changed nets stopped ($message)"
-    break
-  }
-  foreach {line pin} $pins {
-    set net [pin_net $block $pin]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: no access to $pin, wires of [$net getName] destroyed, routing again"
-  }
-}
-if {!$routed} {
-  puts "eco: the changed nets did not route clean, so every net is routed anew"
-  destroy_signal_wires $block
-  file delete $reports/eco_repair_drc.rpt
-  detailed_route -output_drc $reports/eco_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration
-}
+destroy_signal_wires $block
+file delete $reports/eco_repair_drc.rpt
+detailed_route -output_drc $reports/eco_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration
 set violations [route_violations $reports/eco_repair_drc.rpt]
 
 # Fill every free site, in each threshold flavour
