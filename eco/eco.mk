@@ -59,7 +59,7 @@ $(ECO_FLOW)/1_synth.v: $(ECO_SYNTH_INPUTS)
 # repair timing and fill. Each step reruns on a change of content, as the
 # base flow does.
 ECO_BASE ?= $(FLOW_BUILD)/6_final.odb
-ECO_LAYOUT_INPUTS := $(patsubst %,$(ECO_FLOW)/inputs/%,eco/eco.tcl flow/platform.tcl flow/settings.tcl $(FLOW_SDC))
+ECO_LAYOUT_INPUTS := $(patsubst %,$(ECO_FLOW)/inputs/%,eco/eco.tcl flow/eco_route.tcl flow/platform.tcl flow/settings.tcl $(FLOW_SDC))
 ECO_OPENROAD = ECO_FLOW=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) $(FLOW_OPENROAD)
 
 $(ECO_FLOW)/1_synth.odb: $(ECO_FLOW)/1_synth.v $(ECO_LAYOUT_INPUTS)

@@ -1,6 +1,7 @@
 # Gateway skip ECO layout
 source flow/settings.tcl
 source flow/platform.tcl
+source flow/eco_route.tcl
 set build $::env(ECO_FLOW)
 set reports $build/reports
 file mkdir $reports
@@ -488,17 +489,25 @@ proc slack_summary {} {
   list $setup $hold $test_hold
 }
 
-# Destroy the wires of every signal net, so that the router routes them all
-# anew from the global routes
-proc destroy_signal_wires {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
+# Nets of every cell added, moved or resized since a snapshot
+proc changed_nets {block before} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-  puts "eco: wires of $count signal nets destroyed"
+  return $nets
 }
 
 proc route_violations {report} {
@@ -982,6 +991,14 @@ set_placement_padding -global -right $platform_padding_sites
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
+# Every net's guides and pins as the patch left them: the base's own for the
+# nets that the patch did not change, and the patch's incremental global
+# routes for those that it did. Nets that the repair leaves alone are routed
+# again along them.
+set saved_guides [save_guides $block]
+set saved_pins [save_net_pins $block]
+puts "eco: guides of [dict size $saved_guides] nets saved"
+
 # Open an incremental global route on routes of this session's own. Without
 # global routes the resizer can't estimate the nets that it changes
 # (RSZ-0074 in the base's timing ECO stage).
@@ -1091,13 +1108,17 @@ if {![legalize $block $before 1]} {
   check_placement
 }
 
-# Route every net anew from the global routes. Routes of only the changed
-# nets around the kept wires stalled, here on a trial of the patch at about
-# 400 violations and in the base's timing ECO at 925 (run r09b).
+# Route every net again, each along its saved guides unless the repair
+# changed it. Routes of only the changed nets around the kept wires stalled,
+# here on a trial of the patch at about 400 violations and in the base's
+# timing ECO at 925 (run r09b), and every net routed along fresh guides moved
+# the base's worst setup path by 54 ps (run r09d).
 lassign [count_changes $block $before] repair_added repair_moved repair_resized repair_removed
 puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed"
 global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
-destroy_signal_wires $block
+lassign [restore_guides $block $saved_guides $saved_pins [changed_nets $block $before]] guides_kept guides_new
+puts "eco: $guides_kept nets keep their guides, $guides_new take new ones"
+puts "eco: wires of [destroy_signal_wires $block] signal nets destroyed"
 file delete $reports/eco_repair_drc.rpt
 detailed_route -output_drc $reports/eco_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration
 set violations [route_violations $reports/eco_repair_drc.rpt]

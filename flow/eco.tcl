@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 source flow/settings.tcl
 source flow/platform.tcl
+source flow/eco_route.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
@@ -26,16 +27,31 @@ proc read_routed_parasitics {spef} {
   }
 }
 
-# Worst slack in func and in shift, where scan_en is left free as in the
-# earlier stages
+# Switch modes as read_mode does. Shift mode leaves scan_en free, as in the
+# earlier stages, so that the timer propagates clocks through the clock
+# gates. Sign-off holds scan_en at 1 in shift mode and at 0 in the others, so
+# it times no path from scan_en: here those paths are false too. Timed, the
+# path from scan_en to a scan enable pin asked for a hold repair that no
+# sign-off mode needs and that the repair could not make (run r09c, -15.7 ps
+# at u_write_engine/state[0]).
+proc read_eco_mode {mode} {
+  unset_path_exceptions -from [get_ports scan_en]
+  read_mode $mode
+  if {$mode eq "shift"} {
+    # Reason: sign-off holds scan_en constant in every mode, so no path from it is timed there
+    set_false_path -from [get_ports scan_en]
+  }
+}
+
+# Worst slack in func and in shift and capture
 proc slack_summary {} {
   set setup [sta::worst_slack -max -scene ss]
   set hold [sta::worst_slack -min -scene ff]
-  read_mode shift
+  read_eco_mode shift
   set shift_hold [sta::worst_slack -min -scene ff]
-  read_mode capture
+  read_eco_mode capture
   set capture_hold [sta::worst_slack -min -scene ff]
-  read_mode func
+  read_eco_mode func
   return [list $setup $hold [expr {min($shift_hold, $capture_hold)}]]
 }
 
@@ -66,7 +82,12 @@ if {$route_violations > 0 || !$eco_repair} {
   exit
 }
 
-# Note every cell's master and place, to find what the repair touched
+# Note every cell's master and place, to find what the repair touched, and
+# every net's guides and pins, so that the nets that the stage leaves alone
+# are routed again along their own global routes
+set saved_guides [save_guides $block]
+set saved_pins [save_net_pins $block]
+puts "eco: guides of [dict size $saved_guides] nets saved"
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -162,6 +183,143 @@ proc centre {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
+# Register clock pins over the slew limit on nets whose driver stays where
+# it is. Sign-off reads the slew at every register's clock pin. Two level-3
+# nets of clk's register tree, whose driver stands at (100, 138) um beside
+# the write engine, also reach the valid bits and synchronizers of the
+# pipeline along the north edge, 45 to 115 um away, at 64 to 103 ps at TT
+# (run r09). Moving their driver left a hold miss (run r09c). Here the far
+# registers of such a net are grouped (single linkage, eco_clock_split_um),
+# and each group gets a chain of buffers of the driver's own cell, one each
+# eco_clock_split_um along the way from the driver and the last at the
+# group's centre, so that no wire of the chain is longer than that. Only
+# register sinks are split off: a clock gate carries a whole stage, whose
+# arrival a chain would shift.
+proc split_clock_nets {block slew_ps split_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set far_nets {}
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    if {[get_property $pin slew_max] <= $slew_ps} {
+      continue
+    }
+    set inst [$pin instance]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$inst eq "" || ![llength $net]} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master] || [string match BUF* $master] || [string match INV* $master] || [string match fakeram* $master]} {
+      continue
+    }
+    dict lappend far_nets [get_full_name $net] $pin
+  }
+  set changed {}
+  set count 0
+  dict for {name pins} $far_nets {
+    set net [get_nets $name]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      puts "eco: clock net $name has [llength $pins] register pins over $slew_ps ps and [llength $drivers] drivers, left as it is"
+      continue
+    }
+    set driver [sta::sta_to_db_inst [$drivers instance]]
+    set cell [get_property [$drivers instance] ref_name]
+    if {![string match BUF* $cell]} {
+      puts "eco: clock net $name has [llength $pins] register pins over $slew_ps ps, driven by $cell, left as it is"
+      continue
+    }
+    lassign [centre [list $driver]] dx dy
+    # The far register pins, by place
+    set far {}
+    foreach pin $pins {
+      lassign [centre [list [sta::sta_to_db_inst [$pin instance]]]] x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $split_um / 2.0} {
+        lappend far [list $pin $x $y]
+      }
+    }
+    # Single-linkage groups
+    set groups {}
+    foreach item $far {
+      set joined {}
+      set rest {}
+      foreach group $groups {
+        set near 0
+        foreach other $group {
+          if {(abs([lindex $item 1] - [lindex $other 1]) + abs([lindex $item 2] - [lindex $other 2])) / double($dbu) <= $split_um} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend joined {*}$group
+        } else {
+          lappend rest $group
+        }
+      }
+      set groups [list {*}$rest [list {*}$joined $item]]
+    }
+    foreach group $groups {
+      set gx 0.0
+      set gy 0.0
+      set group_pins {}
+      foreach item $group {
+        set gx [expr {$gx + [lindex $item 1] / double([llength $group])}]
+        set gy [expr {$gy + [lindex $item 2] / double([llength $group])}]
+        lappend group_pins [lindex $item 0]
+      }
+      set length [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($dbu)}]
+      set buffers [expr {max(1, int(ceil($length / $split_um)))}]
+      set feed $net
+      for {set k 1} {$k <= $buffers} {incr k} {
+        set x [expr {($dx + ($gx - $dx) * $k / $buffers) / double($dbu)}]
+        set y [expr {($dy + ($gy - $dy) * $k / $buffers) / double($dbu)}]
+        incr count
+        set buffer_name "eco_clock_split_$count"
+        insert_buffer -buffer_cell $cell -net $feed -load_pins $group_pins \
+          -location [list $x $y] -buffer_name $buffer_name -net_name "eco_clock_split_net_$count"
+        dict set changed [get_full_name $feed] $feed
+        # The group's pins now hang on the new buffer's output, wherever in
+        # the hierarchy the buffer was put
+        set feed [get_nets -of_objects [lindex $group_pins 0]]
+        dict set changed [get_full_name $feed] $feed
+      }
+      puts [format "eco: clock net %s, %d register pins %.1f um from the driver, %d buffers" $name [llength $group_pins] $length $buffers]
+    }
+  }
+  return [list $count [dict values $changed]]
+}
+
+# Scan inputs whose paths have less hold slack in shift mode than a margin
+# get a hold buffer before the first register of the chain, until they meet
+# it. Sign-off read -3.8 ps at scan_in[16] where the flow read +3.7 ps (run
+# r09): its port budget counts from the mean clock arrival of the ring
+# clock's registers, which it reads at each corner with scan_en held at 1.
+proc pad_scan_inputs {margin_ps cell} {
+  set count 0
+  set nets {}
+  foreach port [get_ports scan_in*] {
+    for {set round 0} {$round < 4} {incr round} {
+      set path [find_timing_paths -from $port -path_delay min -scenes ff]
+      if {![llength $path] || [get_property $path slack] >= $margin_ps} {
+        break
+      }
+      set pin [get_property $path endpoint]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [centre [list $inst]] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      incr count
+      set name "eco_scan_hold_$count"
+      puts [format "eco: %s to %s at %.1f ps in shift mode, hold buffer %s added" [get_full_name $port] [get_full_name $pin] [get_property $path slack] $name]
+      set feed [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name $name -net_name "eco_scan_hold_net_$count"
+      est::estimate_parasitic_net $feed
+      est::estimate_parasitic_net [get_nets -of_objects $pin]
+    }
+  }
+  return $count
+}
+
 # Repair with the routed parasitics, in every mode, inside an incremental
 # global route. Without one open, the first resized cell crashed the repair
 # in run r08 (a segmentation fault in the global router's callback), and
@@ -193,19 +351,30 @@ foreach net $clock_nets {
 set clock_changes [expr {[llength $clock_nets] / 2}]
 puts "eco: $clock_changes clock leaf drivers moved, [dict size $estimated] nets estimated from placement"
 
+# Chains of buffers to far register clock pins, their nets estimated too
+lassign [split_clock_nets $block $eco_clock_slew_ps $eco_clock_split_um] clock_splits split_nets
+foreach net $split_nets {
+  est::estimate_parasitic_net $net
+}
+puts "eco: $clock_splits clock buffers added to far registers"
+
 # Slew and load first, with scan_en free as in placement, so that its net
 # to the clock gates' test enables is repaired too (0.485 ns of slew at an
-# enable in run r08)
+# enable in run r08). The slew margin keeps room for the new wires: four
+# gate inputs ended 1.5 ps over the limit at SS in run r09.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach mode {shift capture} {
-  read_mode $mode
+  read_eco_mode $mode
   repair_timing -hold -hold_margin $eco_hold_margin
 }
-read_mode func
+read_eco_mode shift
+set scan_hold_buffers [pad_scan_inputs $eco_scan_input_hold_margin $eco_scan_input_hold_cell]
+puts "eco: $scan_hold_buffers hold buffers at scan inputs"
+read_eco_mode func
 
 # Legalize with every untouched cell locked, so that only new, resized and
 # moved cells move
@@ -245,61 +414,17 @@ set changed [expr {[llength [$block getInsts]] - [dict size $before]}]
 puts "eco: $changed cells added, $clock_changes clock leaf drivers moved, [dict size $touched] nets changed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Route the changed nets, their old wires destroyed, around the others.
-# The router can stop on a pin of an untouched net that has no access point
-# left (DRT-1231, run r08): that net's wires are destroyed too and the route
-# runs again. Keeping the other wires keeps the parasitics that the repair
-# saw. Routing every net anew moved the crossbar's setup by 30 ps in run
-# r09, so it serves only where the changed nets can't be routed.
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set destroyed [dict size $touched]
-set routed 0
-for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  file delete $reports/eco_drc.rpt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_end_iteration} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    set routed [expr {[file exists $reports/eco_drc.rpt] ? [regexp -all -line {^violation type} [exec cat $reports/eco_drc.rpt]] == 0 : 1}]
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$output\n$message"]
-  if {![llength $pins]} {
-    puts "eco: the route of the changed nets stopped ($message)"
-    break
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      puts "eco: no cell found for $pin"
-      break
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr destroyed
-    puts "eco: $pin has no access point, the wires of [$net getName] are destroyed and the route runs again"
-  }
-}
-if {!$routed} {
-  puts "eco: the changed nets did not route clean, so every net is routed anew"
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  file delete $reports/eco_drc.rpt
-  if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration} message]} {
-    set violations "a router stop ($message)"
-  }
+# Every net is routed again: the nets whose cells and pins the stage left
+# alone along the guides that they were routed on, the changed nets along
+# new ones. Routing only the changed nets around the kept wires stopped on
+# DRT-1231 and then stalled at 925 violations (run r09b); routing every net
+# along fresh guides moved the worst setup path by 54 ps (run r09d).
+lassign [restore_guides $block $saved_guides $saved_pins $touched] guides_kept guides_new
+puts "eco: $guides_kept nets keep their guides, $guides_new take new ones"
+set destroyed [destroy_signal_wires $block]
+file delete $reports/eco_drc.rpt
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration} message]} {
+  set violations "a router stop ($message)"
 }
 if {![info exists violations]} {
   set violations 0
@@ -333,7 +458,7 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco.txt w]
 puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
 puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
-puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, nets changed [dict size $touched], nets routed anew $destroyed, router violations $violations"
+puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, clock buffers added $clock_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides), router violations $violations"
 set over 0
 set worst 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {

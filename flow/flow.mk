@@ -80,7 +80,7 @@ $(FLOW_BUILD)/5_route.odb: $(call flow_inputs,flow/route.tcl $(FLOW_PLATFORM) $(
 	ROUTE_STEP=detail timeout $(ROUTE_MINUTES)m $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log flow/route.tcl || { echo "route: failed or stopped after $(ROUTE_MINUTES) minutes, see $(FLOW_BUILD)/logs/5_route.log"; exit 1; }
 
 # Repair of the last timing misses with the routed wires' parasitics
-$(FLOW_BUILD)/5_2_eco.odb: $(call flow_inputs,flow/eco.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/eco.tcl $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/5_2_eco.odb: $(call flow_inputs,flow/eco.tcl flow/eco_route.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/eco.tcl $(FLOW_BUILD)/5_route.odb
 	timeout $(ROUTE_MINUTES)m $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_2_eco.log flow/eco.tcl || { echo "eco: failed or stopped after $(ROUTE_MINUTES) minutes, see $(FLOW_BUILD)/logs/5_2_eco.log"; exit 1; }
 
 # The final database, DEF and netlist come with the GDS, which is streamed

@@ -189,13 +189,15 @@ set route_hold_margin 5
 set eco_setup_margin 40
 set eco_hold_margin 5
 
-# Route of the changed nets around the kept wires: attempts after DRT-1231,
-# and the router's iterations in each, before every net is routed anew. In
-# run r09b the first attempt stopped on DRT-1231 after two iterations and
-# the second stalled at 925 violations for 20 iterations, 58 minutes in all,
-# so the stage routes every net anew at once.
-set eco_route_attempts 0
-set eco_route_end_iteration 24
+# Slew margin of the timing ECO's repair_design, in percent of the limit:
+# four gate inputs ended 1.5 ps over 320 ps at SS after the route of run r09
+set eco_slew_margin 5
+
+# Hold margin in shift mode on the paths from the scan inputs, in ps, met by
+# hold buffers of this cell: sign-off read 7.5 ps less than the flow at
+# scan_in[16] in run r09
+set eco_scan_input_hold_margin 15
+set eco_scan_input_hold_cell BUFx2_ASAP7_75t_R
 
 # Clock nets with a sink slew over eco_clock_slew_ps at SS have their driver
 # moved to their sinks, or a buffer at their far sinks, where the driver
@@ -204,6 +206,11 @@ set eco_route_end_iteration 24
 # sink over the limit at TT is over it at SS.
 set eco_clock_slew_ps 60
 set eco_clock_distance_um 20
+
+# Register clock pins over eco_clock_slew_ps at SS on a net whose driver
+# stays get a chain of buffers with no wire longer than this, in um. Leaf
+# wires of 45 to 55 um gave 64 to 83 ps at TT in run r09, and of 37 um 43 ps.
+set eco_clock_split_um 35
 
 # Clocks whose leaf drivers may move. The ring clock runs at 125 MHz with
 # 400 ps of port skew allowed, while a moved leaf of clk left a hold miss
