@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/mau_stage.toml
 CHECKS := build/checks
 
-.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift doc-images signoff power-sources check-power-sources
+.PHONY: ci function early check-floorplan check-floorplan-faults prove-shift doc-images signoff signoff-base power-sources check-power-sources
 
 # Bench, design rules, coverage and mutants on the RTL
 function:
@@ -142,13 +142,25 @@ doc-images: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/6_final.gds
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
 	convert $(FLOW_BUILD)/reports/final.png -resize 600x -colors 64 -set comment "Made by flow/gds_picture.py (make finish) from build/flow/6_final.gds and reduced by make doc-images" doc/images/layout.png
 
-# Whole sign-off from a clean checkout: the flow to GDS, every check of the
-# sign-off command and the project's own scripts, then one verdict.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off from a clean checkout: both revisions, each with its own
+# verdict, and one verdict over both. The ECO revision's layout starts from
+# the base's final database.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_BUILD)/6_final.gds
+signoff:
+	-@$(MAKE) --no-print-directory signoff-base
+	-@$(MAKE) --no-print-directory signoff-eco
+	@base=$$(grep -h "^make signoff-base:" $(CHECKS)/signoff_base_verdict.txt 2>/dev/null || echo "make signoff-base: no verdict"); \
+	eco=$$(grep -h "^make signoff-eco:" $(CHECKS)/signoff_eco_verdict.txt 2>/dev/null || echo "make signoff-eco: no verdict"); \
+	echo "$$base"; echo "$$eco"; \
+	echo "$$base" | grep -q "SIGNOFF PASS, own scripts pass$$" && echo "$$eco" | grep -q "SIGNOFF PASS, scan-shift pass, four-state pass$$" \
+	  && echo "make signoff: both revisions signed off" || { echo "make signoff: not signed off"; exit 1; }
+
+# The base revision: the flow to GDS, every check of the sign-off command
+# and the project's own scripts, then one verdict. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+signoff-base: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(CHECKS)
-	@rm -f $(CHECKS)/signoff_own.txt
+	@rm -f $(CHECKS)/signoff_own.txt $(CHECKS)/signoff_base_verdict.txt
 	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(CHECKS)/signoff | tee $(CHECKS)/signoff.txt
 	-@$(MAKE) --no-print-directory four-state > $(CHECKS)/four_state.txt 2>&1 && echo "four-state pass" >> $(CHECKS)/signoff_own.txt || echo "four-state FAIL" >> $(CHECKS)/signoff_own.txt
 	-@$(MAKE) --no-print-directory ring-chain > $(CHECKS)/ring_chain.txt 2>&1 && echo "ring-chain pass" >> $(CHECKS)/signoff_own.txt || echo "ring-chain FAIL" >> $(CHECKS)/signoff_own.txt
@@ -160,7 +172,7 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	@verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff.txt | tail -1); \
 	if [ -z "$$verdict" ]; then verdict="SIGNOFF ERROR (no verdict printed)"; fi; \
 	if grep -q FAIL $(CHECKS)/signoff_own.txt; then own="own scripts FAIL"; else own="own scripts pass"; fi; \
-	echo "make signoff: $$verdict, $$own"; \
+	echo "make signoff-base: $$verdict, $$own" | tee $(CHECKS)/signoff_base_verdict.txt; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$own" = "own scripts pass" ]
 
 # The test command. The checks run side by side, the sign-off bench and

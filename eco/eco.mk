@@ -79,6 +79,7 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/inputs/flow/stream.py $(ECO_FLOW)/6_final.o
 # last line is the verdict, and the target fails unless both pass.
 signoff-eco: $(ECO_FLOW)/6_final.gds
 	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/signoff_eco_verdict.txt
 	-signoff run signoff/mau_stage_eco.toml $(SIGNOFF_ARGS) --out $(CHECKS)/signoff_eco | tee $(CHECKS)/signoff_eco.txt
 	@if $(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(ECO_FLOW)/6_final.odb SCAN_SHIFT=$(CHECKS)/scan_shift_eco > $(CHECKS)/scan_shift_eco.txt 2>&1; \
 	then shift=pass; else shift=FAIL; fi; \
@@ -86,5 +87,5 @@ signoff-eco: $(ECO_FLOW)/6_final.gds
 	then four=pass; else four=FAIL; fi; \
 	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff_eco.txt | tail -1); \
 	if [ -z "$$verdict" ]; then verdict="SIGNOFF ERROR (no verdict printed)"; fi; \
-	echo "make signoff-eco: $$verdict, scan-shift $$shift, four-state $$four"; \
+	echo "make signoff-eco: $$verdict, scan-shift $$shift, four-state $$four" | tee $(CHECKS)/signoff_eco_verdict.txt; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$shift" = "pass" ] && [ "$$four" = "pass" ]

@@ -1060,10 +1060,16 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "eco: repair kept to [dict size $in_scope] cells and nets of the changed cones"
 
-# Repair slew and load on the new nets, then timing in every mode
+# Repair slew and load on the new nets, then timing in every mode. The setup
+# margin is the room left for the new wires. The base's timing ECO repairs
+# to 40 ps, since fresh guides had moved its worst path by 54 ps (run r09d);
+# here every net that the repair leaves alone keeps its guides, and each cell
+# that the repair adds or moves counts against the ECO's limit, so the
+# cones are repaired to a smaller margin.
+set revision_setup_margin 15
 set before [snapshot $block]
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $revision_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach mode {shift capture} {
   read_mode $mode
@@ -1079,6 +1085,7 @@ foreach object $held {
 # ECO's cell limit. Where a resized cell then overlaps a neighbour, only the
 # unchanged cells stay locked.
 proc legalize {block before keep_resized} {
+  set db [ord::get_db]
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -1086,7 +1093,9 @@ proc legalize {block before keep_resized} {
       continue
     }
     lassign [dict get $before $name] master x y
-    if {[list $x $y] eq [$inst getLocation] && ($keep_resized || $master eq [[$inst getMaster] getName])} {
+    # A cell swapped to another threshold flavour keeps its width
+    set same_width [expr {[[$db findMaster $master] getWidth] == [[$inst getMaster] getWidth]}]
+    if {[list $x $y] eq [$inst getLocation] && ($keep_resized || $same_width)} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -1106,6 +1115,50 @@ proc legalize {block before keep_resized} {
 if {![legalize $block $before 1]} {
   legalize $block $before 0
   check_placement
+}
+
+# Count the change against the base before the route. Over the limit, every
+# base cell that the legalization moved goes back to its own cell and place,
+# the new cells are legalized around them, and the count is taken again;
+# still over the limit, the step stops here rather than after the route.
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base_file
+set base_cells [snapshot [[$base_db getChip] getBlock]]
+lassign [count_changes $block $base_cells] added moved resized removed
+puts "eco: after the repair, against the base, $added cells added, $moved moved, $resized resized, $removed removed"
+if {$added + $moved > $cell_limit} {
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_fill $inst] || ![dict exists $base_cells $name]} {
+      continue
+    }
+    lassign [dict get $base_cells $name] master x y
+    if {[list $x $y] ne [$inst getLocation]} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      incr restored
+    }
+  }
+  puts "eco: $restored moved base cells put back as they were in the base"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {100 100}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  lassign [count_changes $block $base_cells] added moved resized removed
+  puts "eco: after putting them back, $added cells added, $moved moved, $resized resized, $removed removed"
+  if {$added + $moved > $cell_limit} {
+    write_db $build/6_final-failed.odb
+    error "the ECO adds and moves [expr {$added + $moved}] cells, more than $cell_limit"
+  }
 }
 
 # Route every net again, each along its saved guides unless the repair
@@ -1141,9 +1194,7 @@ foreach net {VDD VSS} {
 }
 
 # Count the whole change against the base
-set base_db [odb::dbDatabase_create]
-odb::read_db $base_db $base_file
-lassign [count_changes $block [snapshot [[$base_db getChip] getBlock]]] added moved resized removed
+lassign [count_changes $block $base_cells] added moved resized removed
 puts "eco: against the base, $added cells added, $moved moved, $resized resized, $removed removed; $fill_cells fill cells"
 if {$violations > 0} {
   write_db $build/6_final-failed.odb
