@@ -221,5 +221,14 @@ set eco_clock_move_clocks {ring_clk}
 # database through
 set eco_repair 1
 
+# Threshold swap on the routed database: rounds, paths read in each (one to
+# each endpoint), the setup margin in ps below which a path's regular-
+# threshold cells take their low-threshold twins, and the hold margin in ps
+# below which the worst hold at FF may not fall (unless it was lower before)
+set swap_rounds 5
+set swap_paths 200
+set swap_setup_margin 10
+set swap_hold_margin 0
+
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
