@@ -208,15 +208,45 @@ Later findings
    * - 37
      - Moving the ring port registers' own leaf buffers up the tree put them on long wires (146.8 ps of clock slew at 108 pins in run r06), and without any port balancing one ring register arrived 98 ps after the mean at FF and its input missed hold by 15 ps.
      - lesser
-     - Ring port registers get their own leaf buffer or a buffer in front, but their leaf buffers are not moved up the tree. The ring input hold passes in run r08. The ring leaves whose buffers the tree builder left 54 to 66 um from their registers (134.0 ps of clock slew in r08) have their drivers moved to the registers by the timing ECO stage. Two `clk` leaves, a delay buffer net and one ring clock gate stay over the limit (102.6 ps at 13 pins), so the slew stays open.
-     - sign-off `clocks` (open) and `slack` in runs r08 and r09
+     - Ring port registers get their own leaf buffer or a buffer in front, but their leaf buffers are not moved up the tree. The ring input hold passes in run r08. The ring leaves whose buffers the tree builder left 54 to 66 um from their registers (134.0 ps of clock slew in r08) have their drivers moved to the registers by the timing ECO stage. In r09, two `clk` nets remained over the limit (102.6 ps at 10 register pins); finding 41 closes them.
+     - sign-off `clocks` in runs r08, r09 (open) and r10 (passes)
    * - 38
      - Stitching put the scan port gates after the port buffers and repair, so 22 scan ports met logic with no buffer and one scan input gate saw 0.41 ns of slew.
      - lesser
      - Stitching puts a buffer at each scan port's pin, between the port and its gate.
-     - sign-off `electrical` in runs r08 (port buffers pass) and r09 (the scan enable net, repaired by the timing ECO stage with `scan_en` free, passes)
+     - sign-off `electrical` in runs r08 (port buffers pass), r09 (the scan enable net, repaired by the timing ECO stage with `scan_en` free, passes) and r10 (the scan enable net fails again, finding 45)
    * - 39
      - A program SRAM's chip enable held at 1 survived the mutants. The SRAMs are most of the stage's power, and the specification did not say when each is enabled.
      - lesser
      - The specification states each SRAM's enable rule. The bench checks every SRAM's enabled cycles against the model when run with its monitor.
      - `make sram-enables`, which fails on the planted stuck enable (`make sram-enables-faults`)
+   * - 40
+     - Routing every net again after the timing ECO's repair moved the worst setup path by 30 ps (run r09a) and 54 ps (run r09d). A fresh global route before the repair had replaced the guides that every net was routed along.
+     - serious
+     - The stage saves every net's guides and pins before the repair and puts them back on each net that the repair left alone (`flow/eco_route.tcl`). The ECO revision's layout does the same. The nets that the repair changes are still estimated from placement, so some drift remains. A threshold swap on the routed wires (finding 44) meets the last few ps.
+     - run r10 (-3.3 ps after the route, against -14.0 ps in r09d, both after a repair to +40.1 ps)
+   * - 41
+     - Two level-3 nets of the `clk` register tree, driven from beside the write engine, reach the valid bits and synchronizers along the north edge 45 to 118 um away. Their clock pins had 64 to 103 ps of slew at TT against 60 ps. Moving their driver left a hold miss (run r09c).
+     - lesser
+     - The timing ECO stage gives the far register pins of such a net a chain of buffers of the driver's cell, no wire longer than 35 um, with the last buffer at the group's centre. Clock gate pins are not split off, since each carries a whole stage.
+     - sign-off `clocks` in run r10 (passes; 8 buffers added)
+   * - 42
+     - The flow leaves `scan_en` free in shift mode so that the timer propagates clocks through the clock gates. It then timed paths from `scan_en` to scan enables, which no sign-off mode times, and hold repair chased a 15.7 ps miss there that it could not mend (run r09c).
+     - lesser
+     - In the timing ECO stage's view of shift mode, paths from `scan_en` are false. The reason is written at the command: sign-off holds `scan_en` at 1 in shift mode and at 0 in the others. The delivered constraints do not change.
+     - sign-off `slack` hold in every mode in run r10 (passes)
+   * - 43
+     - Sign-off counts a scan input's budget from the ring or core clock register nearest the mean arrival, which for `scan_in[16]` is clocked 43 ps before the chain's first register. At that input sign-off read 7.5 ps (run r09) and 19 ps (run r10, before the swap) less hold slack than the flow.
+     - lesser
+     - The timing ECO stage adds hold buffers up to 15 ps of flow slack at each scan input. The threshold swap stage slows the low-threshold cells on each scan input's path to its first register.
+     - sign-off `slack` hold/shift/FF in run r10 (passes after the swap)
+   * - 44
+     - The nets that the timing ECO's repair changes are read from placement estimates until they are routed, so a few paths end a few ps short (-3.3 ps at two endpoints in run r10).
+     - lesser
+     - A threshold swap stage on the routed database swaps the regular-threshold cells on paths under 10 ps of setup to their low-threshold twins, which share outline and pins, so the extraction still holds.
+     - run r10 (+12.2 ps in the flow after 21 swaps); sign-off `slack` setup passes
+   * - 45
+     - The scan enable buffer net that the timing ECO's `repair_design` built in run r10 drives 50 scan enables beside its driver and two clock gate test enables 87 and 117 um away. The two gates see 0.469 and 0.405 ns of slew against 0.32 ns.
+     - lesser
+     - Open, in `signoff/pending`. The far enables need a branch of their own.
+     - sign-off `electrical` in run r10 (open)
