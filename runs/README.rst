@@ -99,6 +99,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 6,760.4
      - 48,427 placed cells
 
+   * - :doc:`r10_guides_and_swap`
+     - `5dc207d` (ECO stage), `c3b4625` (swap and finish)
+     - timing ECO on r08's routed database with kept guides, threshold swap, GDS and whole sign-off
+     - +12.2
+     - 0.0
+     - +2.4 (`func`, `shift`, `capture`)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6,762.4
+     - see the README
+
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r09_timing_eco`, written by `signoff run --record`. Slack and area of r06, r08 and r09 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r10_guides_and_swap`, written by `signoff run --record`. Slack and area of r06, r08, r09 and r10 are sign-off's own figures, with extracted parasitics.

@@ -4,50 +4,45 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of run r09 (`make finish`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east.
+GDS of run r10 (`make finish`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The picture has no labels.
 
 ## Status
 
-The base revision is built from RTL to GDS by `make` at the pinned 7 threads. Its last sign-off run is run r09 (`signoff run --record` on commit `5d9e05e`, the database made by commit `d843492`). It is **not signed off**: the verdict is SIGNOFF OPEN, with 25 checks passed, routing, DRC and LVS clean, the project's own scripts passing and the floorplan targets met. These misses stay open in `signoff/pending`, each with its cause:
+The base revision is built from RTL to GDS by `make` at the pinned 7 threads. Its sign-off of record is run r10: `make signoff-base SIGNOFF_ARGS=--record` on commit `4f4f45b`, on the database that commits `5dc207d` (timing ECO stage) and `c3b4625` (threshold swap and finish) made. It is **not signed off**. The verdict is SIGNOFF OPEN, with 27 checks passed: slack in every mode and corner, clocks, routing, DRC and LVS among them. The project's own scripts all pass, and the floorplan targets are met. One class stays open in `signoff/pending`:
 
-* setup: -14.0 ps at one endpoint in `func` at SS (the core reset synchronizer to a clock gate's enable);
-* hold: -3.8 ps at one scan input in `shift` at FF;
-* clock slew: 102.6 ps against 60 ps at 10 `clk` and `ring_clk` pins at TT;
-* slew: 321.5 ps against 320 ps at 4 gate inputs at SS.
+* electrical slew: 468.7 ps against 320 ps at two clock gate test enables, at every corner. The scan enable buffer net that the timing ECO's repair built reaches them 87 and 117 um from its driver.
 
-Run r09 is the timing ECO stage on r08's routed database. It took functional hold from -5.2 to +3.7 ps, setup from -54.4 to -14.0 ps, the ring clock slew from 134.0 ps at 35 pins to 102.6 ps at 10, and the scan enable slew from 0.485 ns to a pass. Its repair met every timing check with the routed parasitics, but the stage routes every net anew, since a route of only the changed nets stalled, and the new wires took part of the margin back.
-
-The ECO revision (gateway skip) exists as RTL, model and bench patches in `eco/`, with its own synthesis, layout script and sign-off configuration. Its bench, coverage and mutants pass on the patched RTL through `signoff run --only lock,design,bench,coverage,mutants`, and its four-state simulation passes on the patched RTL and netlist. Its layout has not been run on the final base database, and it has not been signed off. The base revision's views (`make views-base`) are built from run r09's database; the ECO revision's are not. No release has been tagged.
+Run r10 reran the timing ECO stage on r08's routed database. The stage now routes the nets that it leaves alone along their own guides. It chains buffers to far register clock pins, pads the scan inputs for hold, and is followed by a threshold swap on the routed wires. Against run r09, setup went from -14.0 to +12.2 ps, hold in shift mode from -3.8 to +0.6 ps, and the register clock slew from 102.6 ps at 10 pins to 51.8 ps. The scan enable slew, which passed in r09, failed again (finding 45 of the design review).
 
 RTL freeze: declared at commit `2ed94c6`. No RTL change was made since.
 
-Figures from run r09's sign-off (`signoff run --record` on commit `5d9e05e`, RTL of `2ed94c6`), by sign-off unless marked as the project's own scripts:
+Figures from run r10's sign-off (`signoff run --record` on commit `4f4f45b`, RTL of `2ed94c6`), by sign-off unless marked as the project's own scripts:
 
-| Target (specification) | Base revision, run r09 | | ECO revision |
+| Target (specification) | Base revision, run r10 | | ECO revision |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup -14.0 ps in `func` at SS at 1 endpoint (core reset synchronizer to the S5 clock gate's enable); +196.1 ps at TT, +308.8 ps at FF; +4.98 ns in `shift` and `capture` | **missed** | not run |
-| Hold at FF, 8 ps uncertainty | +3.7 ps in `func` and `capture`; -3.8 ps in `shift` at 1 endpoint (`scan_in[16]`); +8.5 ps at SS, +6.2 ps at TT in `func` | **missed** (`shift`) | not run |
-| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | not run |
-| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | not run |
-| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (21.4 ps at SS) | met | not run |
-| Clock tree | clock slew 102.6 ps at TT at 10 pins against 60 ps | **missed** (slew) | not run |
-| Slew and capacitance | 321.5 ps at 4 gate inputs against 320 ps at SS | **missed** | not run |
-| Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met | 11; 1.0 and 0.9375 in the ECO bench (not through the ECO's full sign-off) |
-| Rectangle about 1.6:1; die at most 33,400 um2 | core 227.772 x 142.290 um (1.60), die 229.932 x 144.450 um = 33,214 um2 | met | same outline by construction, not run |
-| Utilization 55% | 55.2% of the core less macros and halos (own script) | met | not run |
-| Channel density at most about 70% | C0 67.4%, C1 56.7%, C2 70.0%, C3 52.0%, C4 51.0% (own script) | met | not run |
-| Signal layers M1 to M7 | routing passes, no wire above M7 | met | not run |
-| SLVT at most 32% of cells | 0% (own script) | met | not run |
-| Static IR drop at most 3% per rail | VDD 0.76%, VSS 0.91%, fed at the 147 and 126 M8 crossings | met | not run |
-| Power | 76.09 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | not run |
-| About 48,000 placed cells, 12 macros | 48,427 placed cells, 6,760.4 um2; 39,114 cells synthesized; 12 macros | met | 8 flops and about 120 cells more in synthesis |
-| DRC and LVS | both pass (39,466 markers in 16 stock rules not judged; ASAP7 has no LVS deck) | met | not run |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +12.2 ps in `func` at SS, +228.9 ps at TT, +326.2 ps at FF; +5.01 ns in `shift` and `capture` | met | ECO_SETUP |
+| Hold at FF, 8 ps uncertainty | +2.4 ps in `func` and `capture`, +0.6 ps in `shift` at FF; +4.8 ps at SS, +5.8 ps at TT | met | ECO_HOLD |
+| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | ECO_MODES |
+| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | ECO_MODES |
+| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (22.8 ps at SS, 17.8 ps at FF, over 782 `clk` port registers) | met | ECO_CLOCKS |
+| Clock tree | clock pin slew 51.8 ps at TT, at most 60 ps; mean `clk` insertion 383 ps at SS | met | ECO_CLOCKS |
+| Slew and capacitance | 468.7 ps at 2 clock gate test enables against 320 ps | **missed** | ECO_ELECTRICAL |
+| Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met | 11; 1.0 and 0.9375 in the ECO bench |
+| Rectangle about 1.6:1; die at most 33,400 um2 | core 227.772 x 142.290 um (1.60), die 229.932 x 144.450 um = 33,214 um2 | met | ECO_OUTLINE |
+| Utilization 55% | 55.2% of the core less macros and halos (own script) | met | ECO_UTIL |
+| Channel density at most about 70% | C0 67.2%, C1 56.7%, C2 70.0%, C3 52.0%, C4 51.0% (own script) | met | not measured |
+| Signal layers M1 to M7 | routing passes, no wire above M7 | met | ECO_ROUTING |
+| SLVT at most 32% of cells | 0% (own script) | met | not measured |
+| Static IR drop at most 3% per rail | VDD 0.75%, VSS 0.91%, fed at the 147 and 126 M8 crossings | met | ECO_IR |
+| Power | 76.13 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | ECO_POWER |
+| About 48,000 placed cells, 12 macros | 48,426 placed cells, 6,762.4 um2; 39,114 cells synthesized; 12 macros | met | ECO_CELLS |
+| DRC and LVS | both pass (39,343 markers in 16 stock rules not judged; ASAP7 has no LVS deck) | met | ECO_DRC |
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL |
 
-Closed: specification, interface and review documents (findings 1 to 39), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, fill and GDS, the IR sources, the base revision's views, and these sign-off checks: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, sdc, constrained, exceptions, power, ir and goals. The project's own scripts on the final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist), check-floorplan and check-power-sources pass.
+Closed: specification, interface and review documents (findings 1 to 45), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, the threshold swap, fill and GDS, the IR sources, and these sign-off checks: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, sdc, constrained, exceptions, power, ir, goals, slack and clocks. The project's own scripts on the final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist), check-floorplan and check-power-sources pass.
 
-Open: setup and shift hold at one endpoint each, the clock slew of two `clk` leaves, a delay buffer net and one ring clock gate, the slew at four gate inputs, the ECO revision's layout, sign-off and views, and the release.
+Open: the scan enable slew at two clock gates (electrical). ECO_OPEN
 
 ## Tools
 
@@ -59,8 +54,8 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants through `signoff`, the shift proof of the SRAM wrappers, the four-state simulation, the two-stage ring test, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check, each own check with its planted-fault run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, repairs slew, setup and hold with the routed parasitics, and routes every net anew |
-| `make signoff` | The flow to GDS, the whole sign-off run and the project's own scripts, with one verdict. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, setup and hold with the routed parasitics, and routes every net again, each untouched net along its own guides. `swap` meets the last setup misses by threshold swaps, which leave the wires as they are |
+| `make signoff` | Both revisions: `make signoff-base` (the flow to GDS, the whole sign-off run and the project's own scripts, with one verdict; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and `make signoff-eco`, then one verdict over both |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
 | `make four-state` | Icarus four-state simulation of the RTL and the synthesized netlist: no control output unknown from the third edge in reset |
