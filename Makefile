@@ -140,7 +140,7 @@ check-power-sources: $(FLOW_BUILD)/6_final.odb
 # Small layout picture for the README
 doc-images: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/6_final.gds
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
-	convert $(FLOW_BUILD)/reports/final.png -resize 600x -colors 64 -set comment "Made by flow/gds_picture.py (make finish) from build/flow/6_final.gds and reduced by make doc-images" doc/images/layout.png
+	python3 scripts/macro_labels.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/reports/final.png doc/images/layout.png 600 "Made by flow/gds_picture.py (make finish) from build/flow/6_final.gds, reduced and its macros labelled by scripts/macro_labels.py (make doc-images)"
 
 # Whole sign-off from a clean checkout: both revisions, each with its own
 # verdict, and one verdict over both. The ECO revision's layout starts from

@@ -4,7 +4,7 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of run r10 (`make finish`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The picture has no labels.
+GDS of run r10 (`make finish`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
 
 ## Status
 
