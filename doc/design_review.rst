@@ -250,3 +250,8 @@ Later findings
      - lesser
      - Open, in `signoff/pending`. The far enables need a branch of their own.
      - sign-off `electrical` in run r10 (open)
+   * - 46
+     - The ECO revision's eight new `gateway_skip` flops are placed beside the `clk` leaf register that each joins. Each SDFHx1 then drives its predicate logic and a ring read-back load about 40 um away. The routed nets reached 31 fF and 400 ps of slew, and setup missed by 182.2 ps at SS (run r11).
+     - serious
+     - Open. Each new flop's output needs a buffer at the flop, with the far load on it, or the repair a second pass on the extracted wires before the route.
+     - sign-off `slack` and `electrical` of `mau_stage-eco` in run r11 (fail)

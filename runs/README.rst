@@ -110,6 +110,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 6,762.4
      - see the README
 
+   * - :doc:`r11_eco_revision`
+     - `de332df` (ECO script), `a17667c` (sign-off)
+     - ECO revision layout on r10's final database, GDS and its sign-off
+     - -182.2
+     - -0.352 ns (4 endpoints)
+     - +1.7
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6,783.6
+     - 48,593 placed cells (211 added, 15 moved)
+
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
 `runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r10_guides_and_swap`, written by `signoff run --record`. Slack and area of r06, r08, r09 and r10 are sign-off's own figures, with extracted parasitics.

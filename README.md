@@ -16,33 +16,37 @@ Run r10 reran the timing ECO stage on r08's routed database. The stage now route
 
 RTL freeze: declared at commit `2ed94c6`. No RTL change was made since.
 
-Figures from run r10's sign-off (`signoff run --record` on commit `4f4f45b`, RTL of `2ed94c6`), by sign-off unless marked as the project's own scripts:
+Figures from run r10's sign-off (`signoff run --record` on commit `4f4f45b`, RTL of `2ed94c6`) for the base revision, and from the ECO revision's sign-off (`make signoff-eco` on commit `a17667c`, layout by `make eco-layout` on r10's final database), by sign-off unless marked as the project's own scripts:
 
 | Target (specification) | Base revision, run r10 | | ECO revision |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +12.2 ps in `func` at SS, +228.9 ps at TT, +326.2 ps at FF; +5.01 ns in `shift` and `capture` | met | not run |
-| Hold at FF, 8 ps uncertainty | +2.4 ps in `func` and `capture`, +0.6 ps in `shift` at FF; +4.8 ps at SS, +5.8 ps at TT | met | not run |
-| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | not run |
-| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | not run |
-| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (22.8 ps at SS, 17.8 ps at FF, over 782 `clk` port registers) | met | not run |
-| Clock tree | clock pin slew 51.8 ps at TT, at most 60 ps; mean `clk` insertion 383 ps at SS | met | not run |
-| Slew and capacitance | 468.7 ps at 2 clock gate test enables against 320 ps | **missed** | not run |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +12.2 ps in `func` at SS, +228.9 ps at TT, +326.2 ps at FF; +5.01 ns in `shift` and `capture` | met | setup -182.2 ps in `func` at SS at 4 endpoints (new `gateway_skip` flops to `apply_s6`); +174.7 ps at TT, +329.5 ps at FF; +5.01 ns in `shift` and `capture` (**missed**) |
+| Hold at FF, 8 ps uncertainty | +2.4 ps in `func` and `capture`, +0.6 ps in `shift` at FF; +4.8 ps at SS, +5.8 ps at TT | met | +1.7 ps in every mode at FF; +8.5 ps at SS, +7.3 ps at TT |
+| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | all three modes timed; sdc, constrained and exceptions pass |
+| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | sdc passes |
+| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (22.8 ps at SS, 17.8 ps at FF, over 782 `clk` port registers) | met | `clocks` passes its port items (21.3 ps at SS) |
+| Clock tree | clock pin slew 51.8 ps at TT, at most 60 ps; mean `clk` insertion 383 ps at SS | met | clock pin slew 51.5 ps at TT; `frozen` clock_tree: 0 changes |
+| Slew and capacitance | 468.7 ps at 2 clock gate test enables against 320 ps | **missed** | 0.488 ns at 19 pins at SS: the two clock gate test enables of the base, and the new flops' loads (**missed**) |
 | Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met | 11; 1.0 and 0.9375 in the ECO bench |
-| Rectangle about 1.6:1; die at most 33,400 um2 | core 227.772 x 142.290 um (1.60), die 229.932 x 144.450 um = 33,214 um2 | met | not run |
-| Utilization 55% | 55.2% of the core less macros and halos (own script) | met | not run |
+| Rectangle about 1.6:1; die at most 33,400 um2 | core 227.772 x 142.290 um (1.60), die 229.932 x 144.450 um = 33,214 um2 | met | same outline and pins (`frozen`: 0 changes); die 33,214 um2 |
+| Utilization 55% | 55.2% of the core less macros and halos (own script) | met | not measured |
 | Channel density at most about 70% | C0 67.2%, C1 56.7%, C2 70.0%, C3 52.0%, C4 51.0% (own script) | met | not measured |
-| Signal layers M1 to M7 | routing passes, no wire above M7 | met | not run |
+| Signal layers M1 to M7 | routing passes, no wire above M7 | met | routing passes |
 | SLVT at most 32% of cells | 0% (own script) | met | not measured |
-| Static IR drop at most 3% per rail | VDD 0.75%, VSS 0.91%, fed at the 147 and 126 M8 crossings | met | not run |
-| Power | 76.13 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | not run |
-| About 48,000 placed cells, 12 macros | 48,426 placed cells, 6,762.4 um2; 39,114 cells synthesized; 12 macros | met | not run |
-| DRC and LVS | both pass (39,343 markers in 16 stock rules not judged; ASAP7 has no LVS deck) | met | not run |
+| Static IR drop at most 3% per rail | VDD 0.75%, VSS 0.91%, fed at the 147 and 126 M8 crossings | met | VDD 0.75%, VSS 0.91% |
+| Power | 76.13 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.16 mW on the workload run |
+| About 48,000 placed cells, 12 macros | 48,426 placed cells, 6,762.4 um2; 39,114 cells synthesized; 12 macros | met | 48,593 placed cells, 6,783.6 um2; 211 cells added and 15 moved against the base (goal at most 250: passes) |
+| DRC and LVS | both pass (39,343 markers in 16 stock rules not judged; ASAP7 has no LVS deck) | met | both pass |
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL |
 
 Closed: specification, interface and review documents (findings 1 to 45), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, the threshold swap, fill and GDS, the IR sources, and these sign-off checks: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, sdc, constrained, exceptions, power, ir, goals, slack and clocks. The project's own scripts on the final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist), check-floorplan and check-power-sources pass.
 
-Open: the scan enable slew at two clock gates (electrical). The ECO revision: its layout, sign-off and views are not done yet, and no release is tagged.
+Open: the scan enable slew at two clock gates (electrical), the ECO revision's setup and slew, and the release.
+
+The ECO revision (gateway skip) was laid out by `make eco-layout` on run r10's final database. The patch, the repair of the changed cones, one full route along the kept guides (zero violations), fill and GDS all ran. It counts 211 cells added and 15 moved against the limit of 250. Pins, outline and clock tree are unchanged by sign-off's `frozen` check, and its equivalence to the patched RTL passes (`equiv`, `rtl`). Its bench, coverage, mutants, gate simulation, scan shift and four-state simulations pass. It is **not signed off**: `make signoff-eco` gives SIGNOFF FAIL with 27 checks passed. Slack fails: setup is -182.2 ps at SS at 4 endpoints. Each new `gateway_skip` flop (an SDFHx1, placed beside its clock leaf at x = 53 um) drives its predicate logic and a load at the ring read-back about 40 um away. The routed nets reached 31 fF and 400 ps of slew, where the repair's placement estimate saw one slew miss. Electrical fails at 19 pins: the base's two clock gate enables and these nets' loads. This was the ECO layout's first run on a final database. The fix is a buffer at each new flop's output, or a repair on the extracted wires before the route. The base and ECO views are built by `make views` (`build/views/base` and `build/views/eco`) from these databases.
+
+No release is tagged. Release 1.0 waits for the ECO revision's setup, since the specification asks for both revisions.
 
 ## Tools
 
