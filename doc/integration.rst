@@ -211,4 +211,4 @@ Each timing abstract is written in a session that loads only its own corner's Li
 
 Each SDC view is the project's constraints, read in its mode on the final database with its parasitics and written out flat by OpenROAD. Times are in ps and capacitances in fF, as in the kit's Liberty. Port delays name the register nearest the mean clock arrival as their reference pin, and the reason for each exception is given in `constraints/mau_stage.sdc`.
 
-No final database exists yet for either revision, so no views have been handed off. The target has been run on copies of the flow's placed, clock tree and globally routed databases. They have no detailed routes, so the extraction stopped on each of them, as it must. The constraints and timing abstracts were then written from estimated parasitics in place of the SPEF views, so no view has yet been written from extracted parasitics.
+The views of both revisions were built by `make views` from the final databases of run r10 (base) and run r11 (ECO revision), with extracted parasitics. Neither revision is signed off. The base has one open class, the slew at two clock gate test enables. The ECO revision misses setup by 182.2 ps at its new `gateway_skip` flops. The README's status gives both, and until they close, no view is fit for hand-off.
