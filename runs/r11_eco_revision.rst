@@ -36,7 +36,7 @@ Sign-off
    SIGNOFF FAIL mau_stage-eco (not signed off): 27 passed; failed: slack, electrical, record
    make signoff-eco: SIGNOFF FAIL, scan-shift pass, four-state pass
 
-The `record` failure is the missing row for `mau_stage-eco` in `runs/signoff.csv`. A run with `--record` followed to add it.
+The `record` failure is the missing row for `mau_stage-eco` in `runs/signoff.csv`. `make signoff-eco SIGNOFF_ARGS=--record` on commit `59474a1` then wrote that row, with the same verdict: 27 passed, slack and electrical failed.
 
 Cause
 -----
