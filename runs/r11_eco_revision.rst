@@ -43,6 +43,17 @@ Cause
 
 The patch places each new flop beside a register on the `clk` leaf that it joins, at x = 53 to 57 um. Most of each flop's loads in the predicate logic lie within 6 um. One load lies at the ring read-back, at x = 97 um, about 40 um away. The routed output nets of the SDFHx1 flops reached 31 fF, and 400 ps of slew at `gateway_skip[6]`'s QN. The repair had read these nets from placement and found one slew miss.
 
+Pending rows
+------------
+
+Both misses were then entered in `signoff/pending` as `mau_stage-eco` rows. `signoff run signoff/mau_stage_eco.toml --only slack,electrical` on the same database read::
+
+   OPEN  electrical   10 of 19 items passed
+   OPEN  slack        53 of 54 items passed
+   SIGNOFF PARTIAL mau_stage-eco (not signed off): 0 passed; open: slack, electrical
+
+The layout step's fallback for a count over the limit, which puts moved base cells back as they were and legalizes again, did not trigger here, since 226 is under 250. It has never run.
+
 Next
 ----
 

@@ -44,7 +44,7 @@ Closed: specification, interface and review documents (findings 1 to 45), refere
 
 Open: the scan enable slew at two clock gates (electrical), the ECO revision's setup and slew, and the release.
 
-The ECO revision (gateway skip) was laid out by `make eco-layout` on run r10's final database. The patch, the repair of the changed cones, one full route along the kept guides (zero violations), fill and GDS all ran. It counts 211 cells added and 15 moved against the limit of 250. Pins, outline and clock tree are unchanged by sign-off's `frozen` check, and its equivalence to the patched RTL passes (`equiv`, `rtl`). Its bench, coverage, mutants, gate simulation, scan shift and four-state simulations pass. It is **not signed off**: `make signoff-eco` gives SIGNOFF FAIL with 27 checks passed. Slack fails: setup is -182.2 ps at SS at 4 endpoints. Each new `gateway_skip` flop (an SDFHx1, placed beside its clock leaf at x = 53 um) drives its predicate logic and a load at the ring read-back about 40 um away. The routed nets reached 31 fF and 400 ps of slew, where the repair's placement estimate saw one slew miss. Electrical fails at 19 pins: the base's two clock gate enables and these nets' loads. This was the ECO layout's first run on a final database. The fix is a buffer at each new flop's output, or a repair on the extracted wires before the route. The base and ECO views are built by `make views` (`build/views/base` and `build/views/eco`) from these databases.
+The ECO revision (gateway skip) was laid out by `make eco-layout` on run r10's final database. The patch, the repair of the changed cones, one full route along the kept guides (zero violations), fill and GDS all ran. It counts 211 cells added and 15 moved against the limit of 250. Pins, outline and clock tree are unchanged by sign-off's `frozen` check, and its equivalence to the patched RTL passes (`equiv`, `rtl`). Its bench, coverage, mutants, gate simulation, scan shift and four-state simulations pass. It is **not signed off**: `make signoff-eco` gives SIGNOFF FAIL with 27 checks passed. Slack fails: setup is -182.2 ps at SS at 4 endpoints. Each new `gateway_skip` flop (an SDFHx1, placed beside its clock leaf at x = 53 um) drives its predicate logic and a load at the ring read-back about 40 um away. The routed nets reached 31 fF and 400 ps of slew, where the repair's placement estimate saw one slew miss. Electrical fails at 19 pins: the base's two clock gate enables and these nets' loads. This was the ECO layout's first run on a final database. The fix is a buffer at each new flop's output, or a repair on the extracted wires before the route. Both misses now stand in `signoff/pending` as `mau_stage-eco` rows with their figures and causes. `signoff run signoff/mau_stage_eco.toml --only slack,electrical` on the same database then read both classes as open, with nothing else failing. That run is partial and not a verdict: the recorded one is the SIGNOFF FAIL above. The ECO step that puts moved base cells back when the count is over 250 did not trigger in run r11, so it has never run. The base and ECO views are built by `make views` (`build/views/base` and `build/views/eco`) from these databases.
 
 No release is tagged. Release 1.0 waits for the ECO revision's setup, since the specification asks for both revisions.
 
