@@ -44,7 +44,8 @@ check-floorplan-faults: $(FLOW_BUILD)/3_1_global.odb
 .PHONY: four-state four-state-faults scan-shift scan-shift-faults
 
 # Cell models and RTL for the project's own simulations. The kit has Verilog
-# for its RVT cells only, so the LVT models are made from them by renaming.
+# for its RVT cells only, so the LVT and SLVT models are made from them by
+# renaming (the ECO revision's repair may take SLVT cells).
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
 GATE_MODEL := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
 LVT_MODELS := $(CHECKS)/cells/lvt_models.v
@@ -55,7 +56,7 @@ ICARUS := iverilog -g2012 -gsupported-assertions
 $(LVT_MODELS): $(CELL_MODELS)
 	@test -n "$(GATE_MODEL)" || { echo "cell models: no ASAP7 Verilog models under $(FLOW_HOME)"; exit 1; }
 	@mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS) > $@
+	{ sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS); sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(CELL_MODELS); } > $@
 
 # No control output unknown from the first clock edge in reset, on the RTL
 # and on the synthesized netlist
@@ -152,7 +153,7 @@ signoff:
 	@base=$$(grep -h "^make signoff-base:" $(CHECKS)/signoff_base_verdict.txt 2>/dev/null || echo "make signoff-base: no verdict"); \
 	eco=$$(grep -h "^make signoff-eco:" $(CHECKS)/signoff_eco_verdict.txt 2>/dev/null || echo "make signoff-eco: no verdict"); \
 	echo "$$base"; echo "$$eco"; \
-	echo "$$base" | grep -q "SIGNOFF PASS, own scripts pass$$" && echo "$$eco" | grep -q "SIGNOFF PASS, scan-shift pass, four-state pass$$" \
+	echo "$$base" | grep -q "SIGNOFF PASS, own scripts pass$$" && echo "$$eco" | grep -q "SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass$$" \
 	  && echo "make signoff: both revisions signed off" || { echo "make signoff: not signed off"; exit 1; }
 
 # The base revision: the flow to GDS, every check of the sign-off command

@@ -75,8 +75,10 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_eco_patch.odb $(ECO_LAYOUT_INPUTS)
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/inputs/flow/stream.py $(ECO_FLOW)/6_final.odb
 	klayout -zz -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$@ -r flow/stream.py > $(ECO_FLOW)/logs/6_stream.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/6_stream.log; exit 1; }
 
-# Sign-off of the ECO revision and the shift simulation of its chains. The
-# last line is the verdict, and the target fails unless both pass.
+# Sign-off of the ECO revision, the shift simulation of its chains, its
+# four-state simulation and the floorplan and scan target check on its final
+# database. The last line is the verdict, and the target fails unless all
+# pass.
 signoff-eco: $(ECO_FLOW)/6_final.gds
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/signoff_eco_verdict.txt
@@ -85,7 +87,9 @@ signoff-eco: $(ECO_FLOW)/6_final.gds
 	then shift=pass; else shift=FAIL; fi; \
 	if $(MAKE) --no-print-directory four-state DESIGN_JSON=eco/design.json FOUR_STATE=$(CHECKS)/four_state_eco FOUR_STATE_NETLIST=$(ECO_FLOW)/1_synth.v > $(CHECKS)/four_state_eco.txt 2>&1; \
 	then four=pass; else four=FAIL; fi; \
+	if CHECK_DATABASE=$(ECO_FLOW)/6_final.odb openroad -no_init -no_splash -exit -log $(CHECKS)/floorplan_eco.log scripts/check_floorplan.tcl > /dev/null 2>&1; \
+	then floor=pass; else floor=FAIL; fi; \
 	verdict=$$(grep -o "^SIGNOFF [A-Z]*" $(CHECKS)/signoff_eco.txt | tail -1); \
 	if [ -z "$$verdict" ]; then verdict="SIGNOFF ERROR (no verdict printed)"; fi; \
-	echo "make signoff-eco: $$verdict, scan-shift $$shift, four-state $$four" | tee $(CHECKS)/signoff_eco_verdict.txt; \
-	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$shift" = "pass" ] && [ "$$four" = "pass" ]
+	echo "make signoff-eco: $$verdict, scan-shift $$shift, four-state $$four, check-floorplan $$floor" | tee $(CHECKS)/signoff_eco_verdict.txt; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ "$$shift" = "pass" ] && [ "$$four" = "pass" ] && [ "$$floor" = "pass" ]

@@ -981,6 +981,21 @@ if {$step eq "patch"} {
 # estimated from placement
 read_db $build/5_eco_patch.odb
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# The repair may also take super-low-threshold twins, which share the other
+# flavours' outlines and pins. The ECO's predicate path runs from the same
+# S5 registers as the base's, which met setup by 25.8 ps at SS in run r10,
+# through the skip terms to apply_s6, and every cell on it was already low
+# threshold when the repair stopped at -33.0 ps in the estimate from
+# placement (trial of this step on run r10's database). The specification
+# allows SLVT up to 32% of the cells; the base uses none.
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach {corner tag} {ss SS ff FF} {
+  foreach {group date} $platform_lib_groups {
+    read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_SLVT_${tag}_nldm_$date.lib*]
+  }
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
@@ -1022,6 +1037,11 @@ puts "eco: $changed_nets changed nets estimated from placement"
 lassign [slack_summary] setup_before hold_before test_before
 puts [format "eco: before repair, setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
 
+# The base's cells, to tell the new flops and to count the change
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base_file
+set base_cells [snapshot [[$base_db getChip] getBlock]]
+
 # Keep the repair to the cones that the ECO changed, their nets and every
 # cell on them. Every other cell and net is held dont_touch while it runs,
 # so that the base's own misses, which its own flow answers for, take none
@@ -1061,13 +1081,52 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 puts "eco: repair kept to [dict size $in_scope] cells and nets of the changed cones"
 
 # Repair slew and load on the new nets, then timing in every mode. The setup
-# margin is the room left for the new wires. The base's timing ECO repairs
-# to 40 ps, since fresh guides had moved its worst path by 54 ps (run r09d);
-# here every net that the repair leaves alone keeps its guides, and each cell
-# that the repair adds or moves counts against the ECO's limit, so the
-# cones are repaired to a smaller margin.
-set revision_setup_margin 15
+# margin is the room left for the new wires: in the base's timing ECO, whose
+# untouched nets keep their guides too, the changed nets cost its worst path
+# 43 ps once routed (run r10). Each cell that the repair adds or moves counts
+# against the ECO's limit, but threshold swaps do not: on run r10's database
+# the cones reached a margin of 30 ps with 203 cells added, against 202 at
+# 15 ps (trials of this step).
+set revision_setup_margin 30
 set before [snapshot $block]
+
+# Far loads of the new flops. Each new flop stands at its clock leaf beside
+# the predicate logic that reads it, and its register read-back lies about
+# 40 um away. In run r11 the SDFHx1 drove that wire itself: its routed output
+# net reached 31 fF and 400 ps of slew, and setup missed by 182 ps on the
+# predicate path behind it (design review finding 46), where the estimate
+# from placement had seen one slew miss. Here the loads further than
+# revision_split_um from a new flop move onto a buffer beside it, so that the
+# flop drives only the logic next to it, and the buffer the long wire.
+set revision_split_um 15
+set revision_split_cell BUFx4f_ASAP7_75t_R
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst] || [dict exists $base_cells [$inst getName]]} {
+    continue
+  }
+  set output [get_nets -of_objects [get_pins [$inst getName]/QN]]
+  lassign [center $inst] fx fy
+  set far {}
+  foreach pin [get_pins -of_objects $output -filter "direction == input"] {
+    set span [expr {[distance [center [sta::sta_to_db_inst [$pin instance]]] [list $fx $fy]] / double($micron)}]
+    if {$span > $revision_split_um} {
+      lappend far $pin
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr split_buffers
+  set name [new_name [regsub {[^/]*$} [$inst getName] {}] eco_split]
+  insert_buffer -buffer_cell $revision_split_cell -net $output -load_pins $far \
+    -location [list [expr {$fx / double($micron)}] [expr {$fy / double($micron)}]] -buffer_name $name -net_name ${name}_net
+  est::estimate_parasitic_net $output
+  est::estimate_parasitic_net [get_nets -of_objects [lindex $far 0]]
+  puts "eco: [$inst getName] drives [llength $far] loads over $revision_split_um um away through $name"
+}
+puts "eco: $split_buffers buffers at the new flops' outputs"
+
 repair_design
 repair_timing -setup -setup_margin $revision_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -1121,9 +1180,6 @@ if {![legalize $block $before 1]} {
 # base cell that the legalization moved goes back to its own cell and place,
 # the new cells are legalized around them, and the count is taken again;
 # still over the limit, the step stops here rather than after the route.
-set base_db [odb::dbDatabase_create]
-odb::read_db $base_db $base_file
-set base_cells [snapshot [[$base_db getChip] getBlock]]
 lassign [count_changes $block $base_cells] added moved resized removed
 puts "eco: after the repair, against the base, $added cells added, $moved moved, $resized resized, $removed removed"
 if {$added + $moved > $cell_limit} {
@@ -1223,6 +1279,12 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco_final.txt w]
 puts $summary [format "before repair: setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
 puts $summary [format "final:         setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_after $hold_after $test_after]
-puts $summary "against the base: cells added $added, moved $moved, resized $resized, removed $removed; fill cells $fill_cells; router violations $violations"
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts $summary "against the base: cells added $added, moved $moved, resized $resized, removed $removed; fill cells $fill_cells; router violations $violations; SLVT cells $slvt"
 close $summary
 puts [exec cat $reports/eco_final.txt]

@@ -183,6 +183,70 @@ proc centre {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
+# Single-linkage groups of far pins, each given as {pin x y} in database
+# units, with no member further than split_um from another of its group
+proc group_far {far split_um dbu} {
+  set groups {}
+  foreach item $far {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        if {(abs([lindex $item 1] - [lindex $other 1]) + abs([lindex $item 2] - [lindex $other 2])) / double($dbu) <= $split_um} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [list {*}$rest [list {*}$joined $item]]
+  }
+  return $groups
+}
+
+# Each group gets a chain of buffers of the given cell from the driver at
+# (dx, dy), one each split_um along the way and the last at the group's
+# centre, so that no wire of the chain is longer than that. The buffers are
+# named prefix_N and their nets prefix_net_N, N counted in the caller's
+# variable countVar. Returns the nets that changed.
+proc chain_to_groups {net groups dx dy split_um dbu cell prefix countVar} {
+  upvar 1 $countVar count
+  set changed {}
+  set name [get_full_name $net]
+  foreach group $groups {
+    set gx 0.0
+    set gy 0.0
+    set group_pins {}
+    foreach item $group {
+      set gx [expr {$gx + [lindex $item 1] / double([llength $group])}]
+      set gy [expr {$gy + [lindex $item 2] / double([llength $group])}]
+      lappend group_pins [lindex $item 0]
+    }
+    set length [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($dbu)}]
+    set buffers [expr {max(1, int(ceil($length / $split_um)))}]
+    set feed $net
+    for {set k 1} {$k <= $buffers} {incr k} {
+      set x [expr {($dx + ($gx - $dx) * $k / $buffers) / double($dbu)}]
+      set y [expr {($dy + ($gy - $dy) * $k / $buffers) / double($dbu)}]
+      incr count
+      insert_buffer -buffer_cell $cell -net $feed -load_pins $group_pins \
+        -location [list $x $y] -buffer_name "${prefix}_$count" -net_name "${prefix}_net_$count"
+      lappend changed $feed
+      # The group's pins now hang on the new buffer's output, wherever in
+      # the hierarchy the buffer was put
+      set feed [get_nets -of_objects [lindex $group_pins 0]]
+      lappend changed $feed
+    }
+    puts [format "eco: net %s, %d pins %.1f um from the driver, %d buffers %s" $name [llength $group_pins] $length $buffers $cell]
+  }
+  return $changed
+}
+
 # Register clock pins over the slew limit on nets whose driver stays where
 # it is. Sign-off reads the slew at every register's clock pin. Two level-3
 # nets of clk's register tree, whose driver stands at (100, 138) um beside
@@ -237,53 +301,55 @@ proc split_clock_nets {block slew_ps split_um} {
         lappend far [list $pin $x $y]
       }
     }
-    # Single-linkage groups
-    set groups {}
-    foreach item $far {
-      set joined {}
-      set rest {}
-      foreach group $groups {
-        set near 0
-        foreach other $group {
-          if {(abs([lindex $item 1] - [lindex $other 1]) + abs([lindex $item 2] - [lindex $other 2])) / double($dbu) <= $split_um} {
-            set near 1
-            break
-          }
-        }
-        if {$near} {
-          lappend joined {*}$group
-        } else {
-          lappend rest $group
-        }
-      }
-      set groups [list {*}$rest [list {*}$joined $item]]
+    foreach feed [chain_to_groups $net [group_far $far $split_um $dbu] $dx $dy $split_um $dbu $cell eco_clock_split count] {
+      dict set changed [get_full_name $feed] $feed
     }
-    foreach group $groups {
-      set gx 0.0
-      set gy 0.0
-      set group_pins {}
-      foreach item $group {
-        set gx [expr {$gx + [lindex $item 1] / double([llength $group])}]
-        set gy [expr {$gy + [lindex $item 2] / double([llength $group])}]
-        lappend group_pins [lindex $item 0]
+  }
+  return [list $count [dict values $changed]]
+}
+
+# Far loads of the scan enable tree. Sign-off reads the slew at every scan
+# and test enable pin in every mode. The repair_design below builds part of
+# the tree from placement, and in run r10 one of its buffers, a BUFx24 at
+# (146, 138) um with 51 enables beside it, also reached the test enables of
+# two clock gates 97 and 117 um away; routed, they saw 469 and 405 ps
+# against the 320 ps limit (design review finding 45), while the far loads
+# of the other nets of the tree, up to 89 um, stayed under 183 ps. Here each
+# net of the tree (scan_en's buffers and inverters) with a load further than
+# far_um from its driver gives its far loads a chain of buffers, one each
+# split_um, grouped as for the clock nets. The scan enable is a constant in
+# every sign-off mode, so the chains change no timed path.
+proc split_scan_enable_nets {block far_um split_um cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set count 0
+  set queue [get_nets [[[$block findBTerm scan_en] getNet] getName]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach pin $loads {
+      set master [get_property [$pin instance] ref_name]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend queue {*}[get_nets -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]]
       }
-      set length [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($dbu)}]
-      set buffers [expr {max(1, int(ceil($length / $split_um)))}]
-      set feed $net
-      for {set k 1} {$k <= $buffers} {incr k} {
-        set x [expr {($dx + ($gx - $dx) * $k / $buffers) / double($dbu)}]
-        set y [expr {($dy + ($gy - $dy) * $k / $buffers) / double($dbu)}]
-        incr count
-        set buffer_name "eco_clock_split_$count"
-        insert_buffer -buffer_cell $cell -net $feed -load_pins $group_pins \
-          -location [list $x $y] -buffer_name $buffer_name -net_name "eco_clock_split_net_$count"
-        dict set changed [get_full_name $feed] $feed
-        # The group's pins now hang on the new buffer's output, wherever in
-        # the hierarchy the buffer was put
-        set feed [get_nets -of_objects [lindex $group_pins 0]]
+    }
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    lassign [centre [list [sta::sta_to_db_inst [$drivers instance]]]] dx dy
+    set far {}
+    foreach pin $loads {
+      lassign [centre [list [sta::sta_to_db_inst [$pin instance]]]] x y
+      if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > $far_um} {
+        lappend far [list $pin $x $y]
+      }
+    }
+    if {[llength $far]} {
+      foreach feed [chain_to_groups $net [group_far $far $split_um $dbu] $dx $dy $split_um $dbu $cell eco_scan_enable_split count] {
         dict set changed [get_full_name $feed] $feed
       }
-      puts [format "eco: clock net %s, %d register pins %.1f um from the driver, %d buffers" $name [llength $group_pins] $length $buffers]
     }
   }
   return [list $count [dict values $changed]]
@@ -364,6 +430,11 @@ puts "eco: $clock_splits clock buffers added to far registers"
 # gate inputs ended 1.5 ps over the limit at SS in run r09.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
+lassign [split_scan_enable_nets $block $eco_scan_enable_far_um $eco_scan_enable_split_um $eco_scan_enable_cell] scan_enable_splits split_nets
+foreach net $split_nets {
+  est::estimate_parasitic_net $net
+}
+puts "eco: $scan_enable_splits buffers added to far scan enable loads"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -458,7 +529,7 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco.txt w]
 puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
 puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
-puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, clock buffers added $clock_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides), router violations $violations"
+puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, clock buffers added $clock_splits, scan enable buffers added $scan_enable_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides), router violations $violations"
 set over 0
 set worst 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {

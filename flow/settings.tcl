@@ -212,6 +212,15 @@ set eco_clock_distance_um 20
 # wires of 45 to 55 um gave 64 to 83 ps at TT in run r09, and of 37 um 43 ps.
 set eco_clock_split_um 35
 
+# Loads of the scan enable tree further than eco_scan_enable_far_um from
+# their net's driver get a chain of eco_scan_enable_cell buffers with no wire
+# longer than eco_scan_enable_split_um. In run r10 the two loads over the
+# 320 ps limit stood 97 and 117 um from their driver; every other load of
+# the tree, up to 89 um away, stayed under 183 ps.
+set eco_scan_enable_far_um 90
+set eco_scan_enable_split_um 35
+set eco_scan_enable_cell BUFx4f_ASAP7_75t_R
+
 # Clocks whose leaf drivers may move. The ring clock runs at 125 MHz with
 # 400 ps of port skew allowed, while a moved leaf of clk left a hold miss
 # that repair could not mend (run r09c).

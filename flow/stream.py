@@ -1,5 +1,4 @@
 # GDS stream of the final DEF
-import glob
 import os
 import re
 import sys
@@ -17,9 +16,15 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 config = options.lefdef_config
 lef_dir = os.path.join(platform, "lef")
-config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + sorted(
-    glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_[LR]_1x_220121a.lef"))) + [
+# The cells of every threshold flavour that a revision may use: the base has
+# low and regular, the ECO revision's repair may add super-low
+flavours = ["L", "R", "SL"]
+config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + [
+    os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in flavours] + [
     os.path.join(lef_dir, "fakeram7_64x256.lef"), os.path.join(lef_dir, "fakeram_256x128.lef")]
+for lef in config.lef_files:
+    if not os.path.exists(lef):
+        sys.exit("stream: error, no %s" % lef)
 config.read_lef_with_def = False
 print("stream: reading", def_file)
 layout = pya.Layout()
@@ -31,7 +36,9 @@ top = layout.cell(top_name)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
-for gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LR]_220121a.gds"))):
+for gds in [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in flavours]:
+    if not os.path.exists(gds):
+        sys.exit("stream: error, no %s" % gds)
     print("stream: merging", gds)
     layout.read(gds)
 

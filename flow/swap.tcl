@@ -22,13 +22,14 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/5_2_eco.spef
 }
 
-# The low-threshold twin of a regular-threshold cell, or NULL
-proc twin {master} {
+# The twin of a cell in another threshold flavour (R regular, L low), of the
+# same outline, or NULL
+proc twin {master from to} {
   set name [$master getName]
-  if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+  if {![regexp "^(.*)_ASAP7_75t_${from}\$" $name -> base]} {
     return NULL
   }
-  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
   if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
     return NULL
   }
@@ -65,7 +66,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
         continue
       }
       set master [$dbinst getMaster]
-      set other [twin $master]
+      set other [twin $master R L]
       if {$other eq "NULL"} {
         continue
       }
@@ -87,17 +88,6 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 # between each scan input and its first register take their regular-
 # threshold twins, which are slower. Shift runs at 100 MHz, so the setup of
 # these paths has nanoseconds to spare.
-proc regular_twin {master} {
-  set name [$master getName]
-  if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
-    return NULL
-  }
-  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return NULL
-  }
-  return $other
-}
 set slowed {}
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} {
@@ -120,7 +110,7 @@ foreach bterm [$block getBTerms] {
     if {[[$inst getMaster] isSequential] || [llength [$inst getITerms]] == 0} {
       break
     }
-    set other [regular_twin [$inst getMaster]]
+    set other [twin [$inst getMaster] L R]
     if {$other ne "NULL"} {
       dict set slowed [$inst getName] [[$inst getMaster] getName]
       $inst swapMaster $other

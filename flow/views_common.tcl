@@ -16,10 +16,11 @@ proc check_view {file args} {
   return [lindex $counts 0]
 }
 
-# Read every flavour's Liberty of one corner, and the macros' only view
+# Read every flavour's Liberty of one corner, and the macros' only view. The
+# ECO revision's repair may also take super-low-threshold cells.
 proc read_corner_libraries {tag} {
   global platform_dir platform_vts platform_lib_groups platform_macros
-  foreach vt $platform_vts {
+  foreach vt [concat $platform_vts SL] {
     foreach {group date} $platform_lib_groups {
       read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib*]
     }
