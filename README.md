@@ -58,7 +58,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants through `signoff`, the shift proof of the SRAM wrappers, the four-state simulation, the two-stage ring test, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check, each own check with its planted-fault run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, setup and hold with the routed parasitics, and routes every net again, each untouched net along its own guides. `swap` meets the last setup misses by threshold swaps, which leave the wires as they are |
+| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, and routes every net again, each untouched net along its own guides. `swap` meets the last setup misses by threshold swaps, which leave the wires as they are |
 | `make signoff` | Both revisions: `make signoff-base` (the flow to GDS, the whole sign-off run and the project's own scripts, with one verdict; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and `make signoff-eco`, then one verdict over both |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
