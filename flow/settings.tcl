@@ -239,14 +239,5 @@ set swap_paths 200
 set swap_setup_margin 10
 set swap_hold_margin 0
 
-# Slew repair on the routed database: the kit's Liberty limit in ps (its
-# default_max_transition, which sign-off's electrical check reads), the
-# margin below it in percent above which a net is repaired, and the last
-# iteration of the route of the nets that it changes. In run r12 the flow's
-# extraction had 3 input pins over 320 ps and 24 more within 10% of it.
-set slew_limit_ps 320
-set slew_limit_margin 10
-set slew_route_end_iteration 10
-
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
