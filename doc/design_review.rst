@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40 and 46 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
+The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46 and 47 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
 
 .. list-table::
    :header-rows: 1
@@ -248,10 +248,20 @@ Later findings
    * - 45
      - The scan enable buffer net that the timing ECO's `repair_design` built in run r10 drives 50 scan enables beside its driver and two clock gate test enables 87 and 117 um away. The two gates see 0.469 and 0.405 ns of slew against 0.32 ns.
      - lesser
-     - Open, in `signoff/pending`. The far enables need a branch of their own.
-     - sign-off `electrical` in run r10 (open)
+     - After its `repair_design`, the timing ECO stage walks the scan enable tree from `scan_en` and gives every load further than 90 um from its net's driver a chain of BUFx4f buffers, no wire longer than 35 um (`split_scan_enable_nets` in `flow/eco.tcl`). In run r12 that made 18 buffers on four nets, and the worst scan enable slew in the flow's extraction fell from 468.7 to 221.7 ps. The scan enable is constant in every sign-off mode, so the chains time no path.
+     - sign-off `electrical` in run r12 (both enables pass; the class stays open at one other net, which `signoff/pending` names)
    * - 46
      - The ECO revision's eight new `gateway_skip` flops are placed beside the `clk` leaf register that each joins. Each SDFHx1 then drives its predicate logic and a ring read-back load about 40 um away. The routed nets reached 31 fF and 400 ps of slew, and setup missed by 182.2 ps at SS (run r11).
      - serious
-     - Open. Each new flop's output needs a buffer at the flop, with the far load on it, or the repair a second pass on the extracted wires before the route.
-     - sign-off `slack` and `electrical` of `mau_stage-eco` in run r11 (fail)
+     - Before its repair, the ECO layout puts the loads further than 15 um from each new flop onto a BUFx4f beside the flop, so that the flop drives only the predicate logic next to it (5 of the 8 flops had such loads).
+     - sign-off `slack` and `electrical` of `mau_stage-eco` in run r13
+   * - 47
+     - With the skip terms, the ECO revision's predicate path from the S5 registers to `apply_s6` runs through one more OR level than the base's, whose own path met setup by only 25.8 ps at SS (run r10). The S5 registers are clocked 108 to 157 ps after `apply_s6` at SS. With every cell on the path already low threshold, the ECO's repair stopped at -33.0 ps in the estimate from placement, before any route (trial of the repair step on run r10's database).
+     - serious
+     - The ECO layout's repair may also take super-low-threshold twins, which share the other flavours' outlines and pins. In the same trial the repair then met setup at every endpoint in the estimate, its worst (+12.2 ps) a base path outside the cones, with 118 SLVT cells at a 15 ps margin and 123 at 30 ps, about 0.25% of the cells against the specification's 32%. The base uses none. The GDS stream, the views and the cell models of the project's own simulations read the SLVT cells too.
+     - sign-off `slack` of `mau_stage-eco` in run r13; `check-floorplan` SLVT share on its final database
+   * - 48
+     - Each full route of the timing ECO stage, even with every untouched net on its own guides, draws some long nets anew, and a net under the slew limit before can end over it: in run r12 the 42 um output net of the SDFHx1 `ring_out_data[9]`, which passed in run r10, reached 367.5 ps against 320 ps. 60 input pins stood within 10% of the limit. A stage that repaired those nets and routed only them around the kept wires stalled at 922 violations in its second pass.
+     - lesser
+     - Open, in `signoff/pending`. The timing ECO's `repair_design` keeps 5% of slew margin on wires estimated from placement; a larger margin, or a second repair on the extracted wires before a route that keeps the guides, needs that stage run again.
+     - sign-off `electrical` in run r12 (open)

@@ -120,7 +120,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass
      - 6,783.6
      - 48,593 placed cells (211 added, 15 moved)
+   * - :doc:`r12_scan_enable_chains`
+     - `d473d0c` (ECO stage, swap and finish), `4b169f6` (slew stage, stopped)
+     - timing ECO on r08's routed database with scan enable chains, threshold swap, GDS and whole sign-off; a slew stage that stalled
+     - +10.5
+     - 0.0
+     - +2.0 (`func`, `shift`, `capture`)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6,764.5
+     - 48,444 placed cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r10_guides_and_swap`, written by `signoff run --record`. Slack and area of r06, r08, r09 and r10 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r12_scan_enable_chains` for the base, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11 and r12 are sign-off's own figures, with extracted parasitics.
