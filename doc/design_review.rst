@@ -254,12 +254,12 @@ Later findings
      - The ECO revision's eight new `gateway_skip` flops are placed beside the `clk` leaf register that each joins. Each SDFHx1 then drives its predicate logic and a ring read-back load about 40 um away. The routed nets reached 31 fF and 400 ps of slew, and setup missed by 182.2 ps at SS (run r11).
      - serious
      - Before its repair, the ECO layout puts the loads further than 15 um from each new flop onto a BUFx4f beside the flop, so that the flop drives only the predicate logic next to it (5 of the 8 flops had such loads).
-     - sign-off `slack` and `electrical` of `mau_stage-eco` in run r13
+     - run r13 (the ECO layout's route converged, then its fill stopped before a database was written); sign-off `slack` and `electrical` of `mau_stage-eco` not yet run on it
    * - 47
      - With the skip terms, the ECO revision's predicate path from the S5 registers to `apply_s6` runs through one more OR level than the base's, whose own path met setup by only 25.8 ps at SS (run r10). The S5 registers are clocked 108 to 157 ps after `apply_s6` at SS. With every cell on the path already low threshold, the ECO's repair stopped at -33.0 ps in the estimate from placement, before any route (trial of the repair step on run r10's database).
      - serious
      - The ECO layout's repair may also take super-low-threshold twins, which share the other flavours' outlines and pins. In the same trial the repair then met setup at every endpoint in the estimate, its worst (+12.2 ps) a base path outside the cones, with 118 SLVT cells at a 15 ps margin and 123 at 30 ps, about 0.25% of the cells against the specification's 32%. The base uses none. The GDS stream, the views and the cell models of the project's own simulations read the SLVT cells too.
-     - sign-off `slack` of `mau_stage-eco` in run r13; `check-floorplan` SLVT share on its final database
+     - trial of the repair step on run r10's database, and run r13's repair (208 cells added, 11 moved, final worst endpoint a base path at +10.5 ps); sign-off `slack` of `mau_stage-eco` and `check-floorplan` SLVT share not yet run on a final database
    * - 48
      - Each full route of the timing ECO stage, even with every untouched net on its own guides, draws some long nets anew, and a net under the slew limit before can end over it: in run r12 the 42 um output net of the SDFHx1 `ring_out_data[9]`, which passed in run r10, reached 367.5 ps against 320 ps. 60 input pins stood within 10% of the limit. A stage that repaired those nets and routed only them around the kept wires stalled at 922 violations in its second pass.
      - lesser

@@ -1232,9 +1232,15 @@ file delete $reports/eco_repair_drc.rpt
 detailed_route -output_drc $reports/eco_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration
 set violations [route_violations $reports/eco_repair_drc.rpt]
 
-# Fill every free site, in each threshold flavour
+# Keep the routed database before the fill, so that a later failure does
+# not take the route with it (run r13 lost a clean route to the fill)
+write_db $build/6_routed.odb
+
+# Fill every free site, in each threshold flavour, super-low included: the
+# filler placement needs a filler of each implant that the rows hold, and
+# stopped with DPL-0050 (no fillers for SLVTN) in run r13
 set fill_masters {}
-foreach vt $platform_vts {
+foreach vt [concat $platform_vts SL] {
   foreach name $finish_fill_cells {
     lappend fill_masters $name$vt
   }

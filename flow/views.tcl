@@ -14,11 +14,14 @@ if {[$block getName] ne $platform_top} {
 write_abstract_lef -bloat_occupied_layers $views/mau_stage.lef
 check_view $views/mau_stage.lef "^MACRO $platform_top\$" "PIN clk\$" "PIN VDD\$" "PIN VSS\$"
 
-# Write the netlists without fill cells, with and without supply pins
+# Write the netlists without fill cells, with and without supply pins. The
+# ECO revision may hold super-low-threshold fill too.
 set fill_masters {}
-foreach vt $platform_vts {
+foreach vt [concat $platform_vts SL] {
   foreach name $finish_fill_cells {
-    lappend fill_masters $name$vt
+    if {[[ord::get_db] findMaster $name$vt] ne "NULL"} {
+      lappend fill_masters $name$vt
+    }
   }
 }
 write_verilog -remove_cells $fill_masters $views/mau_stage.v

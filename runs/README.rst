@@ -130,6 +130,16 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass
      - 6,764.5
      - 48,444 placed cells
+   * - :doc:`r13_eco_revision`
+     - `d473d0c`
+     - ECO revision layout on r12's final database: route converged, stopped at the fill (no database)
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - -
+     - 208 cells added, 11 moved before the route
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
