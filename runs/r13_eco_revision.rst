@@ -51,7 +51,7 @@ The route and the stop
 
 The route of every net, the untouched ones along their kept guides, converged to zero violations in 87 minutes at 7 threads (peak 23.9 GB). The filler placement then stopped: the rows now hold SLVT cells, whose implant needs fill of its own flavour, and the step offered only the low and regular threshold fillers. The step wrote its database only after the fill, so the route was lost with it.
 
-Fix (commit after this run, not yet run): the fill takes the SLVT fillers too, the step writes `6_routed.odb` after its route, and the views leave SLVT fill out of the netlists. A run of the step takes about two hours (25 minutes of patch and repair, 87 to 95 minutes of route, then fill and extraction), and the session that made this run had no room for another before its end. The ECO revision's last complete layout and sign-off therefore remain run r11's, on run r10's base database, with its two misses in `signoff/pending`.
+Fix (commit `d039a24`, not yet run in a whole layout step): the fill takes the SLVT fillers too, the step writes `6_routed.odb` after its route, and the views leave SLVT fill out of the netlists. On the legalized database of the repair trial on r10's base, which holds 123 SLVT cells, a fill with the fillers of all three flavours placed 198,047 fill cells, and `check_placement` passed. A run of the step takes about two hours (25 minutes of patch and repair, 87 to 95 minutes of route, then fill and extraction), and the session that made this run had no room for another before its end. The ECO revision's last complete layout and sign-off therefore remain run r11's, on run r10's base database, with its two misses in `signoff/pending`.
 
 Next
 ----
