@@ -1,7 +1,7 @@
 # Implementation flow, from RTL to a placed database
 
 # Results repeat only at a fixed thread count
-FLOW_THREADS ?= 7
+FLOW_THREADS ?= 12
 
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow

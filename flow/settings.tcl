@@ -190,8 +190,11 @@ set eco_setup_margin 40
 set eco_hold_margin 5
 
 # Slew margin of the timing ECO's repair_design, in percent of the limit:
-# four gate inputs ended 1.5 ps over 320 ps at SS after the route of run r09
-set eco_slew_margin 5
+# four gate inputs ended 1.5 ps over 320 ps at SS after the route of run r09,
+# and with 5% a 42 um net ended 14.8% over (367.5 ps) after the full route of
+# run r12, with 60 input pins within 10% of the limit. A net whose estimate
+# stays 20% under the limit has room for the redrawn wires that run saw.
+set eco_slew_margin 20
 
 # Hold margin in shift mode on the paths from the scan inputs, in ps, met by
 # hold buffers of this cell: sign-off read 7.5 ps less than the flow at
