@@ -139,9 +139,16 @@ check-power-sources: $(FLOW_BUILD)/6_final.odb
 	@echo "check-power-sources: the committed sources match the final grid"
 
 # Small layout picture for the README
-doc-images: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/6_final.gds
+doc-images: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/reports/congestion.png
 	convert $(FLOW_BUILD)/reports/place.png -resize 600x -colors 64 -set comment "Made by flow/picture.tcl (make place) from build/flow/3_place.odb and reduced by make doc-images" doc/images/placement.png
 	python3 scripts/macro_labels.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/reports/final.png doc/images/layout.png 600 "Made by flow/gds_picture.py (make finish) from build/flow/6_final.gds, reduced and its macros labelled by scripts/macro_labels.py (make doc-images)"
+	convert $(FLOW_BUILD)/reports/congestion.png -resize 600x -colors 64 -set comment "Made by flow/congestion_picture.tcl from build/flow/5_1_grt.odb and reduced by make doc-images" doc/images/congestion.png
+
+# Congestion map of the flow's global route, drawn outside the flow's
+# stages: no stage depends on it
+$(FLOW_BUILD)/reports/congestion.png: $(FLOW_BUILD)/5_1_grt.odb flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/logs/congestion_picture.log flow/congestion_picture.tcl > /dev/null
+	@test -s $@ || { echo "congestion picture: $@ was not written"; exit 1; }
 
 # Whole sign-off from a clean checkout: both revisions, each with its own
 # verdict, and one verdict over both. The ECO revision's layout starts from

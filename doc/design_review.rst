@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46 and 47 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
+The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47 and 49 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
 
 .. list-table::
    :header-rows: 1
@@ -254,14 +254,19 @@ Later findings
      - The ECO revision's eight new `gateway_skip` flops are placed beside the `clk` leaf register that each joins. Each SDFHx1 then drives its predicate logic and a ring read-back load about 40 um away. The routed nets reached 31 fF and 400 ps of slew, and setup missed by 182.2 ps at SS (run r11).
      - serious
      - Before its repair, the ECO layout puts the loads further than 15 um from each new flop onto a BUFx4f beside the flop, so that the flop drives only the predicate logic next to it (5 of the 8 flops had such loads).
-     - run r13 (the ECO layout's route converged, then its fill stopped before a database was written); sign-off `slack` and `electrical` of `mau_stage-eco` not yet run on it
+     - run r13 (the ECO layout's route converged, then its fill stopped before a database was written); run r14: the five buffers stand, and no new flop's output is among the slew misses; setup misses at the two `apply_s6` registers behind the copied predicate's long nets (finding 49), at `gateway_skip[2]`'s data input (-12.9 ps) and at the S6 clock gate's enable (-2.3 ps)
    * - 47
      - With the skip terms, the ECO revision's predicate path from the S5 registers to `apply_s6` runs through one more OR level than the base's, whose own path met setup by only 25.8 ps at SS (run r10). The S5 registers are clocked 108 to 157 ps after `apply_s6` at SS. With every cell on the path already low threshold, the ECO's repair stopped at -33.0 ps in the estimate from placement, before any route (trial of the repair step on run r10's database).
      - serious
      - The ECO layout's repair may also take super-low-threshold twins, which share the other flavours' outlines and pins. In the same trial the repair then met setup at every endpoint in the estimate, its worst (+12.2 ps) a base path outside the cones, with 118 SLVT cells at a 15 ps margin and 123 at 30 ps, about 0.25% of the cells against the specification's 32%. The base uses none. The GDS stream, the views and the cell models of the project's own simulations read the SLVT cells too.
-     - trial of the repair step on run r10's database, and run r13's repair (208 cells added, 11 moved, final worst endpoint a base path at +10.5 ps); sign-off `slack` of `mau_stage-eco` and `check-floorplan` SLVT share not yet run on a final database
+     - trial of the repair step on run r10's database, and run r13's repair (208 cells added, 11 moved, final worst endpoint a base path at +10.5 ps); run r14: 274 SLVT cells, 0.2% by `check-floorplan`, repair estimate met, sign-off `slack` open at -140.1 ps for the cause of finding 49
    * - 48
      - Each full route of the timing ECO stage, even with every untouched net on its own guides, draws some long nets anew, and a net under the slew limit before can end over it: in run r12 the 42 um output net of the SDFHx1 `ring_out_data[9]`, which passed in run r10, reached 367.5 ps against 320 ps. 60 input pins stood within 10% of the limit. A stage that repaired those nets and routed only them around the kept wires stalled at 922 violations in its second pass.
      - lesser
-     - Open, in `signoff/pending`. The timing ECO's `repair_design` keeps 5% of slew margin on wires estimated from placement; a larger margin, or a second repair on the extracted wires before a route that keeps the guides, needs that stage run again.
-     - sign-off `electrical` in run r12 (open)
+     - Open, in `signoff/pending`. Run r14 raised the timing ECO's `repair_design` slew margin from 5 to 20%. The net over the limit was then another one, for a cause that the margin does not reach (finding 49).
+     - sign-off `electrical` in runs r12 and r14 (open: 382.8 ps at 9 pins of one net at SS in r14)
+   * - 49
+     - A net that an ECO changes takes new guides from the incremental global route, while every other net keeps its own. Those guides run long and low. In run r14, the timing ECO resized the port buffer of `ring_in_data[0]`. Its 18-load net, 146 um of wire mostly on M4 to M6 before, was then routed 200 um, 88% of it on M2 and M3, and reached 382.8 ps at SS (finding 48). In the ECO revision of the same run, the predicate nets that run 40 to 47 um between the predicate and the `apply_s6` registers got guides of 75 to 159 um, largely on M2 and M3. Setup missed by 140.1 ps at SS, where the repair's placement estimate had met it. A full global route of the same databases drew those guides 55 to 91 um, mostly on M4 to M6, and drew the port buffer net on M3 to M6.
+     - serious
+     - The ECO revision's layout step now destroys every wire, runs a full global route, and gives its guides to the nets that the patch or the repair changed. Every other net keeps its saved guides (`eco/eco.tcl`). The base's timing ECO stage still takes the incremental guides; the same change there needs that stage run again, and the ECO revision on top.
+     - run r14 (`scripts/trials/guide_compare.tcl` on the routed databases of both revisions); run r15 (the ECO revision's layout with the full global route)

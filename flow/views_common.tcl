@@ -29,3 +29,15 @@ proc read_corner_libraries {tag} {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
   }
 }
+
+# The super-low-threshold Liberty at the flow's two corners, beside those of
+# read_corners, which leaves that flavour out: without it the ECO revision's
+# SLVT cells have no timing, and an endpoint behind them is unconstrained
+proc read_slvt_corners {} {
+  global platform_dir platform_lib_groups
+  foreach {corner tag} {ss SS ff FF} {
+    foreach {group date} $platform_lib_groups {
+      read_liberty -corner $corner [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_SLVT_${tag}_nldm_$date.lib*]
+    }
+  }
+}

@@ -8,6 +8,7 @@ set mode $::env(VIEWS_MODE)
 # Read the layout with its parasitics, so that the port budgets count from
 # the register nearest the routed clock's mean arrival, as in sign-off
 read_corners
+read_slvt_corners
 read_db $views/mau_stage.odb
 foreach corner {ss ff} {
   read_spef -corner $corner $views/mau_stage_$corner.spef

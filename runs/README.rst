@@ -140,7 +140,27 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations
      - -
      - 208 cells added, 11 moved before the route
+   * - :doc:`r14_rebuild_at_12_threads`
+     - `0a353db`
+     - base from RTL to GDS at 12 threads, timing ECO with a 20% slew margin, whole sign-off
+     - +10.4
+     - 0.0
+     - +3.1 (`shift`), +3.2 (`func`, `capture`)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6,778.8
+     - 48,537 placed cells
+   * - :doc:`r14_rebuild_at_12_threads` (ECO revision)
+     - `0a353db`
+     - ECO revision layout on r14's base and its sign-off
+     - -140.1 (4 endpoints)
+     - -268.4
+     - +0.9
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 6,798.6
+     - 48,695 placed cells (202 added, 9 moved)
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off run of :doc:`r12_scan_enable_chains` for the base, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11 and r12 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures of the sign-off runs of :doc:`r14_rebuild_at_12_threads` for both revisions, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11, r12 and r14 are sign-off's own figures, with extracted parasitics.

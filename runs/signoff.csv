@@ -4,37 +4,37 @@ mau_stage,bench_update_vectors_per_cycle,0.9375
 mau_stage,bench_vectors_per_cycle,1
 mau_stage,bench_workload_end_ns,26076
 mau_stage,bench_workload_start_ns,14748
-mau_stage,cell_area_um2,6764.52
+mau_stage,cell_area_um2,6778.84
 mau_stage,core_area_um2,32409.7
 mau_stage,die_area_um2,33213.7
 mau_stage,excepted_endpoints,13536
 mau_stage,exceptions,15
-mau_stage,hold_slack_ns,0.002011
+mau_stage,hold_slack_ns,0.003111
 mau_stage,max_delays_ns,16
 mau_stage,multicycles,4
 mau_stage,period_ns,1
-mau_stage,power_mw,76.1316
-mau_stage,setup_slack_ns,0.010451
+mau_stage,power_mw,76.1359
+mau_stage,setup_slack_ns,0.010411
 mau_stage,synth_cells,39114
 mau_stage,timed_endpoints,47896
-mau_stage,wire_length_um,646425
+mau_stage,wire_length_um,645001
 mau_stage-eco,bench_latency_cycles,11
 mau_stage-eco,bench_update_vectors_per_cycle,0.9375
 mau_stage-eco,bench_vectors_per_cycle,1
 mau_stage-eco,bench_workload_end_ns,26076
 mau_stage-eco,bench_workload_start_ns,14748
-mau_stage-eco,cell_area_um2,6783.62
+mau_stage-eco,cell_area_um2,6798.55
 mau_stage-eco,core_area_um2,32409.7
 mau_stage-eco,die_area_um2,33213.7
-mau_stage-eco,eco_cells,226
+mau_stage-eco,eco_cells,211
 mau_stage-eco,excepted_endpoints,13536
 mau_stage-eco,exceptions,15
-mau_stage-eco,hold_slack_ns,0.001689
+mau_stage-eco,hold_slack_ns,0.000874
 mau_stage-eco,max_delays_ns,16
 mau_stage-eco,multicycles,4
 mau_stage-eco,period_ns,1
-mau_stage-eco,power_mw,76.1627
-mau_stage-eco,setup_slack_ns,-0.182183
+mau_stage-eco,power_mw,76.1704
+mau_stage-eco,setup_slack_ns,-0.140076
 mau_stage-eco,synth_cells,39237
 mau_stage-eco,timed_endpoints,47944
-mau_stage-eco,wire_length_um,651216
+mau_stage-eco,wire_length_um,650266
