@@ -4,50 +4,57 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of run r12 (`make finish`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
+GDS of run r14 (`make finish`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
+
+![Global route congestion of mau_stage](doc/images/congestion.png)
+
+Congestion of run r14's global route (`flow/congestion_picture.tcl`, `make doc-images`), all layers, no overflow. The macros read as full, since they block M1 to M4; the channel between the tiers and channel C3 carry the most.
 
 ## Status
 
-The base revision is built from RTL to GDS by `make` at the pinned 7 threads. Its sign-off of record is run r12: `make signoff-base SIGNOFF_ARGS=--record` on commit `38f5c0f`, on the database that commit `d473d0c` made (timing ECO, threshold swap and finish). It is **not signed off**. The verdict is SIGNOFF OPEN, with 27 checks passed: slack in every mode and corner, clocks, routing, DRC and LVS among them. Two items stay open:
+Neither revision is signed off. The figures below come from run r14 (record `runs/r14_rebuild_at_12_threads.rst`): the base built from RTL to GDS by `make` at the pinned 12 threads on commit `0a353db`, signed off by `make signoff-base SIGNOFF_ARGS=--record`, and the ECO revision laid out on that base by `make eco-layout` and signed off by `make signoff-eco SIGNOFF_ARGS=--record`, on the same commit.
 
-* electrical slew, in `signoff/pending`: 367.5 ps against 320 ps at three pins of one net at SS. The SDFHx1 `u_ring_node/ring_out_data[9]` drives a hold buffer and one gate over a 42 um wire. This net passed in run r10; each full route of the timing ECO stage draws some long nets anew (finding 48 of the design review).
-* the project's own `check-floorplan` fails on one item: channel C2 is 70.04% full against its 70% bound (69.998% in run r10). The specification asks for about 70%. Every other item of that check passes, and the other own scripts pass.
+* Base: **SIGNOFF OPEN**, 27 checks passed, electrical open. Setup +10.4 ps at SS, hold +3.1 ps at FF in every mode, clocks, routing, DRC and LVS pass. One net misses the slew limit: the port buffer of `ring_in_data[0]` drives 18 loads, and after the timing ECO resized it, the net was routed 200 um, 88% on M2 and M3, to 382.8 ps at SS against 320 ps (findings 48 and 49 of the design review). The project's `check-floorplan` fails one item, channel C2 at 70.1% against its 70% bound; the other own scripts pass.
+* ECO revision: **SIGNOFF OPEN**, 27 checks passed, slack and electrical open. `frozen` (pins, outline, clock tree), `equiv` and the cell goal (211 of 250) pass. Setup misses by 140.1 ps at SS at the `apply_s6` registers: the copied predicate's nets, 40 to 47 um between their pins, were given guides of 75 to 159 um, largely on M2 and M3, by the incremental global routes (finding 49). Slew misses at 17 pins, on those nets and on the base's net above.
 
-Run r12 reran the timing ECO stage on r08's routed database with buffer chains to the scan enable loads that lie over 90 um from their driver. The two clock gate test enables that had 468.7 and 404.7 ps in run r10 now pass (finding 45). Setup is +10.5 ps at SS (r10: +12.2), hold +2.0 ps at FF in every mode (r10: +0.6 in `shift`). A slew stage that repaired the 13 nets near the limit and routed only them around the kept wires stalled at 922 violations and was taken out of the flow.
+Both misses of run r14 have one cause: a net that an ECO changes takes its guides from the incremental global route, which draws it longer and lower than a full global route of the same database does (`scripts/trials/guide_compare.tcl`). The ECO revision's layout step now gives such nets the guides of a full global route (commit of run r15); see "Open" below for what that run gave.
 
 RTL freeze: declared at commit `2ed94c6`. No RTL change was made since.
 
-Figures from run r12's sign-off (`make signoff-base SIGNOFF_ARGS=--record` on commit `38f5c0f`, RTL of `2ed94c6`) for the base revision. The ECO revision's column is still run r11's (`make signoff-eco` on commit `a17667c`, layout by `make eco-layout` on run r10's final database), the last ECO layout that reached sign-off. Figures are sign-off's unless marked as the project's own scripts:
+Figures are sign-off's unless marked as the project's own scripts:
 
-| Target (specification) | Base revision, run r12 | | ECO revision, run r11 (on r10's base) |
-|---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.5 ps in `func` at SS, +217.9 ps at TT, +322.4 ps at FF; +5.02 ns in `shift` and `capture` | met | setup -182.2 ps in `func` at SS at 4 endpoints (new `gateway_skip` flops to `apply_s6`); +174.7 ps at TT, +329.5 ps at FF; +5.01 ns in `shift` and `capture` (**missed**) |
-| Hold at FF, 8 ps uncertainty | +2.0 ps in every mode at FF; +9.5 ps at SS, +4.4 ps at TT | met | +1.7 ps in every mode at FF; +8.5 ps at SS, +7.3 ps at TT |
-| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | all three modes timed; sdc, constrained and exceptions pass |
-| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | sdc passes |
-| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (21.0 ps at SS, 15.8 ps at FF, over 782 `clk` port registers) | met | `clocks` passes its port items (21.3 ps at SS) |
-| Clock tree | clock pin slew 51.8 ps at TT, at most 60 ps; mean `clk` insertion 383 ps at SS | met | clock pin slew 51.5 ps at TT; `frozen` clock_tree: 0 changes |
-| Slew and capacitance | 367.5 ps at 3 pins of one net at SS against 320 ps | **missed** | 0.488 ns at 19 pins at SS: r10's two clock gate test enables and the new flops' loads (**missed**) |
-| Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met | 11; 1.0 and 0.9375 in the ECO bench |
-| Rectangle about 1.6:1; die at most 33,400 um2 | core 227.772 x 142.290 um (1.60), die 229.932 x 144.450 um = 33,214 um2 | met | same outline and pins (`frozen`: 0 changes); die 33,214 um2 |
-| Utilization 55% | 55.2% of the core less macros and halos (own script) | met | not measured |
-| Channel density at most about 70% | C0 67.2%, C1 56.7%, C2 70.04%, C3 52.0%, C4 51.0% (own script, whose bound is 70%: C2 fails it) | **missed by 0.04 points** | not measured |
-| Signal layers M1 to M7 | routing passes, no wire above M7 | met | routing passes |
-| SLVT at most 32% of cells | 0% (own script) | met | 0% (no SLVT before run r13) |
-| Static IR drop at most 3% per rail | VDD 0.75%, VSS 0.90%, fed at the 147 and 126 M8 crossings | met | VDD 0.75%, VSS 0.91% |
-| Power | 76.13 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.16 mW on the workload run |
-| About 48,000 placed cells, 12 macros | 48,444 placed cells, 6,764.5 um2; 39,114 cells synthesized; 12 macros | met | 48,593 placed cells, 6,783.6 um2; 211 cells added and 15 moved against r10's base (goal at most 250: passes) |
-| DRC and LVS | both pass (39,083 markers in stock rules not judged; ASAP7 has no LVS deck) | met | both pass |
-| Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL |
-| Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL |
+| Target (specification) | Base revision, run r14 | | ECO revision, run r14 (on r14's base) | |
+|---|---|---|---|---|
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.4 ps in `func` at SS, +218.8 ps at TT, +328.8 ps at FF; +5.03 ns in `shift` and `capture` | met | setup -140.1 ps in `func` at SS at 4 endpoints (`apply_s6[1]`, `apply_s6[0]`, `gateway_skip[2]`, the S6 clock gate); +169.1 ps at TT, +319.7 ps at FF; +4.99 ns in `shift` and `capture` | **missed** |
+| Hold at FF, 8 ps uncertainty | +3.1 ps in `shift`, +3.2 ps in `func` and `capture` at FF; +8.1 ps at SS, +7.3 ps at TT | met | +0.9 ps in `shift`, +2.8 ps in `func` and `capture` at FF | met |
+| Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | the same | met |
+| Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | sdc passes | met |
+| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (21.1 ps at SS, 15.6 ps at FF, over 782 `clk` port registers) | met | `clocks` passes | met |
+| Clock tree | clock pin slew 49.9 ps at TT, at most 60 ps; mean `clk` insertion 382 ps at SS | met | clock pin slew 52.3 ps at TT; `frozen` clock_tree: 0 changes | met |
+| Slew and capacitance | 382.8 ps at 9 pins of one net at SS, 333.6 ps at 8 pins at TT, against 320 ps; capacitance passes | **missed** | 490.1 ps at 17 pins at SS | **missed** |
+| Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met | 11; 1.0 and 0.9375 in the ECO bench | met |
+| Rectangle about 1.6:1; die at most 33,400 um2 | core 227.772 x 142.290 um (1.60), die 229.932 x 144.450 um = 33,214 um2 | met | same outline and pins (`frozen`: 0 changes) | met |
+| Utilization 55% | 55.3% of the core less macros and halos (own script) | met | 55.5% (own script) | met |
+| Channel density at most about 70% | C0 67.3%, C1 56.9%, C2 70.1%, C3 52.2%, C4 51.0% (own script, whose bound is 70%: C2 fails it) | **missed by 0.1 point** | C2 70.3% (own script) | **missed** |
+| Signal layers M1 to M7 | routing passes, no wire above M7 | met | routing passes | met |
+| SLVT at most 32% of cells | 0% (own script) | met | 0.2%, 274 cells (own script) | met |
+| Static IR drop at most 3% per rail | VDD 0.75%, VSS 0.91%, fed at the 147 and 126 M8 crossings | met | 0.91% | met |
+| Power | 76.14 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.17 mW on the workload run | |
+| About 48,000 placed cells, 12 macros | 48,537 placed cells, 6,778.8 um2; 39,114 cells synthesized; 12 macros | met | 48,695 placed cells, 6,798.6 um2; 202 cells added and 9 moved against r14's base (goal at most 250: passes) | met |
+| DRC and LVS | both pass (39,236 markers in stock rules not judged; ASAP7 has no LVS deck) | met | both pass (39,604 stock markers not judged) | met |
+| Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
+| Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL | met |
 
-Closed: specification, interface and review documents (findings 1 to 48, of which 46 to 48 have open parts), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage with its scan enable chains, the threshold swap, fill and GDS, the IR sources, and these sign-off checks on the base: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, sdc, constrained, exceptions, power, ir, goals, slack and clocks. The project's own scripts on the base's final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist) and check-power-sources pass; check-floorplan passes every item but C2's density.
+Closed: specification, interface and review documents (findings 1 to 49, of which 46 to 49 have open parts), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, the threshold swap, fill and GDS, the IR sources, and these sign-off checks on the base: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, parasitics, corners, sdc, constrained, exceptions, power, ir, goals, slack and clocks. The project's own scripts on the base's final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist) and check-power-sources pass. The ECO revision's layout, its equivalence proof, `frozen` and cell goal, its bench, coverage and mutants on the patched RTL, and its scan shift and four-state simulations pass.
 
-Open: the base's electrical slew at one net, C2's density, the ECO revision on run r12's base, and the release.
+Open:
 
-The ECO revision (gateway skip) was last laid out and signed off in run r11, on run r10's final database: 211 cells added and 15 moved against the limit of 250, `frozen`, `equiv` and `rtl` pass, and its bench, coverage, mutants, gate simulation, scan shift and four-state simulations pass. It is **not signed off**: SIGNOFF FAIL, with setup -182.2 ps at SS at the new `gateway_skip` flops and slew at 19 pins (both in `signoff/pending`). Two causes were found. Each new SDFHx1 drove a ring read-back load 40 um away, and the predicate path itself was 33 ps short before any route, with every cell on it already low threshold (findings 46 and 47). The layout step now buffers each new flop's far loads and lets its repair take SLVT twins; on run r12's base it added 208 cells and moved 11, and the worst endpoint of its repair, in the estimate from placement, was then a base path at +10.5 ps, outside the changed cones. That run, r13, routed every net to zero violations in 87 minutes and then stopped at the fill on a missing SLVT filler, before it wrote a database. The fix is committed but not yet run. Since the base database changed in run r12, a clean `make signoff` lays the ECO revision out again on it. The views of `make views` under `build/views/eco` were built from run r11's database; `build/views/base` from run r12's.
+* Base electrical slew at one net (finding 49): the timing ECO stage should give the nets it changes the guides of a full global route, as the ECO revision's layout now does. That needs the stage run again (about 70 minutes at 12 threads) and the ECO revision laid out again on top.
+* Channel C2's density, 70.1% against the check's 70% bound (the specification asks for about 70%).
+* The ECO revision's setup and slew, whose change is in run r15 (below).
+* Release 1.0: not tagged, since neither revision is signed off and the cause common to both misses was found in this run, with its fix still to run on the base.
 
-No release is tagged. Release 1.0 waits for the ECO revision on the current base, since the specification asks for both revisions.
+The views of `make views` (`build/views/base` and `build/views/eco`) were built from run r14's databases.
 
 ## Tools
 
@@ -70,6 +77,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `make scan-shift` | Shift simulation of every scan chain of the stitched netlist, chains traced from the netlist |
 | `make eco-sources`, `eco-synth`, `eco-layout`, `signoff-eco` | ECO revision: the patched copy of RTL, model and bench under `build/eco/`, its synthesis, its layout stage (`eco/eco.tcl`) on the base's final database, and its sign-off (`signoff/mau_stage_eco.toml`) |
 | `make views` | Hand-off views of both revisions under `build/views/`: GDS, LEF, netlists, SPEF per corner, SDC per mode, and Liberty per corner, each corner in its own session |
+| `make doc-images` | The README's pictures under `doc/images/`: the labelled layout from the final GDS, the placement density, and the congestion map of the global route (`flow/congestion_picture.tcl`, which routes `5_1_grt.odb` globally again outside the flow's stages) |
 
 `build/` may be a link to a cache folder. Each flow stage reruns only when the content of its script, its settings or its inputs changed. Flow runs use `FLOW_THREADS` threads (12 by default), and results repeat only at a fixed thread count.
 
@@ -83,7 +91,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `tb/` | Top-level testbench |
 | `constraints/` | SDC for `func`, `shift` and `capture` |
 | `flow/` | Yosys and OpenROAD scripts, settings and make rules |
-| `scripts/`, `tests/cases/` | The project's own checks and their planted-fault inputs |
+| `scripts/`, `tests/cases/` | The project's own checks and their planted-fault inputs; `scripts/trials/` holds trial scripts whose results the run records quote, outside the flow |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
