@@ -268,5 +268,5 @@ Later findings
    * - 49
      - A net that an ECO changes takes new guides from the incremental global route, while every other net keeps its own. Those guides run long and low. In run r14, the timing ECO resized the port buffer of `ring_in_data[0]`. Its 18-load net, 146 um of wire mostly on M4 to M6 before, was then routed 200 um, 88% of it on M2 and M3, and reached 382.8 ps at SS (finding 48). In the ECO revision of the same run, the predicate nets that run 40 to 47 um between the predicate and the `apply_s6` registers got guides of 75 to 159 um, largely on M2 and M3. Setup missed by 140.1 ps at SS, where the repair's placement estimate had met it. A full global route of the same databases drew those guides 55 to 91 um, mostly on M4 to M6, and drew the port buffer net on M3 to M6.
      - serious
-     - The ECO revision's layout step now destroys every wire, runs a full global route, and gives its guides to the nets that the patch or the repair changed. Every other net keeps its saved guides (`eco/eco.tcl`). The base's timing ECO stage still takes the incremental guides; the same change there needs that stage run again, and the ECO revision on top.
-     - run r14 (`scripts/trials/guide_compare.tcl` on the routed databases of both revisions); run r15 (the ECO revision's layout with the full global route)
+     - Open. Run r15 gave the ECO revision's changed nets the guides of a full global route. The predicate nets came out shorter, the ring write nets into the new flops longer, and setup fell to -242.3 ps, so the change was taken out. The guides are not the lever for the ECO's cones, whose nets of 40 to 90 um hang on x1 drivers; their repair must see routed wires. For the base's one net the same trial drew a shorter guide on M3 to M6; that change to the timing ECO stage has not run.
+     - run r14 (`scripts/trials/guide_compare.tcl` on the routed databases of both revisions); run r15 (the ECO revision's layout with the full global route: worse)

@@ -1217,40 +1217,17 @@ if {$added + $moved > $cell_limit} {
   }
 }
 
-# Route every net again, each along its saved guides unless the patch or the
-# repair changed it. Routes of only the changed nets around the kept wires
-# stalled, here on a trial of the patch at about 400 violations and in the
-# base's timing ECO at 925 (run r09b), and every net routed along fresh guides
-# moved the base's worst setup path by 54 ps (run r09d).
-#
-# The changed nets take their guides from a full global route of the whole
-# design, run once every wire is gone. In run r14 they took them from the
-# incremental global routes of the patch and the repair, which drew them
-# long and low: the predicate nets on the worst path were routed 75 to 159 um
-# for 40 to 47 um between their pins, largely on M2 and M3, and setup missed
-# by 140 ps at SS where the repair's estimate had met it. A full global route
-# of the same database drew those nets 55 to 91 um, mostly on M4 to M6.
+# Route every net again, each along its saved guides unless the repair
+# changed it. Routes of only the changed nets around the kept wires stalled,
+# here on a trial of the patch at about 400 violations and in the base's
+# timing ECO at 925 (run r09b), and every net routed along fresh guides moved
+# the base's worst setup path by 54 ps (run r09d).
 lassign [count_changes $block $before] repair_added repair_moved repair_resized repair_removed
 puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed"
 global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
-set changed [changed_nets $block $before]
-set patch_nets [open $build/5_eco_patch.nets]
-foreach name [split [string trim [read $patch_nets]] \n] {
-  set net [get_nets -quiet $name]
-  if {[llength $net]} {
-    set net [sta::sta_to_db_net $net]
-    dict set changed [$net getName] $net
-  }
-}
-close $patch_nets
-puts "eco: [dict size $changed] nets changed by the patch and the repair"
+lassign [restore_guides $block $saved_guides $saved_pins [changed_nets $block $before]] guides_kept guides_new
+puts "eco: $guides_kept nets keep their guides, $guides_new take new ones"
 puts "eco: wires of [destroy_signal_wires $block] signal nets destroyed"
-foreach net [$block getNets] {
-  $net clearGuides
-}
-global_route -congestion_iterations $route_congestion_iterations -allow_congestion -congestion_report_file $reports/eco_full_congestion.rpt
-lassign [restore_guides $block $saved_guides $saved_pins $changed] guides_kept guides_new
-puts "eco: $guides_kept nets keep their guides, $guides_new take those of the full global route"
 file delete $reports/eco_repair_drc.rpt
 detailed_route -output_drc $reports/eco_repair_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration
 set violations [route_violations $reports/eco_repair_drc.rpt]

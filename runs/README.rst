@@ -160,6 +160,16 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass
      - 6,798.6
      - 48,695 placed cells (202 added, 9 moved)
+   * - :doc:`r15_eco_full_guides`
+     - `8bcfb83`
+     - ECO revision layout on r14's base with full global route guides for changed nets, and its sign-off (not recorded); change taken out
+     - -242.3 (10 endpoints)
+     - -1,249
+     - +1.5
+     - 0
+     - 0 router violations
+     - 6,798.6
+     - 202 cells added, 9 moved
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 

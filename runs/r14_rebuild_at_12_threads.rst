@@ -178,5 +178,5 @@ A trial of the patch step with the reuse of freed base cells bounded to 10 um an
 Next
 ----
 
-* Run r15, below: the ECO layout with guides from a full global route for the changed nets.
-* The same change in the base's timing ECO stage (`flow/eco.tcl`), which needs that stage run again (about 70 minutes at 12 threads) and the ECO revision on top.
+* Run r15 (:doc:`r15_eco_full_guides`): the ECO layout with guides from a full global route for the changed nets. It made the ECO revision's setup worse and was taken back out.
+* For the base's one net: the same change in the timing ECO stage (`flow/eco.tcl`), or a slew repair on the extraction after its route. Either needs that stage run again (about 70 minutes at 12 threads) and the ECO revision on top.

@@ -17,7 +17,7 @@ Neither revision is signed off. The figures below come from run r14 (record `run
 * Base: **SIGNOFF OPEN**, 27 checks passed, electrical open. Setup +10.4 ps at SS, hold +3.1 ps at FF in every mode, clocks, routing, DRC and LVS pass. One net misses the slew limit: the port buffer of `ring_in_data[0]` drives 18 loads, and after the timing ECO resized it, the net was routed 200 um, 88% on M2 and M3, to 382.8 ps at SS against 320 ps (findings 48 and 49 of the design review). The project's `check-floorplan` fails one item, channel C2 at 70.1% against its 70% bound; the other own scripts pass.
 * ECO revision: **SIGNOFF OPEN**, 27 checks passed, slack and electrical open. `frozen` (pins, outline, clock tree), `equiv` and the cell goal (211 of 250) pass. Setup misses by 140.1 ps at SS at the `apply_s6` registers: the copied predicate's nets, 40 to 47 um between their pins, were given guides of 75 to 159 um, largely on M2 and M3, by the incremental global routes (finding 49). Slew misses at 17 pins, on those nets and on the base's net above.
 
-Both misses of run r14 have one cause: a net that an ECO changes takes its guides from the incremental global route, which draws it longer and lower than a full global route of the same database does (`scripts/trials/guide_compare.tcl`). The ECO revision's layout step now gives such nets the guides of a full global route (commit of run r15); see "Open" below for what that run gave.
+In both misses of run r14, nets that an ECO changed were routed along guides of the incremental global route, longer and lower than a full global route of the same database draws them (`scripts/trials/guide_compare.tcl`). Run r15 (record `runs/r15_eco_full_guides.rst`, commit `8bcfb83`) gave the ECO revision's changed nets the guides of a full global route. The predicate nets to `apply_s6` came out shorter, but the ring's write path into the new `gateway_skip` flops came out longer, and setup fell to -242.3 ps at 10 endpoints (sign-off, not recorded). So the guides are not what decides the ECO revision's setup: its copied cones carry nets of 40 to 90 um driven by x1 gates, which the repair judged on placement estimates. That change was taken back out, so `make eco-layout` gives r14's layout again.
 
 RTL freeze: declared at commit `2ed94c6`. No RTL change was made since.
 
@@ -49,10 +49,10 @@ Closed: specification, interface and review documents (findings 1 to 49, of whic
 
 Open:
 
-* Base electrical slew at one net (finding 49): the timing ECO stage should give the nets it changes the guides of a full global route, as the ECO revision's layout now does. That needs the stage run again (about 70 minutes at 12 threads) and the ECO revision laid out again on top.
+* Base electrical slew at one net (findings 48 and 49). For this net a full global route draws a shorter guide on M3 to M6. Giving the timing ECO stage's changed nets such guides, or repairing slew again on the extraction after its route, needs the stage run again (about 70 minutes at 12 threads) and the ECO revision laid out again on top. Neither has run.
 * Channel C2's density, 70.1% against the check's 70% bound (the specification asks for about 70%).
-* The ECO revision's setup and slew, whose change is in run r15 (below).
-* Release 1.0: not tagged, since neither revision is signed off and the cause common to both misses was found in this run, with its fix still to run on the base.
+* The ECO revision's setup and slew (finding 49 and run r15). Its copied cones need a repair that sees routed wires, a second repair on the extraction after the route, or buffers on the cones' long nets. There is room for 39 more cells under the limit of 250.
+* Release 1.0: not tagged, since neither revision is signed off.
 
 The views of `make views` (`build/views/base` and `build/views/eco`) were built from run r14's databases.
 
