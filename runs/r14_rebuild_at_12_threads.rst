@@ -3,7 +3,7 @@ Rebuild at 12 threads, slew margin 20%, and the ECO revision on its base
 
 Run r14 built the base from RTL to GDS with `make finish` on a machine whose build folder was empty, then laid the ECO revision out on that base with `make eco-layout`, and signed both off. Two changes went in before it (commit `0a353db`):
 
-* The flow is pinned at 12 threads (`FLOW_THREADS`, 7 before). A session holds two full detailed routes of the base and one of the ECO revision; at 7 threads each took 87 to 95 minutes. Results repeat at a fixed thread count, so r14 is not r12 again, and r12's database cannot be rebuilt by the committed flow.
+* The flow is pinned at 12 threads (`FLOW_THREADS`, 7 before). A build from RTL to both revisions' GDS holds three full detailed routes, two of the base and one of the ECO revision; at 7 threads each took 87 to 95 minutes, at 12 threads 44 to 50. Results repeat at a fixed thread count, so r14 is not r12 again, and r12's database cannot be rebuilt by the committed flow.
 * The timing ECO stage's `repair_design` keeps 20% of slew margin (5% before), for design review finding 48: in run r12 a 42 um net ended 14.8% over the limit after the stage's full route, with 60 input pins within 10% of it.
 
 Base flow

@@ -1,7 +1,7 @@
 ECO revision with the guides of a full global route
 ===================================================
 
-Run r15 laid the ECO revision out again on run r14's base database with `make eco-layout` at commit `8bcfb83`. It tests the fix that run r14 suggested for design review finding 49. Once the repair is legalized, the step destroys every wire and runs a full global route. The nets that the patch or the repair changed take their guides from it, and every other net keeps its saved guides. It made setup worse, and the change was taken back out of `eco/eco.tcl` (commit after this record).
+Run r15 laid the ECO revision out again on run r14's base database with `make eco-layout` at commit `8bcfb83`. It tests the fix that run r14 suggested for design review finding 49. Once the repair is legalized, the step destroys every wire and runs a full global route. The nets that the patch or the repair changed take their guides from it, and every other net keeps its saved guides. It made setup worse, and the change was taken back out of `eco/eco.tcl` in commit `f012ab9`, which also holds this record.
 
 The step
 --------
