@@ -92,6 +92,7 @@ include tests/ring_chain.mk
 include tests/sram_enables.mk
 include eco/eco.mk
 include flow/views.mk
+include scripts/trials/trials.mk
 
 # Shift a pattern through every chain of the stitched netlist. The chain
 # lengths and polarities are traced from the netlist itself.

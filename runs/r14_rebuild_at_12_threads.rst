@@ -103,11 +103,11 @@ So the margin does not reach the cause: a net that the repair changes is judged 
 A full global route draws it higher
 -----------------------------------
 
-`scripts/trials/guide_compare.tcl` reads a routed database, notes the guides stored with named nets, destroys every signal wire and runs a full global route at the flow's adjustments (no overflow, about two minutes). Guide length in um by layer, on the base's `5_3_swap.odb`::
+`scripts/trials/guide_compare.tcl` (`make trial-guide-compare`) reads a routed database, notes the guides stored with named nets, destroys every signal wire and runs a full global route at the flow's adjustments (no overflow, about two minutes). Guide length in um by layer, on the base's `5_3_swap.odb`::
 
-   cmp: net11687 stored M1 0 M2 75 M3 113 M4 6  full M3 51 M2 11 M1 0 M4 32 M5 27 M6 46
+   cmp: net11687 stored M1 0 M2 75 M3 113 M4 6  full M3 50 M2 5 M1 0 M4 33 M5 21 M6 48
 
-and `scripts/trials/layer_shift.py` on `5_route.odb` against `5_3_swap.odb`::
+and `scripts/trials/layer_shift.py` (`make trial-layer-shift`) on `5_route.odb` against `5_3_swap.odb`::
 
    nets over 60 um routed in both: 3401
    share of M2+M3 up by more than 50 points: 3
@@ -173,7 +173,7 @@ The patch hands copied cells to freed base cells of the same function where it c
 
 The incremental global routes of the patch and the repair gave these nets 75 to 159 um of guides, largely on M2 and M3 for three of them; a full global route gives 55 to 91 um, mostly on M4 to M6. Both revisions' misses of this run thus share one cause: a changed net routed along an incremental guide (design review finding 49).
 
-A trial of the patch step with the reuse of freed base cells bounded to 10 um and to 20 um from the copy's own place (a copy of `eco/eco.tcl` whose pairing loop skips pairs further apart than the bound; the copy is not committed) reused 144 and 147 cells and added 182 and 179 cells before the repair, against 151 and 175: the bound changes few of the hand-overs, so it was not taken further.
+A trial of the patch step with the reuse of freed base cells bounded to 10 um and to 20 um from the copy's own place (`make trial-reuse-bound`: `scripts/trials/reuse_bound.py` writes a copy of `eco/eco.tcl` whose pairing loop skips pairs further apart than the bound, and the patch step runs alone on it) reused 144 and 147 cells and added 182 and 179 cells before the repair, against 151 and 175: the bound changes few of the hand-overs, so it was not taken further.
 
 Next
 ----

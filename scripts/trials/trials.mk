@@ -1,0 +1,37 @@
+# Trials whose results the run records quote (runs r14 and r15). None is a
+# flow stage, none writes a database that the flow reads, and none runs in
+# make ci or make signoff. Each reads the flow's own databases, which it
+# needs built first; outputs go under build/trials.
+
+TRIALS := build/trials
+TRIAL_ECO_NETS := u_front/accept_hit_s5\[6\] u_front/u_predicate/eco_net_600 u_front/eco_net_602 u_front/u_predicate/eco_net_580 net11687
+
+.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound
+
+trials: trial-layer-shift trial-guide-compare trial-reuse-bound
+
+# Share of each long net's length on M2 and M3, before and after the timing
+# ECO stage's route
+trial-layer-shift: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_3_swap.odb
+	@mkdir -p $(TRIALS)
+	openroad -no_init -no_splash -exit -python scripts/trials/layer_shift.py $^ > $(TRIALS)/layer_shift.txt 2>&1 || { tail -n 5 $(TRIALS)/layer_shift.txt; exit 1; }
+	@grep -v '^\[' $(TRIALS)/layer_shift.txt | head -n 8
+
+# Stored guides against those of a full global route: the base's port buffer
+# net, and the ECO revision's predicate nets in its routed database
+trial-guide-compare: $(FLOW_BUILD)/5_3_swap.odb $(ECO_FLOW)/6_final.odb
+	@mkdir -p $(TRIALS)
+	CMP_DB=$(FLOW_BUILD)/5_3_swap.odb CMP_NETS="net11687" openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(TRIALS)/guide_compare_base.log scripts/trials/guide_compare.tcl > /dev/null
+	CMP_SLVT=1 CMP_DB=$(ECO_FLOW)/6_routed.odb CMP_NETS="$(TRIAL_ECO_NETS)" openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(TRIALS)/guide_compare_eco.log scripts/trials/guide_compare.tcl > /dev/null
+	@grep -h '^cmp: .* stored' $(TRIALS)/guide_compare_base.log $(TRIALS)/guide_compare_eco.log
+
+# The ECO patch step with the hand-over of copied cells to freed base cells
+# bounded to 10 and to 20 um
+trial-reuse-bound: $(ECO_FLOW)/1_synth.odb $(ECO_BASE)
+	@mkdir -p $(TRIALS)
+	python3 scripts/trials/reuse_bound.py eco/eco.tcl $(TRIALS)/reuse_eco.tcl
+	@for um in 10 20; do \
+	  dir=$(TRIALS)/reuse_$$um; rm -rf $$dir; mkdir -p $$dir; cp $(ECO_FLOW)/1_synth.odb $(ECO_FLOW)/1_synth.v $$dir/; \
+	  TRIAL_REUSE_UM=$$um ECO_STEP=patch ECO_FLOW=$$dir ECO_BASE=$(ECO_BASE) $(FLOW_OPENROAD) -log $$dir/patch.log $(TRIALS)/reuse_eco.tcl > /dev/null || { tail -n 5 $$dir/patch.log; exit 1; }; \
+	  echo "reuse bound $$um um:"; grep -E '^eco: ([0-9]+ cells copied|against the base)' $$dir/patch.log || exit 1; \
+	done
