@@ -489,9 +489,12 @@ proc slack_summary {} {
   list $setup $hold $test_hold
 }
 
-# Nets of every cell added, moved or resized since a snapshot
-proc changed_nets {block before} {
+# Nets of every cell added, moved or resized since a snapshot. With
+# keep_um, a cell that was only resized, or moved no further than keep_um,
+# leaves its nets out.
+proc changed_nets {block before {keep_um -1}} {
   set nets {}
+  set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     if {[is_fill $inst]} {
       continue
@@ -499,6 +502,13 @@ proc changed_nets {block before} {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       continue
+    }
+    if {$keep_um >= 0 && [dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_x old_y
+      lassign [$inst getLocation] new_x new_y
+      if {abs($new_x - $old_x) + abs($new_y - $old_y) <= $keep_um * $dbu} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -997,6 +1007,36 @@ foreach {corner tag} {ss SS ff FF} {
   }
 }
 source $platform_dir/setRC.tcl
+
+# The changed nets' wires, as the repair estimates them, are drawn longer by
+# the detour that such nets took once routed. In run r14 the patch's nets
+# with 10 um or more between their pins were routed, by their extracted
+# capacitance at 0.18 fF/um, 1.5 times their half-perimeter at the median,
+# 2.5 times at the 90th percentile and up to 3.7 times: accept_hit_s5[6] on
+# the worst path, 42 um between its pins, about 157 um routed behind an
+# INVx1. The repair estimates a net from its Steiner tree, and had met setup
+# where sign-off then read -140.1 ps (design review finding 49). Here the
+# signal wires' resistance and capacitance per um are scaled by the 90th
+# percentile for a first setup repair that only sizes cells and swaps their
+# threshold, so that the changed nets' drivers are sized for such routes at
+# no cost against the cell limit. Slew, load and setup are then repaired with
+# every move on wires scaled by the median, 1.5, and hold on the platform's
+# own values, so that no hold path counts on wire that may not be drawn. The
+# nets that the ECO leaves alone are read from the base's extraction
+# throughout. Trials of this step on run r14's patch: every move on wires
+# scaled by 2.5 added 304 cells, over the limit of 250; sizing at 2.5 and
+# then the platform's values added 193 cells and moved base cells; sizing at
+# 2.5 and then every move at 1.5 reached -27.1 ps at 1.5 with 227; sizing at
+# 3.0 and then every move at 1.5 reached -16.3 ps at 1.5 with 240.
+set revision_detour 2.5
+set revision_median_detour 1.5
+set rc_file [open $platform_dir/setRC.tcl]
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)\s*$} [read $rc_file] -> wire_resistance wire_capacitance]} {
+  error "no set_wire_rc -signal line in $platform_dir/setRC.tcl"
+}
+close $rc_file
+set_wire_rc -signal -resistance [expr {$wire_resistance * $revision_detour}] -capacitance [expr {$wire_capacitance * $revision_detour}]
+puts "eco: changed signal nets estimated at $revision_detour times the platform's wire resistance and capacitance per um"
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -1025,7 +1065,8 @@ foreach corner {ss ff} {
 }
 set changed_nets 0
 set nets [open $build/5_eco_patch.nets]
-foreach name [split [string trim [read $nets]] \n] {
+set nets_read [split [string trim [read $nets]] \n]
+foreach name $nets_read {
   set net [get_nets -quiet $name]
   if {[llength $net]} {
     est::estimate_parasitic_net $net
@@ -1034,6 +1075,7 @@ foreach name [split [string trim [read $nets]] \n] {
 }
 close $nets
 puts "eco: $changed_nets changed nets estimated from placement"
+set patch_nets $nets_read
 lassign [slack_summary] setup_before hold_before test_before
 puts [format "eco: before repair, setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $setup_before $hold_before $test_before]
 
@@ -1127,8 +1169,30 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $split_buffers buffers at the new flops' outputs"
 
+# Estimate every changed net again at a detour factor, and time it
+proc estimate_changed {factor} {
+  global wire_resistance wire_capacitance patch_nets block before
+  set_wire_rc -signal -resistance [expr {$wire_resistance * $factor}] -capacitance [expr {$wire_capacitance * $factor}]
+  set estimated 0
+  foreach name [concat $patch_nets [dict keys [changed_nets $block $before]]] {
+    set net [get_nets -quiet $name]
+    if {[llength $net]} {
+      est::estimate_parasitic_net $net
+      incr estimated
+    }
+  }
+  sta::delays_invalid
+  lassign [slack_summary] setup hold test
+  puts [format "eco: %d changed nets estimated at %s times the platform's wire values: setup %.1f ps at ss, hold %.1f ps at ff, shift and capture hold %.1f ps" $estimated $factor $setup $hold $test]
+}
+repair_timing -setup -setup_margin $revision_setup_margin -sequence "vt_swap,sizeup"
+estimate_changed $revision_detour
+estimate_changed $revision_median_detour
 repair_design
 repair_timing -setup -setup_margin $revision_setup_margin
+lassign [count_changes $block $base_cells] added moved resized removed
+puts "eco: after the setup repair, against the base, $added cells added, $moved moved, $resized resized, $removed removed"
+estimate_changed 1.0
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach mode {shift capture} {
   read_mode $mode
@@ -1225,7 +1289,10 @@ if {$added + $moved > $cell_limit} {
 lassign [count_changes $block $before] repair_added repair_moved repair_resized repair_removed
 puts "eco: repair added $repair_added cells, moved $repair_moved, resized $repair_resized, removed $repair_removed"
 global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
-lassign [restore_guides $block $saved_guides $saved_pins [changed_nets $block $before]] guides_kept guides_new
+# A cell that the repair only resized, and that the legalization left within
+# eco_guide_keep_um of its place, keeps its nets' guides, as in the base's
+# timing ECO stage
+lassign [restore_guides $block $saved_guides $saved_pins [changed_nets $block $before $eco_guide_keep_um]] guides_kept guides_new
 puts "eco: $guides_kept nets keep their guides, $guides_new take new ones"
 puts "eco: wires of [destroy_signal_wires $block] signal nets destroyed"
 file delete $reports/eco_repair_drc.rpt

@@ -224,6 +224,10 @@ set eco_scan_enable_far_um 90
 set eco_scan_enable_split_um 35
 set eco_scan_enable_cell BUFx4f_ASAP7_75t_R
 
+# A cell that the timing ECO only resized, and that legalization left within
+# this distance of its place, in um, keeps its nets' guides (two rows)
+set eco_guide_keep_um 0.54
+
 # Clocks whose leaf drivers may move. The ring clock runs at 125 MHz with
 # 400 ps of port skew allowed, while a moved leaf of clk left a hold miss
 # that repair could not mend (run r09c).

@@ -23,8 +23,8 @@ VIEWS_FILES := mau_stage.odb mau_stage.gds mau_stage.lef mau_stage.v mau_stage_p
 
 views: views-base views-eco
 
-views-base: $(addprefix $(VIEWS)/base/,$(VIEWS_FILES))
-views-eco: $(addprefix $(VIEWS)/eco/,$(VIEWS_FILES))
+views-base: $(addprefix $(VIEWS)/base/,$(VIEWS_FILES)) $(VIEWS)/base/corners.txt
+views-eco: $(addprefix $(VIEWS)/eco/,$(VIEWS_FILES)) $(VIEWS)/eco/corners.txt
 views-base views-eco:
 	@echo "views: $(@:views-%=%) revision written to $(VIEWS)/$(@:views-%=%)"
 
@@ -61,3 +61,18 @@ $(VIEWS)/%/mau_stage_ss.lib $(VIEWS)/%/mau_stage_tt.lib $(VIEWS)/%/mau_stage_ff.
 	  echo "views: $* $$corner timing abstract"; \
 	  $(call views_session,VIEWS_DIR=$(@D) VIEWS_CORNER=$$corner,$(@D)/logs/timing_$$corner.log,flow/views_timing.tcl); \
 	done
+
+# Each corner's timing abstract must carry its own clock-to-output: with
+# several corners loaded in one session, the fast view took the slow delays
+$(VIEWS)/%/corners.txt: $(VIEWS)/%/mau_stage_ff.lib $(VIEWS)/%/mau_stage_tt.lib $(VIEWS)/%/mau_stage_ss.lib scripts/check_view_corners.py
+	@python3 scripts/check_view_corners.py $(@D)/mau_stage_ff.lib $(@D)/mau_stage_tt.lib $(@D)/mau_stage_ss.lib > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# The corner check must fail on a fast view that has the slow delays
+.PHONY: views-corners-faults
+views-corners-faults: $(VIEWS)/base/mau_stage_ss.lib $(VIEWS)/base/mau_stage_tt.lib
+	@if python3 scripts/check_view_corners.py $(VIEWS)/base/mau_stage_ss.lib $(VIEWS)/base/mau_stage_tt.lib $(VIEWS)/base/mau_stage_ss.lib > $(VIEWS)/base/corners_fault.txt 2>&1; then \
+	  echo "views-corners-faults: the check passed a fast view with the slow delays"; exit 1; fi
+	@grep -q "FAIL, 425 of 425 output pins out of order" $(VIEWS)/base/corners_fault.txt
+	@echo "views-corners-faults: the check failed on a fast view with the slow delays, as it must"

@@ -1,4 +1,4 @@
-# Trials whose results the run records quote (runs r14 and r15). None is a
+# Trials whose results the run records quote (runs r14 to r16). None is a
 # flow stage, none writes a database that the flow reads, and none runs in
 # make ci or make signoff. Each reads the flow's own databases, which it
 # needs built first; outputs go under build/trials.
@@ -6,9 +6,9 @@
 TRIALS := build/trials
 TRIAL_ECO_NETS := u_front/accept_hit_s5\[6\] u_front/u_predicate/eco_net_600 u_front/eco_net_602 u_front/u_predicate/eco_net_580 net11687
 
-.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound
+.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour
 
-trials: trial-layer-shift trial-guide-compare trial-reuse-bound
+trials: trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour
 
 # Share of each long net's length on M2 and M3, before and after the timing
 # ECO stage's route
@@ -35,3 +35,11 @@ trial-reuse-bound: $(ECO_FLOW)/1_synth.odb $(ECO_BASE)
 	  TRIAL_REUSE_UM=$$um ECO_STEP=patch ECO_FLOW=$$dir ECO_BASE=$(ECO_BASE) $(FLOW_OPENROAD) -log $$dir/patch.log $(TRIALS)/reuse_eco.tcl > /dev/null || { tail -n 5 $$dir/patch.log; exit 1; }; \
 	  echo "reuse bound $$um um:"; grep -E '^eco: ([0-9]+ cells copied|against the base)' $$dir/patch.log || exit 1; \
 	done
+
+# Routed length against half-perimeter of the nets that the ECO patch
+# changed, in the ECO revision's final database and extraction
+trial-detour: $(ECO_FLOW)/6_final.odb
+	@mkdir -p $(TRIALS)
+	DETOUR_DB=$(ECO_FLOW)/6_final.odb DETOUR_NETS=$(ECO_FLOW)/5_eco_patch.nets DETOUR_OUT=$(TRIALS)/detour_hpwl.txt \
+	  openroad -no_init -no_splash -exit -log $(TRIALS)/detour.log scripts/trials/detour.tcl > /dev/null || { tail -n 5 $(TRIALS)/detour.log; exit 1; }
+	python3 scripts/trials/detour.py $(TRIALS)/detour_hpwl.txt $(ECO_FLOW)/6_final.spef
