@@ -69,8 +69,12 @@ $(ECO_FLOW)/1_synth.odb: $(ECO_FLOW)/1_synth.v $(ECO_LAYOUT_INPUTS)
 $(ECO_FLOW)/5_eco_patch.odb: $(ECO_BASE) $(ECO_FLOW)/1_synth.odb $(ECO_LAYOUT_INPUTS)
 	ECO_STEP=patch $(ECO_OPENROAD) -log $(ECO_FLOW)/logs/5_eco_patch.log eco/eco.tcl
 
+# The repair step routes and writes the final database; the swap step, a
+# session of its own that reads no extraction of its own, then meets the last
+# setup misses by threshold swaps on it
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_eco_patch.odb $(ECO_LAYOUT_INPUTS)
 	ECO_STEP=repair $(ECO_OPENROAD) -log $(ECO_FLOW)/logs/6_final.log eco/eco.tcl
+	ECO_STEP=swap $(ECO_OPENROAD) -log $(ECO_FLOW)/logs/6_swap.log eco/eco.tcl
 
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/inputs/flow/stream.py $(ECO_FLOW)/6_final.odb
 	klayout -zz -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$@ -r flow/stream.py > $(ECO_FLOW)/logs/6_stream.log 2>&1 || { tail -n 20 $(ECO_FLOW)/logs/6_stream.log; exit 1; }

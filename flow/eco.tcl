@@ -469,10 +469,10 @@ if {!$legal} {
 }
 check_placement
 
-# The nets of new and moved cells take new guides. A cell that the repair
-# only resized, and that the legalization left within eco_guide_keep_um of
-# its place, keeps its nets' guides: the detailed router joins its new pin
-# shapes to them. In run r14 the repair resized the port buffer of
+# The nets of new cells, and of cells moved further than eco_guide_keep_um,
+# take new guides. A cell that the repair resized, or that the legalization
+# moved, within eco_guide_keep_um of its place keeps its nets' guides: the
+# detailed router joins its new pin shapes to them. In run r14 the repair resized the port buffer of
 # ring_in_data[0] from BUFx2 to BUFx3 for its routed slew (305 ps); its net,
 # routed 146 um mostly on M4 to M6, then took a new guide from the
 # incremental global route and was routed 200 um, 88% on M2 and M3, and
@@ -500,7 +500,7 @@ foreach inst [$block getInsts] {
   }
 }
 set changed [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "eco: $changed cells added, $clock_changes clock leaf drivers moved, $resized_in_place cells resized in place, [dict size $touched] nets changed"
+puts "eco: $changed cells added, $clock_changes clock leaf drivers moved, $resized_in_place cells resized or moved within $eco_guide_keep_um um, [dict size $touched] nets changed"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Every net is routed again: the nets whose cells and pins the stage left
@@ -547,7 +547,7 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco.txt w]
 puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
 puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
-puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, cells resized in place $resized_in_place, clock buffers added $clock_splits, scan enable buffers added $scan_enable_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides), router violations $violations"
+puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, cells resized or moved within $eco_guide_keep_um um $resized_in_place, clock buffers added $clock_splits, scan enable buffers added $scan_enable_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides), router violations $violations"
 set over 0
 set worst 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {

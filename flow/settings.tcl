@@ -225,8 +225,12 @@ set eco_scan_enable_split_um 35
 set eco_scan_enable_cell BUFx4f_ASAP7_75t_R
 
 # A cell that the timing ECO only resized, and that legalization left within
-# this distance of its place, in um, keeps its nets' guides (two rows)
-set eco_guide_keep_um 0.54
+# this distance of its place, in um, keeps its nets' guides; the detailed
+# router joins its pins to them. In run r16, at two rows (0.54 um), 377 of
+# the 398 resized cells kept their guides, but the port buffer of
+# ring_in_data[0] had moved 4.4 um and its net was routed along a new guide
+# as in run r14; the furthest resized cell moved 5.8 um.
+set eco_guide_keep_um 6
 
 # Clocks whose leaf drivers may move. The ring clock runs at 125 MHz with
 # 400 ps of port skew allowed, while a moved leaf of clk left a hold miss
