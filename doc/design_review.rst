@@ -263,10 +263,10 @@ Later findings
    * - 48
      - Each full route of the timing ECO stage, even with every untouched net on its own guides, draws some long nets anew, and a net under the slew limit before can end over it: in run r12 the 42 um output net of the SDFHx1 `ring_out_data[9]`, which passed in run r10, reached 367.5 ps against 320 ps. 60 input pins stood within 10% of the limit. A stage that repaired those nets and routed only them around the kept wires stalled at 922 violations in its second pass.
      - lesser
-     - Open, in `signoff/pending`. Run r14 raised the timing ECO's `repair_design` slew margin from 5 to 20%. The net over the limit was then another one, for a cause that the margin does not reach (finding 49).
-     - sign-off `electrical` in runs r12 and r14 (open: 382.8 ps at 9 pins of one net at SS in r14)
+     - Closed for the base in run r17. Run r14 raised the timing ECO's `repair_design` slew margin from 5 to 20%. The net over the limit was then another one, for a cause that the margin does not reach (finding 49). With that cause fixed (finding 49), the base's `electrical` passes.
+     - sign-off `electrical` in runs r12 and r14 (open: 382.8 ps at 9 pins of one net at SS in r14), r16 (390.7 ps, same net) and r17 (pass at every corner and mode)
    * - 49
      - A net that an ECO changes takes new guides from the incremental global route, while every other net keeps its own. Those guides run long and low. In run r14, the timing ECO resized the port buffer of `ring_in_data[0]`. Its 18-load net, 146 um of wire mostly on M4 to M6 before, was then routed 200 um, 88% of it on M2 and M3, and reached 382.8 ps at SS (finding 48). In the ECO revision of the same run, the predicate nets that run 40 to 47 um between the predicate and the `apply_s6` registers got guides of 75 to 159 um, largely on M2 and M3. Setup missed by 140.1 ps at SS, where the repair's placement estimate had met it. A full global route of the same databases drew those guides 55 to 91 um, mostly on M4 to M6, and drew the port buffer net on M3 to M6.
      - serious
-     - Open. Run r15 gave the ECO revision's changed nets the guides of a full global route. The predicate nets came out shorter, the ring write nets into the new flops longer, and setup fell to -242.3 ps, so the change was taken out. The guides are not the lever for the ECO's cones, whose nets of 40 to 90 um hang on x1 drivers; their repair must see routed wires. For the base's one net the same trial drew a shorter guide on M3 to M6; that change to the timing ECO stage has not run.
-     - run r14 (`scripts/trials/guide_compare.tcl` on the routed databases of both revisions); run r15 (the ECO revision's layout with the full global route: worse)
+     - Base: closed in run r17. The timing ECO stage now keeps a net's guides when none of its cells is new and none was resized or moved further than 6 um (`eco_guide_keep_um`); the detailed router joins the resized cells' pins to the kept guides. At 0.54 um (run r16) the port buffer, which legalization had moved 4.3 um, still took a new guide; at 6 um all 398 resized cells kept theirs, the route converged, and `electrical` passed. ECO revision: run r15 gave the changed nets the guides of a full global route, which made setup worse (-242.3 ps), and was taken out. The guides are not the lever there. The routes of the patch's nets ran 1.5 times their half-perimeter at the median, 2.5 times at the 90th percentile and up to 3.7 times (`make trial-detour`), so the repair now sizes the changed cones on wires scaled by 2.5, repairs with every move on wires scaled by 1.5, and a swap step takes the last setup and slew misses to SLVT on the routed database (runs r16 and r17).
+     - run r14 (`scripts/trials/guide_compare.tcl` on the routed databases of both revisions); run r15 (the ECO revision's layout with the full global route: worse); run r16 (base: the port buffer moved 4.3 um, the miss stood at 390.7 ps; ECO revision: -14.7 ps at one endpoint, 14 slew pins); run r17 (base: SIGNOFF PASS)

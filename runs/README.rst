@@ -171,6 +171,47 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 6,798.6
      - 202 cells added, 9 moved
 
+   * - :doc:`r16_resized_guides_and_detour`
+     - `2e8ece3`
+     - timing ECO keeping the guides of cells resized within 0.54 um; base sign-off (recorded)
+     - +10.2
+     - 0.0
+     - +1.6
+     - 0
+     - 0 router violations; DRC and LVS pass; electrical open (390.7 ps, the port buffer moved 4.3 um)
+     - 6,778.8
+     - 48,537 placed cells
+   * - :doc:`r16_resized_guides_and_detour` (ECO revision)
+     - `2e8ece3`
+     - ECO revision layout on r16's base with the repair on wires scaled by 2.5 and 1.5, and its sign-off (not recorded)
+     - -14.7 (1 endpoint)
+     - -14.7
+     - +1.5
+     - 0
+     - 0 router violations; DRC and LVS pass; electrical open (14 pins)
+     -
+     - 216 added, 17 moved
+   * - :doc:`r17_keep_distance_and_eco_swap`
+     - `875fd51`
+     - timing ECO keeping the guides of cells resized or moved within 6 um; base sign-off
+     - +12.1
+     - 0.0
+     - +1.1
+     - 0
+     - 0 router violations; DRC and LVS pass; SIGNOFF PASS
+     - 6,778.8
+     - 48,537 placed cells
+   * - :doc:`r17_keep_distance_and_eco_swap` (ECO revision)
+     - `875fd51`
+     - ECO revision layout on r17's base with slew sizing and the swap step; sign-off
+     - +16.3
+     - 0.0
+     - +0.5 (`shift`), +1.7 (`func`, `capture`)
+     - 0
+     - 0 router violations; DRC and LVS pass; SIGNOFF PASS
+     - 6,802.6
+     - 48,715 placed cells (222 added, 26 moved)
+
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off runs of :doc:`r14_rebuild_at_12_threads` for both revisions, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11, r12 and r14 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures of the sign-off runs of :doc:`r17_keep_distance_and_eco_swap` for both revisions, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16 and r17 are sign-off's own figures, with extracted parasitics.

@@ -90,7 +90,7 @@ Setup went from -140.1 ps at 4 endpoints (r14) to -14.7 ps at one. The miss is `
 
 Two fixes went into the ECO layout for this:
 
-* A swap step (`ECO_STEP=swap`) runs in a session of its own after the repair step. The cells on each setup path below 10 ps, and the driver of each net with a pin over 320 ps, take their SLVT twins. Registers are left out, and a swap that leaves hold below 0 is undone. A trial of the step on this run's final database (`make`-free: a copy of the database, `ECO_STEP=swap`) swapped 17 cells on the setup paths and 4 drivers for slew. Setup went from -14.7 to +13.0 ps and hold stayed at +1.5 ps. In the flow's extraction, the slew at `_585_/B` fell from 448 to 337 ps, and `net11687` reached 359.9 ps.
-* In the repair step, after the sizing pass at 2.5, the driver of each changed net with a pin over 320 ps takes the next larger cell of its function and flavour, for up to three rounds.
+* A swap step (`ECO_STEP=swap`) runs in a session of its own after the repair step. The cells on each setup path below 10 ps, and the driver of each net with a pin over 320 ps, take their SLVT twins. Registers are left out, and a swap that leaves hold below 0 is undone. A trial of the step, run by hand with `ECO_STEP=swap` on a copy of this run's final database and extraction, swapped 17 cells on the setup paths and 4 drivers for slew. Setup went from -14.7 to +13.0 ps and hold stayed at +1.5 ps. In the flow's extraction, the slew at `_585_/B` fell from 448 to 337 ps, and `net11687` reached 359.9 ps.
+* In the repair step, after the sizing pass at 2.5, the driver of each changed net with a pin over 320 ps takes the next larger cell of its function and flavour, for up to three rounds. A trial of the repair step on this run's patch, stopped before the route, sized up 18 drivers. The repair then added 228 cells, and legalization moved 25 base cells, which went back to their places as the step requires over the limit: 228 added, 0 moved.
 
 Next: run r17 (:doc:`r17_keep_distance_and_eco_swap`).
