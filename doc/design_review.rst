@@ -254,12 +254,12 @@ Later findings
      - The ECO revision's eight new `gateway_skip` flops are placed beside the `clk` leaf register that each joins. Each SDFHx1 then drives its predicate logic and a ring read-back load about 40 um away. The routed nets reached 31 fF and 400 ps of slew, and setup missed by 182.2 ps at SS (run r11).
      - serious
      - Before its repair, the ECO layout puts the loads further than 15 um from each new flop onto a BUFx4f beside the flop, so that the flop drives only the predicate logic next to it (5 of the 8 flops had such loads).
-     - run r13 (the ECO layout's route converged, then its fill stopped before a database was written); run r14: the five buffers stand, and no new flop's output is among the slew misses; setup misses at the two `apply_s6` registers behind the copied predicate's long nets (finding 49), at `gateway_skip[2]`'s data input (-12.9 ps) and at the S6 clock gate's enable (-2.3 ps)
+     - run r13 (the ECO layout's route converged, then its fill stopped before a database was written); run r14: the five buffers stand, and no new flop's output is among the slew misses; setup misses at the two `apply_s6` registers behind the copied predicate's long nets (finding 49), at `gateway_skip[2]`'s data input (-12.9 ps) and at the S6 clock gate's enable (-2.3 ps); run r17: the ECO revision passes sign-off, setup +16.3 ps at SS
    * - 47
      - With the skip terms, the ECO revision's predicate path from the S5 registers to `apply_s6` runs through one more OR level than the base's, whose own path met setup by only 25.8 ps at SS (run r10). The S5 registers are clocked 108 to 157 ps after `apply_s6` at SS. With every cell on the path already low threshold, the ECO's repair stopped at -33.0 ps in the estimate from placement, before any route (trial of the repair step on run r10's database).
      - serious
      - The ECO layout's repair may also take super-low-threshold twins, which share the other flavours' outlines and pins. In the same trial the repair then met setup at every endpoint in the estimate, its worst (+12.2 ps) a base path outside the cones, with 118 SLVT cells at a 15 ps margin and 123 at 30 ps, about 0.25% of the cells against the specification's 32%. The base uses none. The GDS stream, the views and the cell models of the project's own simulations read the SLVT cells too.
-     - trial of the repair step on run r10's database, and run r13's repair (208 cells added, 11 moved, final worst endpoint a base path at +10.5 ps); run r14: 274 SLVT cells, 0.2% by `check-floorplan`, repair estimate met, sign-off `slack` open at -140.1 ps for the cause of finding 49
+     - trial of the repair step on run r10's database, and run r13's repair (208 cells added, 11 moved, final worst endpoint a base path at +10.5 ps); run r14: 274 SLVT cells, 0.2% by `check-floorplan`, repair estimate met, sign-off `slack` open at -140.1 ps for the cause of finding 49; run r17: 0.6% SLVT by `check-floorplan`, sign-off `slack` passes
    * - 48
      - Each full route of the timing ECO stage, even with every untouched net on its own guides, draws some long nets anew, and a net under the slew limit before can end over it: in run r12 the 42 um output net of the SDFHx1 `ring_out_data[9]`, which passed in run r10, reached 367.5 ps against 320 ps. 60 input pins stood within 10% of the limit. A stage that repaired those nets and routed only them around the kept wires stalled at 922 violations in its second pass.
      - lesser

@@ -47,7 +47,7 @@ Figures are sign-off's unless marked as the project's own scripts:
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL | met |
 
-Closed: specification, interface and review documents (findings 1 to 49), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, the threshold swap, fill and GDS, the IR sources, and every sign-off check that applies on both revisions. The project's own scripts on the base's final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist) and check-power-sources pass. The ECO revision's layout, its equivalence proof, `frozen` and cell goal, its bench, coverage and mutants on the patched RTL, and its scan shift and four-state simulations pass.
+Closed: specification, interface and review documents (findings 1 to 49; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, the threshold swap, fill and GDS, the IR sources, and every sign-off check that applies on both revisions. The project's own scripts on the base's final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist) and check-power-sources pass. The ECO revision's layout, its equivalence proof, `frozen` and cell goal, its bench, coverage and mutants on the patched RTL, and its scan shift and four-state simulations pass.
 
 Open:
 
