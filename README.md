@@ -12,7 +12,7 @@ Congestion of the global route of runs r14 to r17, which share it (`flow/congest
 
 ## Status
 
-Both revisions pass sign-off: `signoff` printed **SIGNOFF PASS mau_stage** (28 checks passed) and **SIGNOFF PASS mau_stage-eco** (29 passed), in run r17 (record `runs/r17_keep_distance_and_eco_swap.rst`). The scripts were those of commit `875fd51`; the rows of `signoff/pending` were removed for the base on `65b48e4` and for the ECO revision on the commit that carries this README. The base was built by `make finish` at the pinned 12 threads, from run r14's routed database; the stages up to the route are unchanged since r14, whose `make finish` built them from RTL. It was signed off by `make signoff-base SIGNOFF_ARGS=--record`. The ECO revision was laid out on that base by `make eco-layout` and signed off by `make signoff-eco SIGNOFF_ARGS=--record`.
+Both revisions pass sign-off: `signoff` printed **SIGNOFF PASS mau_stage** (28 checks passed) and **SIGNOFF PASS mau_stage-eco** (29 passed), in run r17 (record `runs/r17_keep_distance_and_eco_swap.rst`). The scripts were those of commit `875fd51`; the rows of `signoff/pending` were removed for the base on `65b48e4` and for the ECO revision on `de389ea`, so that `signoff/pending` is now empty. The base was built by `make finish` at the pinned 12 threads, from run r14's routed database; the stages up to the route are unchanged since r14, whose `make finish` built them from RTL. It was signed off by `make signoff-base SIGNOFF_ARGS=--record`. The ECO revision was laid out on that base by `make eco-layout` and signed off by `make signoff-eco SIGNOFF_ARGS=--record`.
 
 One project check is open on both revisions. `check-floorplan` fails channel C2, at 70.1% (base) and 70.4% (ECO revision) against its 70% bound; the specification asks for about 70%. `make signoff-base` and `make signoff-eco` therefore end with "own scripts FAIL" and "check-floorplan FAIL" after sign-off's PASS. No run has aimed at C2 yet. Since that check is open and the whole build was not rerun from a clean checkout in this state, no `v1.0` tag is set.
 
