@@ -86,6 +86,16 @@ set floorplan_logic {
   C2 {^}
 }
 
+# Standard-cell area that each channel holds on the final database, in um2,
+# by which the floorplan shares the channels' width. Measured by the
+# check-floorplan channel rule (cells by centre, taps and fill left out) on
+# run r17's ECO revision, the larger of the two revisions that share this
+# outline. Sharing by the synthesized logic in each channel (floorplan_logic)
+# had left C2 70.1% full (base) and 70.4% (ECO) while C3 and C4 stood at 52%
+# and 51%: C2's placed logic, clock, hold and repair buffers outgrew its
+# synthesized share. An empty dict shares by the synthesized logic.
+set floorplan_channel_final {C0 669.0 C1 1152.6 C2 820.4 C3 2106.1 C4 1466.7}
+
 # Rows of a channel with little logic, so that its pins and its port and hold
 # buffers fit. C0 had 5 um and ended 82.7% full in run r06.
 set floorplan_min_channel 7.0
