@@ -1,4 +1,4 @@
-# Trials whose results the run records quote (runs r14 to r16). None is a
+# Trials whose results the run records quote (runs r14 to r18). None is a
 # flow stage, none writes a database that the flow reads, and none runs in
 # make ci or make signoff. Each reads the flow's own databases, which it
 # needs built first; outputs go under build/trials.
@@ -6,9 +6,9 @@
 TRIALS := build/trials
 TRIAL_ECO_NETS := u_front/accept_hit_s5\[6\] u_front/u_predicate/eco_net_600 u_front/eco_net_602 u_front/u_predicate/eco_net_580 net11687
 
-.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour
+.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density
 
-trials: trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour
+trials: trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density
 
 # Share of each long net's length on M2 and M3, before and after the timing
 # ECO stage's route
@@ -43,3 +43,12 @@ trial-detour: $(ECO_FLOW)/6_final.odb
 	DETOUR_DB=$(ECO_FLOW)/6_final.odb DETOUR_NETS=$(ECO_FLOW)/5_eco_patch.nets DETOUR_OUT=$(TRIALS)/detour_hpwl.txt \
 	  openroad -no_init -no_splash -exit -log $(TRIALS)/detour.log scripts/trials/detour.tcl > /dev/null || { tail -n 5 $(TRIALS)/detour.log; exit 1; }
 	python3 scripts/trials/detour.py $(TRIALS)/detour_hpwl.txt $(ECO_FLOW)/6_final.spef
+
+# Global placement with a partial blockage of 50% over C2, and with no
+# blockage at a density of 0.58: each channel's cell density after
+# legalization (run r18). Four threads each.
+trial-channel-density: $(FLOW_BUILD)/2_scan.odb
+	@for trial in "TRIAL_OUT=$(TRIALS)/channel_c2_50 TRIAL_CHANNEL=C2 TRIAL_MAX_DENSITY=50" "TRIAL_OUT=$(TRIALS)/channel_d058 TRIAL_DENSITY=0.58"; do \
+	  mkdir -p $(TRIALS); env $$trial openroad -no_init -no_splash -exit -threads 4 -log $(TRIALS)/channel_density.log scripts/trials/channel_density.tcl > /dev/null || { tail -n 5 $(TRIALS)/channel_density.log; exit 1; }; \
+	  grep '^trial:' $(TRIALS)/channel_density.log || exit 1; \
+	done
