@@ -45,7 +45,9 @@ trial-detour: $(ECO_FLOW)/6_final.odb
 	python3 scripts/trials/detour.py $(TRIALS)/detour_hpwl.txt $(ECO_FLOW)/6_final.spef
 
 # Global placement with a partial blockage of 50% over C2, and with no
-# blockage at a density of 0.58: each channel's cell density after
+# blockage at a density of 0.58, which the placer raised to 0.59 for the
+# whole core's fill (GPL-0302) and its timing-driven passes to 0.614: each
+# channel's cell density after
 # legalization (run r18). Four threads each.
 trial-channel-density: $(FLOW_BUILD)/2_scan.odb
 	@for trial in "TRIAL_OUT=$(TRIALS)/channel_c2_50 TRIAL_CHANNEL=C2 TRIAL_MAX_DENSITY=50" "TRIAL_OUT=$(TRIALS)/channel_d058 TRIAL_DENSITY=0.58"; do \
