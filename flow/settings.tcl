@@ -131,16 +131,17 @@ set platform_padding_sites 1
 # Placement, margins in ps
 set place_density 0.62
 
-# Channels whose rows global placement may fill only to this percentage of
-# place_density, by a partial blockage that is removed after it. C2 carries
-# the predicate, the ring node and the write engine and stood at the density
-# target after placement: 60.3% full in run r17, and 59.9% on the wider C2 of
-# run r18's floorplan. Clock, hold and repair buffers then added 9.8 points in
-# r17 (115 um2, to 70.1%). A trial of run r18 (scripts/trials/
-# channel_density.tcl) gave 30.1% in C2 at 50 and 58.0% with no blockage at a
-# density of 0.59, close to the placer's floor over the whole core; 85 keeps
-# C2 near 52% after placement.
-set place_channel_max_density {C2 85}
+# Channels whose rows global placement may fill only to about this
+# percentage of the density target, by a partial blockage that is removed
+# after it, to keep room for the port, clock, hold and repair buffers that
+# come later. In run r17 these added 9.8 points to C2 (to 70.1%) and 16.5 to
+# C0 (to 67.3%). On run r18's wider channels the placer filled C2 to the
+# target again (59.9%), and C0 took gateway logic from C1 and reached 70.5%
+# at global route (first two tries of r18). A trial of run r18 (scripts/
+# trials/channel_density.tcl) gave C2 30.1% at 50. At 85, C2 stood at 50.5%
+# after placement and 59.8% at global route; 75 is meant to keep C0 near 45%
+# after global placement and 65% at the end.
+set place_channel_max_density {C0 75 C2 85}
 set place_setup_margin 0
 
 # Scan stitching
