@@ -86,16 +86,6 @@ set floorplan_logic {
   C2 {^}
 }
 
-# Standard-cell area that each channel holds on the final database, in um2,
-# by which the floorplan shares the channels' width. Measured by the
-# check-floorplan channel rule (cells by centre, taps and fill left out) on
-# run r17's ECO revision, the larger of the two revisions that share this
-# outline. Sharing by the synthesized logic in each channel (floorplan_logic)
-# had left C2 70.1% full (base) and 70.4% (ECO) while C3 and C4 stood at 52%
-# and 51%: C2's placed logic, clock, hold and repair buffers outgrew its
-# synthesized share. An empty dict shares by the synthesized logic.
-set floorplan_channel_final {C0 669.0 C1 1152.6 C2 820.4 C3 2106.1 C4 1466.7}
-
 # Rows of a channel with little logic, so that its pins and its port and hold
 # buffers fit. C0 had 5 um and ended 82.7% full in run r06.
 set floorplan_min_channel 7.0
@@ -134,13 +124,13 @@ set place_density 0.62
 # Channels whose rows global placement may fill only to about this
 # percentage of the density target, by a partial blockage that is removed
 # after it, to keep room for the port, clock, hold and repair buffers that
-# come later. In run r17 these added 9.8 points to C2 (to 70.1%) and 16.5 to
-# C0 (to 67.3%). On run r18's wider channels the placer filled C2 to the
-# target again (59.9%), and C0 took gateway logic from C1 and reached 70.5%
-# at global route (first two tries of r18). A trial of run r18 (scripts/
-# trials/channel_density.tcl) gave C2 30.1% at 50. At 85, C2 stood at 50.5%
-# after placement and 59.8% at global route; 75 is meant to keep C0 near 45%
-# after global placement and 65% at the end.
+# come later. In run r17 these took C2 from 60.3% after placement, at the
+# target, to 70.1%, and C0 from 50.8% to 67.3%. Widening C2 and C0 by their
+# measured final area (tries of run r18) did not help: the placer filled C2
+# to the target again (59.9%), C0 took gateway logic from C1 (70.5% at
+# global route), and the new hold buffers took utilization to 55.7%. With
+# both blockages on those widths, C0 stood at 45.1% and C2 at 54.0% after
+# placement, and 57.9% and 65.2% at global route.
 set place_channel_max_density {C0 75 C2 85}
 set place_setup_margin 0
 
