@@ -34,10 +34,11 @@ set floorplan_core_offset {1.08 1.08}
 # Area that port, repair, clock and hold buffers add to the synthesized cells
 # and scan flops, as a fraction of the synthesized area. The final database
 # of run r06 had 20.6% (6,789 um2 against 5,202 um2 synthesized and 513 um2
-# of scan twins). At 0.19, run r18's channels shared by measured area left
-# 55.7% at global route, against the 56% bound of the final database, where
-# r17 had gone from 55.0% to 55.3%.
-set floorplan_growth 0.20
+# of scan twins). Run r18's channels, shared by measured area, left 55.7% at
+# global route both at 0.19 and at 0.20, against the bound of 56% on the
+# final database, where r17 had gone from 55.0% to 55.3%. At 0.21 the die is
+# 33,393 um2, under the limit of 33,400.
+set floorplan_growth 0.21
 
 # Macros in four columns, west to east. Each stands R0 with its pins west or
 # MY with its pins east, at that side of its column, in the north or south tier.
