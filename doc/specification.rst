@@ -210,7 +210,7 @@ Structure
 Floorplan
 ---------
 
-The core is a landscape rectangle of 227.93 x 142.56 um (1.60:1) inside a die of 230.09 x 144.72 um (33,299 um2). The twelve macros stand upright in four columns of three, each with a 2 um halo. A macro in R0 has its pins on its west side and one in MY on its east side, so that every pin field faces a channel. The origins lie on the M4 track grid, because a 64x256 pin field has a pin on every M4 track.
+The core is a landscape rectangle of 228.15 x 142.83 um (1.60:1) inside a die of 230.31 x 144.99 um (33,393 um2). The twelve macros stand upright in four columns of three, each with a 2 um halo. A macro in R0 has its pins on its west side and one in MY on its east side, so that every pin field faces a channel. The origins lie on the M4 track grid, because a 64x256 pin field has a pin on every M4 track.
 
 .. list-table::
    :header-rows: 1
@@ -246,18 +246,18 @@ The channels between the west edge, the columns and the east edge hold the pipel
      - 10.42
    * - C1
      - Program outputs, S2 to S4, key crossbars, gateways, hashes, compares of match0 ways 1 and 2
-     - 18.47
+     - 18.52
    * - C2
      - Compares of match0 way 3 and match1 way 0, unit results, predicate, ring node, write engine
      - 14.31
    * - C3
      - Both action SRAM pin fields, compares of match1 ways 1 and 2, instruction select, action crossbar
-     - 30.40
+     - 30.51
    * - C4
      - Compare of match1 way 3, ALUs, S8 to S11, header output pins and their buffers
-     - 20.41
+     - 20.47
 
-The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 20% of the synthesized area for port, repair, clock and hold buffers, and divides by the 55% utilization to get the free area. Utilization here is standard-cell area over the core less the macros and their halos. The final database of run r06 had 20.6%. The flow used 19% up to run r18, whose first tries reached 55.7% at global route against the 56% bound on the final database. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column.
+The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 21% of the synthesized area for port, repair, clock and hold buffers, and divides by the 55% utilization to get the free area. Utilization here is standard-cell area over the core less the macros and their halos. The final database of run r06 had 20.6%. The flow used 19% up to run r17. Run r18's tries with 19% and 20% both reached 55.7% at global route, against the 56% bound on the final database, and 21% keeps the die under its limit of 33,400 um2. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column.
 
 The channel widths then share the remaining width in proportion to the standard-cell area that each channel held on a final database (`floorplan_channel_final`, measured by `make check-floorplan` on the ECO revision of run r17). Each channel is rounded to whole sites, and the widest takes what the rounding adds or leaves. A channel that would get less than 7 um of rows gets 7 um. Up to run r17 the widths followed the synthesized logic of each channel, and C2 (predicate, ring node and write engine) ended 70.1% full on the base and 70.4% on the ECO revision, while C3 and C4 stood at 52% and 51%.
 
