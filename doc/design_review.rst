@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47 and 49 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
+The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47, 49 and 51 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +270,13 @@ Later findings
      - serious
      - Base: closed in run r17. The timing ECO stage now keeps a net's guides when none of its cells is new and none was resized or moved further than 6 um (`eco_guide_keep_um`); the detailed router joins the resized cells' pins to the kept guides. At 0.54 um (run r16) the port buffer, which legalization had moved 4.3 um, still took a new guide; at 6 um all 398 resized cells kept theirs, the route converged, and `electrical` passed. ECO revision: run r15 gave the changed nets the guides of a full global route, which made setup worse (-242.3 ps), and was taken out. The guides are not the lever there. The routes of the patch's nets ran 1.5 times their half-perimeter at the median, 2.5 times at the 90th percentile and up to 3.7 times (`make trial-detour`), so the repair now sizes the changed cones on wires scaled by 2.5, repairs with every move on wires scaled by 1.5, and a swap step takes the last setup and slew misses to SLVT on the routed database (runs r16 and r17).
      - run r14 (`scripts/trials/guide_compare.tcl` on the routed databases of both revisions); run r15 (the ECO revision's layout with the full global route: worse); run r16 (base: the port buffer moved 4.3 um, the miss stood at 390.7 ps; ECO revision: -14.7 ps at one endpoint, 14 slew pins); run r17 (base: SIGNOFF PASS)
+   * - 50
+     - The channel widths follow the synthesized logic of each channel, but the placer fills a channel up to its density target where the logic around it pulls, and the port, clock, hold and repair buffers come after placement. In run r17, C2 (predicate, ring node, write engine) stood at the target after placement (60.3%) and ended 70.1% full on the base and 70.4% on the ECO revision, against `check-floorplan`'s bound of 70%. C0 went from 50.8% to 67.3%.
+     - lesser
+     - Open. Run r18 shared the widths by the area each channel held on r17's final database, and held C0 and C2 to 75% and 85% of the density target during global placement by partial blockages. With a core sized for 21% of growth its last try met the bound (C2 68.4%, utilization 55.6%), but the timing ECO's new clock and scan enable split nets then routed up to ten times their span, and sign-off failed electrical and hold (finding 51). The flow went back to r17's floorplan and global placement. Wider channels alone did not help (the placer filled the wider C2 to 59.9%), and the blockages on r17's narrower channels pushed C2's logic between the tiers and raised utilization to 56.7% at global route.
+     - run r18 (six tries, `make trial-channel-density`); `make check-floorplan` on the final database of r17 (fails, 70.1%) and of r18's last try (passes)
+   * - 51
+     - The timing ECO stage routes the nets that it makes or changes along new guides from the incremental global route, and nothing checks their routed length before sign-off. In run r18's last try, a two-pin clock split net with 43.3 um of span was routed 431.8 um (56.8 fF, 611 ps of slew), which clocked `predecessor_s3[18]` about 290 ps after the mean at FF, so hold missed by 162.8 ps. A scan enable split net of 53.8 um span was routed 332.4 um (780 ps of slew).
+     - serious
+     - Open. Each of the three nets that missed crosses a macro column (`u_program1` or `u_action0`), and the incremental global route gave them guides of 368 to 489 um, mostly on M2 to M4, round the macros and along the channels. A split chain that crosses a column needs a buffer in the rows between the tiers or a route on M5 and above, and the stage needs a check of each changed net's routed length against its span.
+     - run r18 (sign-off `electrical` and `slack` on the last try's base; routed lengths from its DEF)

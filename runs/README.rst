@@ -211,6 +211,16 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass; SIGNOFF PASS
      - 6,802.6
      - 48,715 placed cells (222 added, 26 moved)
+   * - :doc:`r18_channel_room`
+     - `375a6da`
+     - channels shared by measured area, partial blockages over C0 and C2 at global placement, core for 21% growth; base to GDS and sign-off (five earlier tries stopped at placement or global route)
+     - +11.7 (flow)
+     -
+     - -162.8 (sign-off, FF)
+     - 0
+     - 0 router violations; C2 68.4% (`check-floorplan` passes); SIGNOFF FAIL (electrical, slack); flow returned to r17's in `ba521c5`
+     - 6,891 (55.6%)
+     - 50,331 standard cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 

@@ -14,7 +14,7 @@ Congestion of the global route of runs r14 to r17, which share it (`flow/congest
 
 Both revisions pass sign-off: `signoff` printed **SIGNOFF PASS mau_stage** (28 checks passed) and **SIGNOFF PASS mau_stage-eco** (29 passed), in run r17 (record `runs/r17_keep_distance_and_eco_swap.rst`). The scripts were those of commit `875fd51`; the rows of `signoff/pending` were removed for the base on `65b48e4` and for the ECO revision on `de389ea`, so that `signoff/pending` is now empty. The base was built by `make finish` at the pinned 12 threads, from run r14's routed database; the stages up to the route are unchanged since r14, whose `make finish` built them from RTL. It was signed off by `make signoff-base SIGNOFF_ARGS=--record`. The ECO revision was laid out on that base by `make eco-layout` and signed off by `make signoff-eco SIGNOFF_ARGS=--record`.
 
-One project check is open on both revisions. `check-floorplan` fails channel C2, at 70.1% (base) and 70.4% (ECO revision) against its 70% bound; the specification asks for about 70%. `make signoff-base` and `make signoff-eco` therefore end with "own scripts FAIL" and "check-floorplan FAIL" after sign-off's PASS. No run has aimed at C2 yet. Since that check is open and the whole build was not rerun from a clean checkout in this state, no `v1.0` tag is set.
+One project check is open on both revisions. `check-floorplan` fails channel C2, at 70.1% (base) and 70.4% (ECO revision) against its 70% bound; the specification asks for about 70%. `make signoff-base` and `make signoff-eco` therefore end with "own scripts FAIL" and "check-floorplan FAIL" after sign-off's PASS. Run r18 (record `runs/r18_channel_room.rst`) rebuilt the flow from an empty build folder with channels shared by measured area and partial blockages over C0 and C2 during global placement. Its last try met the bound (C2 68.4%), but the timing ECO stage's new clock and scan enable split nets were then routed up to ten times their span, and sign-off failed electrical and hold at FF (-162.8 ps, design review finding 51). The flow is r17's again (commit `ba521c5`), so `make` rebuilds the databases that the figures below come from. Since C2 is open and the whole build was not rerun from a clean checkout in r17's state, no `v1.0` tag is set.
 
 What closed the last sign-off misses (design review finding 49):
 
@@ -47,11 +47,11 @@ Figures are sign-off's unless marked as the project's own scripts:
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL | met |
 
-Closed: specification, interface and review documents (findings 1 to 49; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, the threshold swap, fill and GDS, the IR sources, and every sign-off check that applies on both revisions. The project's own scripts on the base's final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist) and check-power-sources pass. The ECO revision's layout, its equivalence proof, `frozen` and cell goal, its bench, coverage and mutants on the patched RTL, and its scan shift and four-state simulations pass.
+Closed: specification, interface and review documents (findings 1 to 49; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves; findings 50 and 51, from run r18, are open), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage, the threshold swap, fill and GDS, the IR sources, and every sign-off check that applies on both revisions. The project's own scripts on the base's final database: four-state, ring-chain, sram-enables, scan-shift (17 chains shifted on the final netlist) and check-power-sources pass. The ECO revision's layout, its equivalence proof, `frozen` and cell goal, its bench, coverage and mutants on the patched RTL, and its scan shift and four-state simulations pass.
 
 Open:
 
-* Channel C2's density: 70.1% (base) and 70.4% (ECO revision) against `check-floorplan`'s 70% bound (the specification asks for about 70%). Moving cells out of C2 changes the placement, and so the whole layout after it and the ECO revision on top.
+* Channel C2's density: 70.1% (base) and 70.4% (ECO revision) against `check-floorplan`'s 70% bound (the specification asks for about 70%). Run r18 showed that partial blockages at global placement on wider channels meet the bound, and that the timing ECO stage must first hold its new nets' routes to their span (design review findings 50 and 51).
 * Hold margins at FF are thin: +1.1 ps on the base and +0.5 ps in `shift` on the ECO revision. A chip that times the stage flat should expect to see some of them (see the integration notes).
 * A build from a clean checkout through `make signoff` in this state (about four hours at 12 threads) has not been run. The base's stages up to the route were last built from RTL by run r14, with the same scripts.
 * Release 1.0 is not tagged.
@@ -80,7 +80,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `make eco-sources`, `eco-synth`, `eco-layout`, `signoff-eco` | ECO revision: the patched copy of RTL, model and bench under `build/eco/`, its synthesis, its layout stage (`eco/eco.tcl`: patch, repair on wires scaled by the measured detour, route, then a threshold swap step on the routed database) on the base's final database, and its sign-off (`signoff/mau_stage_eco.toml`) |
 | `make views` | Hand-off views of both revisions under `build/views/`: GDS, LEF, netlists, SPEF per corner, SDC per mode, and Liberty per corner, each corner in its own session; `scripts/check_view_corners.py` then checks that each output's clock-to-output grows from FF to TT to SS (`corners.txt`), and `views-corners-faults` is its planted-fault run |
 | `make doc-images` | The README's pictures under `doc/images/`: the labelled layout from the final GDS, the placement density, and the congestion map of the global route (`flow/congestion_picture.tcl`, which routes `5_1_grt.odb` globally again outside the flow's stages) |
-| `make trials` | The trials that runs r14 to r16 quote, outside the flow and sign-off, on the built databases: `trial-layer-shift`, `trial-guide-compare`, `trial-reuse-bound` and `trial-detour` (`scripts/trials/`), each writing under `build/trials/` |
+| `make trials` | The trials that runs r14 to r18 quote, outside the flow and sign-off, on the built databases: `trial-layer-shift`, `trial-guide-compare`, `trial-reuse-bound`, `trial-detour` and `trial-channel-density` (`scripts/trials/`), each writing under `build/trials/` |
 
 `build/` may be a link to a cache folder. Each flow stage reruns only when the content of its script, its settings or its inputs changed. Flow runs use `FLOW_THREADS` threads (12 by default), and results repeat only at a fixed thread count.
 
