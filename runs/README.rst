@@ -214,14 +214,14 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
    * - :doc:`r18_channel_room`
      - `375a6da`
      - channels shared by measured area, partial blockages over C0 and C2 at global placement, core for 21% growth; base to GDS and sign-off (five earlier tries stopped at placement or global route)
-     - +11.7 (flow)
-     -
-     - -162.8 (sign-off, FF)
+     - +11.7
+     - 0.0
+     - -162.8 (FF)
      - 0
-     - 0 router violations; C2 68.4% (`check-floorplan` passes); SIGNOFF FAIL (electrical, slack); flow returned to r17's in `ba521c5`
-     - 6,891 (55.6%)
+     - 0 router violations; DRC and LVS pass; C2 68.4% (`check-floorplan` passes); SIGNOFF FAIL (electrical, slack); flow returned to r17's in `ba521c5`
+     - 6,911.3
      - 50,331 standard cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off runs of :doc:`r17_keep_distance_and_eco_swap` for both revisions, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16 and r17 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures of the sign-off runs of :doc:`r17_keep_distance_and_eco_swap` for both revisions, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17 and r18 are sign-off's own figures, with extracted parasitics.

@@ -149,7 +149,11 @@ Both come from nets that the timing ECO stage made or changed, which took new gu
 
 The split chains are built so that no wire is longer than 35 um, and in r17 they routed within their span. Each of the three nets crosses a macro column. The clock split buffer at (99.1, 119.6) um in C2 drives the next buffer at (60.4, 115.0) um in C1, across `u_program1`. The scan enable split buffer at (150.2, 123.7) um in C3 drives one at (108.9, 111.2) um in C2, across `u_action0`, and `wire18067` in C2 drives loads at x = 155 to 159 um in C3. The guides that the incremental global route gave them, read from the timing ECO's database, already run 489, 434 and 368 um, mostly on M4 for the clock net (66 of its 94 guides) and on M2 and M3 for the others, so the nets went round the macros and along the channels instead of over them. In r17 the same stage's split chains stayed within one channel. The timing ECO stage has no check of a changed net's routed length against its span, so the misses showed only at sign-off. A chain that crosses a column needs a buffer in the rows between the tiers or a route on M5 and above, and the stage needs that check, before the channel densities are tightened again.
 
-The ECO revision was not laid out on try f's base, and no views were built from it. The partial sign-off run was stopped after `routing`. The lock was not compared in the full run of the same database from a side folder, which had no locked limits beside it.
+A whole sign-off run of the same database, from a checkout of `6558c72` in a side folder, gave::
+
+   SIGNOFF FAIL mau_stage (not signed off): 25 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup was +11.7 ps at SS. `clocks`, `drc` (0 violations, 41,029 markers in 17 stock rules not judged), `lvs`, `routing` and `ir` passed, and `record` failed only on the hold figure against r17's. The side folder had no locked limits beside it, so `lock` compared nothing there. The cells took 6,911.3 um2 (r17: 6,778.8), and the workload drew 76.56 mW. The `make signoff-base` run in the build folder was stopped after `routing`, before it wrote `runs/signoff.csv`. The ECO revision was not laid out on try f's base, and no views were built from it.
 
 Review
 ------
@@ -181,7 +185,7 @@ Result
      - 33,393 um2
    * - Setup at SS
      - +12.1 ps
-     - +11.7 ps (flow)
+     - +11.7 ps
    * - Hold at FF
      - +1.1 ps
      - -162.8 ps
