@@ -14,7 +14,7 @@ Congestion of the global route of runs r14 to r17, which share it (`flow/congest
 
 Both revisions pass sign-off: `signoff` printed **SIGNOFF PASS mau_stage** (28 checks passed) and **SIGNOFF PASS mau_stage-eco** (29 passed), in run r17 (record `runs/r17_keep_distance_and_eco_swap.rst`). The scripts were those of commit `875fd51`; the rows of `signoff/pending` were removed for the base on `65b48e4` and for the ECO revision on `de389ea`, so that `signoff/pending` is now empty. The base was built by `make finish` at the pinned 12 threads, from run r14's routed database; the stages up to the route are unchanged since r14, whose `make finish` built them from RTL. It was signed off by `make signoff-base SIGNOFF_ARGS=--record`. The ECO revision was laid out on that base by `make eco-layout` and signed off by `make signoff-eco SIGNOFF_ARGS=--record`.
 
-One project check is open on both revisions. `check-floorplan` fails channel C2, at 70.1% (base) and 70.4% (ECO revision) against its 70% bound; the specification asks for about 70%. `make signoff-base` and `make signoff-eco` therefore end with "own scripts FAIL" and "check-floorplan FAIL" after sign-off's PASS. Run r18 (record `runs/r18_channel_room.rst`) rebuilt the flow from an empty build folder with channels shared by measured area and partial blockages over C0 and C2 during global placement. Its last try met the bound (C2 68.4%), but the timing ECO stage's new clock and scan enable split nets were then routed up to ten times their span, and sign-off failed electrical and hold at FF (-162.8 ps, design review finding 51). The flow is r17's again (commit `ba521c5`), so `make` rebuilds the databases that the figures below come from. Since C2 is open and the whole build was not rerun from a clean checkout in r17's state, no `v1.0` tag is set.
+One project check is open on both revisions. `check-floorplan` fails channel C2, at 70.1% (base) and 70.4% (ECO revision) against its 70% bound; the specification asks for about 70%. `make signoff-base` and `make signoff-eco` therefore end with "own scripts FAIL" and "check-floorplan FAIL" after sign-off's PASS. Run r18 (record `runs/r18_channel_room.rst`) rebuilt the flow from an empty build folder with channels shared by measured area and partial blockages over C0 and C2 during global placement. Its last try met the bound (C2 68.4%), but the timing ECO stage's new clock and scan enable split nets were then routed up to ten times their span, and sign-off failed electrical and hold at FF (-162.8 ps, design review finding 51). The flow is r17's again (commit `ba521c5`), and `make finish` on r17's build folder has nothing to do. Since C2 is open and the whole build was not rerun from a clean checkout in r17's state, no `v1.0` tag is set.
 
 What closed the last sign-off misses (design review finding 49):
 
@@ -51,7 +51,7 @@ Closed: specification, interface and review documents (findings 1 to 49; finding
 
 Open:
 
-* Channel C2's density: 70.1% (base) and 70.4% (ECO revision) against `check-floorplan`'s 70% bound (the specification asks for about 70%). Run r18 showed that partial blockages at global placement on wider channels meet the bound, and that the timing ECO stage must first hold its new nets' routes to their span (design review findings 50 and 51).
+* Channel C2's density: 70.1% (base) and 70.4% (ECO revision) against `check-floorplan`'s 70% bound (the specification asks for about 70%). In run r18, partial blockages at global placement on wider channels met the bound in the one try that reached GDS, and showed that the timing ECO stage must first hold its new nets' routes to their span (design review findings 50 and 51).
 * Hold margins at FF are thin: +1.1 ps on the base and +0.5 ps in `shift` on the ECO revision. A chip that times the stage flat should expect to see some of them (see the integration notes).
 * A build from a clean checkout through `make signoff` in this state (about four hours at 12 threads) has not been run. The base's stages up to the route were last built from RTL by run r14, with the same scripts.
 * Release 1.0 is not tagged.
