@@ -8,7 +8,7 @@ Cause
 
 The channel widths followed the synthesized logic in each channel. C2 holds the predicate, the ring node, the write engine and two tag compares, and the placer filled it to its density target (60.3% of its rows after placement in r17). The clock, hold and repair buffers then added 115 um2 (9.8 points). C0 went from 50.8% to 67.3% for the same reason, with the header input port and hold buffers. The other channels stayed between 51% and 57%.
 
-Cell area in r17's C2 by kind, on the final database::
+Cell area in r17's C2 by kind, on the final database (read once with OpenROAD, by cell name, with a script not kept in the repository)::
 
    u_front       3664 cells  625.9 um2
    clock          304         53.4
@@ -125,7 +125,7 @@ Sign-off (`make signoff-base`) failed `electrical` and `slack`::
    FAIL  slack        45 of 54 items passed
            fail hold/func/FF: -0.16281 ns (at least 0), u_front/u_table_decode/accept_miss_s3[7]$_DFF_P_/QN to u_front/u_table_decode/predecessor_s3[18]$_DFF_P_/SI; 3 of 15726 endpoints miss, by 0.2433 ns in all
 
-Both come from nets that the timing ECO stage made or changed, which took new guides from the incremental global route and were routed far longer than their span, as in design review finding 49. Routed lengths read from the final DEF:
+Both come from nets that the timing ECO stage made or changed, which took new guides from the incremental global route and were routed far longer than their span, as in design review finding 49. Routed lengths, summed from the final DEF's wire segments by a one-off script not kept in the repository (`make trial-detour` measures the same for the ECO revision's patch nets only):
 
 .. list-table::
    :header-rows: 1

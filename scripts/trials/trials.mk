@@ -48,7 +48,9 @@ trial-detour: $(ECO_FLOW)/6_final.odb
 # blockage at a density of 0.58, which the placer raised to 0.59 for the
 # whole core's fill (GPL-0302) and its timing-driven passes to 0.614: each
 # channel's cell density after
-# legalization (run r18). Four threads each.
+# legalization (run r18). Four threads each. The record's figures came from
+# the floorplan of r18's first try (596c3e7); on the committed floorplan,
+# which is r17's, the figures differ.
 trial-channel-density: $(FLOW_BUILD)/2_scan.odb
 	@for trial in "TRIAL_OUT=$(TRIALS)/channel_c2_50 TRIAL_CHANNEL=C2 TRIAL_MAX_DENSITY=50" "TRIAL_OUT=$(TRIALS)/channel_d058 TRIAL_DENSITY=0.58"; do \
 	  mkdir -p $(TRIALS); env $$trial openroad -no_init -no_splash -exit -threads 4 -log $(TRIALS)/channel_density.log scripts/trials/channel_density.tcl > /dev/null || { tail -n 5 $(TRIALS)/channel_density.log; exit 1; }; \
