@@ -210,7 +210,7 @@ Structure
 Floorplan
 ---------
 
-The core is a landscape rectangle of 227.77 x 142.29 um (1.60:1) inside a die of 229.93 x 144.45 um (33,214 um2). The twelve macros stand upright in four columns of three, each with a 2 um halo. A macro in R0 has its pins on its west side and one in MY on its east side, so that every pin field faces a channel. The origins lie on the M4 track grid, because a 64x256 pin field has a pin on every M4 track.
+The core is a landscape rectangle of 228.15 x 142.83 um (1.60:1) inside a die of 230.31 x 144.99 um (33,393 um2). The twelve macros stand upright in four columns of three, each with a 2 um halo. A macro in R0 has its pins on its west side and one in MY on its east side, so that every pin field faces a channel. The origins lie on the M4 track grid, because a 64x256 pin field has a pin on every M4 track.
 
 .. list-table::
    :header-rows: 1
@@ -243,21 +243,25 @@ The channels between the west edge, the columns and the east edge hold the pipel
      - Width with halos (um)
    * - C0
      - Header input pins and their buffers, S1, compare of match0 way 0
-     - 9.02
+     - 10.42
    * - C1
      - Program outputs, S2 to S4, key crossbars, gateways, hashes, compares of match0 ways 1 and 2
-     - 18.04
+     - 18.52
    * - C2
      - Compares of match0 way 3 and match1 way 0, unit results, predicate, ring node, write engine
-     - 12.20
+     - 14.31
    * - C3
      - Both action SRAM pin fields, compares of match1 ways 1 and 2, instruction select, action crossbar
-     - 32.40
+     - 30.51
    * - C4
      - Compare of match1 way 3, ALUs, S8 to S11, header output pins and their buffers
-     - 22.19
+     - 20.47
 
-The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 19% of the synthesized area for port, repair, clock and hold buffers, and divides by the 55% utilization to get the free area. The 19% comes from the final database of run r06, which had 20.6%, less the hold buffers that the later clock tree no longer needs. Utilization here is standard-cell area over the core less the macros and their halos. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column. The channel widths then share the remaining width in proportion to the logic area that each channel holds, with a floor of 7 um of rows for C0, whose port buffers and input flops ended 82.7% full on 5 um in run r06. That puts C1 to C4 at about 65% of their rows before repair and C0 at about 20%, under the 70% limit of each channel's own density. The density counts cell area alone. The padding site adds about 10% on top, for the router. Every cell keeps one free site on its east side, so that the router can reach the M1 pins of abutting cells from M2.
+The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 21% of the synthesized area for port, repair, clock and hold buffers, and divides by the 55% utilization to get the free area. Utilization here is standard-cell area over the core less the macros and their halos. The final database of run r06 had 20.6%. The flow used 19% up to run r17. Run r18's tries with 19% and 20% both reached 55.7% at global route, against the 56% bound on the final database, and 21% keeps the die under its limit of 33,400 um2. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column.
+
+The channel widths then share the remaining width in proportion to the standard-cell area that each channel held on a final database (`floorplan_channel_final`, measured by `make check-floorplan` on the ECO revision of run r17). Each channel is rounded to whole sites, and the widest takes what the rounding adds or leaves. A channel that would get less than 7 um of rows gets 7 um. Up to run r17 the widths followed the synthesized logic of each channel, and C2 (predicate, ring node and write engine) ended 70.1% full on the base and 70.4% on the ECO revision, while C3 and C4 stood at 52% and 51%.
+
+Wider channels alone do not lower a channel's density, because the placer fills a channel up to its density target where the logic around it pulls. The port, clock, hold and repair buffers come after placement. In run r17 they took C2 from 60.3% after placement to 70.1%, and C0 from 50.8% to 67.3%. On the wider channels of run r18, C2 was filled to the target again (59.9%), and C0 drew gateway logic from C1 and reached 70.5% at global route. Global placement therefore fills C0 to only about 75% of the target and C2 to about 85%, by partial blockages over their rows that it removes once it is done (`place_channel_max_density`). The same blockages on r17's narrower channels pushed C2's logic into the rows between the tiers, and the hold buffers that the clock tree then needed took utilization to 56.7%.
 
 The header pins use M4 on the west and east edges, in container order and at equal heights on both sides, so that abutting stages line up. The clock, resets, ring, scan and test pins use M5 on the north edge, with `clk` at its middle.
 

@@ -116,18 +116,28 @@ set height [expr {ceil($height / $row_height) * $row_height}]
 set bridge_area [expr {$blocked_width * $height - $blocked_area}]
 set channels_width [expr {($free_area + $blocked_area) / $height - $blocked_width}]
 
-# Share the channels' width by the logic area that lives in each, with a
-# floor for a channel that holds little logic
+# Share the channels' width by the area that each holds on the final
+# database (floorplan_channel_final, measured), or else by the synthesized
+# logic that lives in each, with a floor for a channel that holds little
+foreach channel $channel_names {
+  if {[dict exists $floorplan_channel_final $channel]} {
+    set share_area($channel) [dict get $floorplan_channel_final $channel]
+  } elseif {[dict size $floorplan_channel_final] == 0} {
+    set share_area($channel) $channel_area($channel)
+  } else {
+    error "floorplan_channel_final has no area for channel $channel"
+  }
+}
 set logic_area 0.0
 foreach channel $channel_names {
-  set logic_area [expr {$logic_area + $channel_area($channel)}]
+  set logic_area [expr {$logic_area + $share_area($channel)}]
 }
 set small {}
 set shared_area $logic_area
 foreach channel $channel_names {
-  if {$channels_width * $channel_area($channel) / $logic_area < $floorplan_min_channel} {
+  if {$channels_width * $share_area($channel) / $logic_area < $floorplan_min_channel} {
     lappend small $channel
-    set shared_area [expr {$shared_area - $channel_area($channel)}]
+    set shared_area [expr {$shared_area - $share_area($channel)}]
   }
 }
 set shared_width [expr {$channels_width - [llength $small] * $floorplan_min_channel}]
@@ -136,14 +146,35 @@ foreach channel $channel_names {
   if {$channel in $small} {
     set rows_width $floorplan_min_channel
   } else {
-    set rows_width [expr {$shared_width * $channel_area($channel) / $shared_area}]
+    set rows_width [expr {$shared_width * $share_area($channel) / $shared_area}]
   }
   set halos [expr {$channel in [list [lindex $channel_names 0] $last] ? 1 : 2}]
-  set channel_width($channel) [expr {ceil(($rows_width + $halos * $floorplan_halo) / $site_width) * $site_width}]
-  set channel_density($channel) [expr {$channel_area($channel) * $expected_area / $synth_area / ($rows_width * $height)}]
+  set channel_width($channel) [expr {($rows_width + $halos * $floorplan_halo) / $site_width}]
+  set channel_density($channel) [expr {$share_area($channel) / $logic_area * $expected_area / ($rows_width * $height)}]
   if {$channel_density($channel) > $floorplan_channel_density} {
     error [format "channel %s would be %.0f%% full" $channel [expr {100 * $channel_density($channel)}]]
   }
+}
+
+# Whole sites: each channel takes its nearest whole number, and the widest
+# channel gives or takes what that rounding added, so that the channels
+# together are the solved width rounded down to a site
+set total_sites 0.0
+set widest [lindex $channel_names 0]
+foreach channel $channel_names {
+  set total_sites [expr {$total_sites + $channel_width($channel)}]
+  if {$channel_width($channel) > $channel_width($widest)} {
+    set widest $channel
+  }
+}
+set rounded_sites 0
+foreach channel $channel_names {
+  set channel_width($channel) [expr {round($channel_width($channel))}]
+  incr rounded_sites $channel_width($channel)
+}
+incr channel_width($widest) [expr {int(floor($total_sites)) - $rounded_sites}]
+foreach channel $channel_names {
+  set channel_width($channel) [expr {$channel_width($channel) * $site_width}]
 }
 
 # Lay out channels and columns west to east, inside a margin that keeps the
@@ -347,9 +378,9 @@ puts $report [format "standard cells %.1f um2 synthesized, %.1f um2 more as scan
 puts $report [format "core less macros and halos %.1f um2, of it %.1f um2 between the tiers, rows %.1f um2" \
   [expr {$width * $height - $blocked_area}] $bridge_area $row_area]
 puts $report [format "utilization expected %.1f%%" [expr {100 * $expected_area / ($width * $height - $blocked_area)}]]
-puts $report "channel  width_um  synthesized_um2  expected_density"
+puts $report "channel  width_um  synthesized_um2  shared_by_um2  expected_density"
 foreach channel $channel_names {
-  puts $report [format "%-7s %9.3f %16.1f %16.1f%%" $channel $channel_width($channel) $channel_area($channel) [expr {100 * $channel_density($channel)}]]
+  puts $report [format "%-7s %9.3f %16.1f %13.1f %16.1f%%" $channel $channel_width($channel) $channel_area($channel) $share_area($channel) [expr {100 * $channel_density($channel)}]]
 }
 close $report
 puts [exec cat $reports/floorplan.txt]

@@ -34,8 +34,11 @@ set floorplan_core_offset {1.08 1.08}
 # Area that port, repair, clock and hold buffers add to the synthesized cells
 # and scan flops, as a fraction of the synthesized area. The final database
 # of run r06 had 20.6% (6,789 um2 against 5,202 um2 synthesized and 513 um2
-# of scan twins).
-set floorplan_growth 0.19
+# of scan twins). Run r18's channels, shared by measured area, left 55.7% at
+# global route both at 0.19 and at 0.20, against the bound of 56% on the
+# final database, where r17 had gone from 55.0% to 55.3%. At 0.21 the die is
+# 33,393 um2, under the limit of 33,400.
+set floorplan_growth 0.21
 
 # Macros in four columns, west to east. Each stands R0 with its pins west or
 # MY with its pins east, at that side of its column, in the north or south tier.
@@ -86,6 +89,16 @@ set floorplan_logic {
   C2 {^}
 }
 
+# Standard-cell area that each channel holds on the final database, in um2,
+# by which the floorplan shares the channels' width. Measured by the
+# check-floorplan channel rule (cells by centre, taps and fill left out) on
+# run r17's ECO revision, the larger of the two revisions that share this
+# outline. Sharing by the synthesized logic in each channel (floorplan_logic)
+# had left C2 70.1% full (base) and 70.4% (ECO) while C3 and C4 stood at 52%
+# and 51%: C2's placed logic, clock, hold and repair buffers outgrew its
+# synthesized share. An empty dict shares by the synthesized logic.
+set floorplan_channel_final {C0 669.0 C1 1152.6 C2 820.4 C3 2106.1 C4 1466.7}
+
 # Rows of a channel with little logic, so that its pins and its port and hold
 # buffers fit. C0 had 5 um and ended 82.7% full in run r06.
 set floorplan_min_channel 7.0
@@ -120,6 +133,19 @@ set platform_padding_sites 1
 
 # Placement, margins in ps
 set place_density 0.62
+
+# Channels whose rows global placement may fill only to about this
+# percentage of the density target, by a partial blockage that is removed
+# after it, to keep room for the port, clock, hold and repair buffers that
+# come later. In run r17 these took C2 from 60.3% after placement, at the
+# target, to 70.1%, and C0 from 50.8% to 67.3%. On r18's channels, shared
+# by measured area, the placer filled C2 to the target again (59.9%) and C0
+# took gateway logic from C1 (70.5% at global route). With both blockages,
+# C0 stood at 45.1% and C2 at 54.0% after placement, and 57.9% and 65.2% at
+# global route. The same blockages on r17's narrower channels pushed C2's
+# logic into the rows between the tiers, and the clock tree's skew and the
+# hold buffers that followed took utilization to 56.7%.
+set place_channel_max_density {C0 75 C2 85}
 set place_setup_margin 0
 
 # Scan stitching

@@ -150,6 +150,12 @@ sources.VDD = [
   ["M7", 2.880, 136.080]
 ]
 sources.VSS = [
+  ["M7", 228.880, 17.280],
+  ["M7", 228.880, 38.880],
+  ["M7", 228.880, 60.480],
+  ["M7", 228.880, 82.080],
+  ["M7", 228.880, 103.680],
+  ["M7", 228.880, 125.280],
   ["M7", 218.080, 17.280],
   ["M7", 218.080, 38.880],
   ["M7", 218.080, 60.480],
