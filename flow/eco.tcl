@@ -508,8 +508,10 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # new ones. Routing only the changed nets around the kept wires stopped on
 # DRT-1231 and then stalled at 925 violations (run r09b); routing every net
 # along fresh guides moved the worst setup path by 54 ps (run r09d).
-lassign [restore_guides $block $saved_guides $saved_pins $touched] guides_kept guides_new
+lassign [restore_guides $block $saved_guides $saved_pins $touched] guides_kept guides_new new_guides
 puts "eco: $guides_kept nets keep their guides, $guides_new take new ones"
+set widened [widen_detoured_guides $block $new_guides $eco_detour_ratio $eco_detour_um $eco_detour_guide_layers]
+puts "eco: [llength $widened] nets guided over their pins' bounding box"
 set destroyed [destroy_signal_wires $block]
 file delete $reports/eco_drc.rpt
 if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_end_iteration} message]} {
@@ -537,6 +539,14 @@ if {$violations ne "0"} {
   puts [exec cat $reports/eco.txt]
   exit
 }
+# A net routed far longer than its span fails the stage (design review
+# finding 51): its slew and load would show only at sign-off
+set detours [check_routed_detours $block $eco_detour_ratio $eco_detour_um $reports/eco_detours.txt]
+if {$detours > 0} {
+  write_db $build/5_2_eco-failed.odb
+  error "eco: $detours nets routed longer than $eco_detour_ratio times their half-perimeter plus $eco_detour_um um, see $reports/eco_detours.txt"
+}
+puts "eco: [exec tail -n 1 $reports/eco_detours.txt]"
 write_db $build/5_2_eco.odb
 
 # Timing after the ECO, with the new wires extracted
@@ -547,7 +557,7 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco.txt w]
 puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
 puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
-puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, cells resized or moved within $eco_guide_keep_um um $resized_in_place, clock buffers added $clock_splits, scan enable buffers added $scan_enable_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides), router violations $violations"
+puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, cells resized or moved within $eco_guide_keep_um um $resized_in_place, clock buffers added $clock_splits, scan enable buffers added $scan_enable_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides, [llength $widened] over their pins' bounding box), router violations $violations"
 set over 0
 set worst 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {

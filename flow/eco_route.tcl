@@ -56,12 +56,13 @@ proc save_net_pins {block} {
 
 # Put the saved guides back on every net whose pins are as they were and
 # whose cells did not move (changed: a dict of the nets that the ECO moved or
-# resized a cell of). Returns the number of nets that keep their guides and
-# the number that take new ones.
+# resized a cell of). Returns the number of nets that keep their guides, the
+# number that take new ones, and the names of those.
 proc restore_guides {block saved_guides saved_pins changed} {
   set tech [ord::get_db_tech]
   set kept 0
   set new 0
+  set new_names {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -70,6 +71,7 @@ proc restore_guides {block saved_guides saved_pins changed} {
     if {[dict exists $changed $name] || ![dict exists $saved_guides $name] || ![dict exists $saved_pins $name]
         || [dict get $saved_pins $name] ne [net_pins $net]} {
       incr new
+      lappend new_names $name
       continue
     }
     # The database lists a net's guides last created first
@@ -85,7 +87,199 @@ proc restore_guides {block saved_guides saved_pins changed} {
     }
     incr kept
   }
-  return [list $kept $new]
+  return [list $kept $new $new_names]
+}
+
+# Half-perimeter of a net's pins (cell pins by the centre of their shapes,
+# ports by their lower left corner), in database units
+proc net_half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# Length of a net's guide segments (guides that stay on their layer), each
+# counted along its longer side, in database units
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    set via [$guide getViaLayer]
+    if {$via ne "NULL" && [$via getName] ne [[$guide getLayer] getName]} {
+      continue
+    }
+    set box [$guide getBox]
+    set length [expr {$length + max([$box dx], [$box dy])}]
+  }
+  return $length
+}
+
+# Length of a net's routed wire, summed over the segments between the points
+# of each path, in database units; -1 for a net with no wire
+proc routed_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return -1
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last]} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return $length
+}
+
+# Nets (by name) whose new guides run longer than ratio times their
+# half-perimeter plus offset_um take, in their place, one guide over the
+# pins' bounding box on each layer from the first to the last of
+# upper_layers, and at each pin a stack of guides from the pin's layer up to
+# the first of them. Returns the names of the nets so guided.
+proc widen_detoured_guides {block names ratio offset_um upper_layers} {
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin $dbu
+  set die [$block getDieArea]
+  set bottom [[$tech findLayer [lindex $upper_layers 0]] getRoutingLevel]
+  set top [[$tech findLayer [lindex $upper_layers 1]] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set layers [$layer getRoutingLevel] $layer
+    }
+  }
+  set widened {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set half_perimeter [net_half_perimeter $net]
+    set guides [guide_length $net]
+    if {$guides <= $ratio * $half_perimeter + $offset_um * $dbu} {
+      continue
+    }
+    # Each pin's box, a micron wider on each side, and their bounding box
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set level 1
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set layer [$geometry getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            set level [$layer getRoutingLevel]
+          }
+        }
+      }
+      lappend pins [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set level $bottom
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          set level [[$pin_box getTechLayer] getRoutingLevel]
+        }
+      }
+      lappend pins [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set boxes {}
+    foreach pin $pins {
+      lassign $pin level x0 y0 x1 y1
+      lappend boxes [list $level [expr {max($x0 - $margin, [$die xMin])}] [expr {max($y0 - $margin, [$die yMin])}] \
+        [expr {min($x1 + $margin, [$die xMax])}] [expr {min($y1 + $margin, [$die yMax])}]]
+    }
+    set lx [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set ly [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+    set ux [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    set uy [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]
+    $net clearGuides
+    foreach box $boxes {
+      lassign $box level x0 y0 x1 y1
+      for {set k [expr {min($level, $bottom)}]} {$k < $bottom} {incr k} {
+        set guide [guide_create $net [dict get $layers $k] [dict get $layers [expr {$k + 1}]] $x0 $y0 $x1 $y1]
+        $guide setIsConnectedToTerm [expr {$k == $level}]
+      }
+    }
+    for {set k $bottom} {$k <= $top} {incr k} {
+      guide_create $net [dict get $layers $k] [dict get $layers $k] $lx $ly $ux $uy
+      if {$k < $top} {
+        guide_create $net [dict get $layers $k] [dict get $layers [expr {$k + 1}]] $lx $ly $ux $uy
+      }
+    }
+    puts [format "eco: net %s, guides %.1f um against a half-perimeter of %.1f um, guided over its pins' bounding box on %s to %s" \
+      $name [expr {$guides / double($dbu)}] [expr {$half_perimeter / double($dbu)}] {*}$upper_layers]
+    lappend widened $name
+  }
+  return $widened
+}
+
+proc guide_create {net layer via_layer x0 y0 x1 y1} {
+  set rect [odb::Rect]
+  $rect init $x0 $y0 $x1 $y1
+  return [odb::dbGuide_create $net $layer $via_layer $rect 0]
+}
+
+# Every signal net routed longer than ratio times its half-perimeter plus
+# offset_um, or not routed with its pins apart, is written to the report.
+# Returns their number.
+proc check_routed_detours {block ratio offset_um report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set over 0
+  set checked 0
+  set file [open $report w]
+  puts $file "net, pins' half-perimeter (um), routed (um), limit (um)"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set half_perimeter [net_half_perimeter $net]
+    if {$half_perimeter == 0} {
+      continue
+    }
+    incr checked
+    set routed [routed_length $net]
+    set limit [expr {$ratio * $half_perimeter + $offset_um * $dbu}]
+    if {$routed > $limit || ($routed < 0 && $half_perimeter > $dbu)} {
+      incr over
+      puts $file [format "%s, %.1f, %s, %.1f" [$net getName] [expr {$half_perimeter / double($dbu)}] \
+        [expr {$routed < 0 ? "not routed" : [format %.1f [expr {$routed / double($dbu)}]]}] [expr {$limit / double($dbu)}]]
+    }
+  }
+  puts $file "$over of $checked nets over the limit of $ratio times the half-perimeter plus $offset_um um"
+  close $file
+  if {$checked == 0} {
+    error "check_routed_detours: no net checked"
+  }
+  return $over
 }
 
 # Destroy every signal wire, so that the detailed router routes every net

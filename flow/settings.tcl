@@ -258,6 +258,23 @@ set eco_scan_enable_cell BUFx4f_ASAP7_75t_R
 # as in run r14; the furthest resized cell moved 5.8 um.
 set eco_guide_keep_um 6
 
+# Detours of the nets that an ECO routes along new guides. In run r18 the
+# incremental global route sent three nets that cross a macro column round
+# it, mostly on M2 to M4, with guides of 339 to 460 um: a 43.8 um clock split
+# net was routed 431.8 um (56.8 fF, 611 ps of slew), a 54.0 um scan enable
+# split net 332.4 um and a 90.6 um repair net 318.2 um (design review finding
+# 51). A net that takes new guides whose segments run longer than
+# eco_detour_ratio times its half-perimeter plus eco_detour_um gets, in their
+# place, a guide over its pins' bounding box on the layers of
+# eco_detour_guide_layers and a stack of guides at each pin below them, so
+# that the detailed router may cross a macro above its blockages. After the
+# route, a net routed longer than the same rule fails the stage. No net of
+# run r17's two final databases is routed longer than 2.5 times its
+# half-perimeter plus 50 um; the four ECO nets of r18 that were, are.
+set eco_detour_ratio 2.5
+set eco_detour_um 50
+set eco_detour_guide_layers {M4 M7}
+
 # Clocks whose leaf drivers may move. The ring clock runs at 125 MHz with
 # 400 ps of port skew allowed, while a moved leaf of clk left a hold miss
 # that repair could not mend (run r09c).
