@@ -293,5 +293,9 @@ set swap_paths 200
 set swap_setup_margin 10
 set swap_hold_margin 0
 
+# Hold slack at FF in ps under which a path's low-threshold cells take their
+# regular-threshold twins, one a path in each round, where setup allows
+set swap_hold_target 2
+
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
