@@ -63,7 +63,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set inst [$pin instance]
-      if {$inst eq "" || [get_property $pin is_clock]} {
+      if {$inst eq "" || [$pin is_top_level_port] || [get_property $pin is_clock]} {
         continue
       }
       lappend cells [sta::sta_to_db_inst $inst]
