@@ -273,10 +273,20 @@ Later findings
    * - 50
      - The channel widths follow the synthesized logic of each channel, but the placer fills a channel up to its density target where the logic around it pulls, and the port, clock, hold and repair buffers come after placement. In run r17, C2 (predicate, ring node, write engine) stood at the target after placement (60.3%) and ended 70.1% full on the base and 70.4% on the ECO revision, against `check-floorplan`'s bound of 70%. C0 went from 50.8% to 67.3%.
      - lesser
-     - Open. Run r18 shared the widths by the area each channel held on r17's final database, and held C0 and C2 to 75% and 85% of the density target during global placement by partial blockages. With a core sized for 21% of growth its last try met the bound (C2 68.4%, utilization 55.6%), but the timing ECO's new clock and scan enable split nets then routed up to ten times their span, and sign-off failed electrical and hold (finding 51). The flow went back to r17's floorplan and global placement. Wider channels alone did not help (the placer filled the wider C2 to 59.9%), and the blockages on r17's narrower channels pushed C2's logic between the tiers and raised utilization to 56.7% at global route.
-     - run r18 (six tries, `make trial-channel-density`); `make check-floorplan` on the final database of r17 (fails, 70.1%) and of r18's last try (passes)
+     - Closed in run r19. The channels are shared by the area each held on run r17's final ECO database, and global placement holds C0 and C2 to 75% and 85% of the density target by partial blockages, which it removes after it; it fails if a blockage covers no macro or the keep-outs leave other than five channels. The core is sized for 21% of growth (die 33,393 um2). On run r19's final database C2 is 68.4% and C0 54.3% full, utilization 55.6%, and `check-floorplan` passes. Run r18 found the way: wider channels alone did not help (the placer filled the wider C2 to 59.9%), the C2 blockage alone overfilled C0 (70.5% at global route), and the blockages on r17's narrower channels pushed C2's logic between the tiers and raised utilization to 56.7% at global route.
+     - run r18 (six tries, `make trial-channel-density`); `make check-floorplan` on the final database of r17 (fails, 70.1%), of r18's last try and of the base of runs r19 and r20 (passes, 68.4%), inside `make signoff-base`
    * - 51
      - The timing ECO stage routes the nets that it makes or changes along new guides from the incremental global route, and nothing checks their routed length before sign-off. In run r18's last try, a two-pin clock split net with 43.3 um of span was routed 431.8 um (56.8 fF, 611 ps of slew), which clocked `predecessor_s3[18]` about 290 ps after the mean at FF, so hold missed by 162.8 ps. A scan enable split net of 53.8 um span was routed 332.4 um (780 ps of slew).
      - serious
-     - Open. Each of the three nets that missed crosses a macro column (`u_program1` or `u_action0`), and the incremental global route gave them guides of 368 to 489 um, mostly on M2 to M4, round the macros and along the channels. A split chain that crosses a column needs a buffer in the rows between the tiers or a route on M5 and above, and the stage needs a check of each changed net's routed length against its span.
-     - run r18 (sign-off `electrical` and `slack` on the last try's base; routed lengths from its DEF)
+     - Closed in run r19. Each of the three nets that missed crosses a macro column (`u_program1` or `u_action0`), and the incremental global route gave them guides of 339 to 460 um round the macros, mostly on M2 to M4. A net that takes new guides longer than 2.5 times its half-perimeter plus 50 um now gets one guide over its pins' bounding box on M4 to M7 and a stack of guides at each pin, so that the detailed router crosses the macro on M5 and M6 (`widen_detoured_guides`, in the timing ECO stage and the ECO layout), and a net routed longer than the same rule fails the stage (`check_routed_detours`). The rule passes every net of run r17's two final databases and fails four of r18's. In run r19 seven nets took the wider guide; the 43.8 um clock split net was routed 44.9 um and the scan enable split net 55.2 um, and no net was over the rule.
+     - run r18 (sign-off `electrical` and `slack` on the last try's base; routed lengths from its DEF); run r19 (the check on r17's and r18's databases, the timing ECO's `eco_detours.txt`, SIGNOFF PASS on the base); run r20 (the same on another machine)
+   * - 52
+     - The timing ECO stage repairs hold to a 5 ps margin on the wires it reads before its route, and the route that follows moves some paths by a few ps. In run r19 the base read -1.6 ps of hold at FF after that route, from `u_front/header_s5[345]` through one inverter to `header_s6[345]`, with 67 ps of clock skew between them, and the swap stage could only undo its own swaps, so the miss would have stood for sign-off.
+     - lesser
+     - The swap stage, which leaves the wires as they are, swaps one low-threshold cell driving each hold path at FF under 2 ps to its regular-threshold twin, kept only if the worst setup at SS stays over 10 ps. In run r19 it swapped the launching flop, and hold went to +0.5 ps in the flow and +2.3 ps in sign-off. The ECO layout's swap step does the same on cells other than registers (not yet run to its end on a database: in r19 that step crashed before it, see finding 53). Each swap round now reads its paths' cells before the first swap: a swap makes the timer drop the paths found before it, and reading them after one crashed the timer.
+     - runs r19 and r20 (the base's swap stage log; sign-off `slack` on the base)
+   * - 53
+     - The ECO layout clocks each new flop from the clock net of the nearest base flop of its clock, and stitches the eight flops into one chain by location, so that neighbours on the chain may sit on different clock nets. In runs r19 and r20 the eight `gateway_skip` flops went onto four nets (two clock split nets of the timing ECO stage and two tree nets, `clknet_3_1_0_clk_regs` and `clknet_3_2_0_clk_regs`), and the estimate before the repair read -9.9 ps of hold in `shift` or `capture`. In r19 the repair met hold on the estimated wires, but the extracted route read -24.8 ps, and the swap step, which can only trade threshold flavours, then crashed in its hold reverts on a path from a port.
+     - serious
+     - Open. Commit `28fc94f` adds one post-route hold round to the ECO layout: where the extracted route misses hold in any mode, the cones behind the endpoints under 0 ps are repaired on the extracted wires and every net is routed again along its guides, within the cell limit; the swap step's reverts skip ports. Clocking all new flops from the clock net of their chain neighbours would remove the skew at its cause, and is not done.
+     - run r19 (ECO layout log, `eco_final.txt`); run r20 (ECO layout log)

@@ -261,7 +261,7 @@ The flow derives the outline from the synthesized area at each run (flow/floorpl
 
 The channel widths then share the remaining width in proportion to the standard-cell area that each channel held on a final database (`floorplan_channel_final`, measured by `make check-floorplan` on the ECO revision of run r17). Each channel is rounded to whole sites, and the widest takes what the rounding adds or leaves. A channel that would get less than 7 um of rows gets 7 um. Up to run r17 the widths followed the synthesized logic of each channel, and C2 (predicate, ring node and write engine) ended 70.1% full on the base and 70.4% on the ECO revision, while C3 and C4 stood at 52% and 51%.
 
-Wider channels alone do not lower a channel's density, because the placer fills a channel up to its density target where the logic around it pulls. The port, clock, hold and repair buffers come after placement. In run r17 they took C2 from 60.3% after placement to 70.1%, and C0 from 50.8% to 67.3%. On the wider channels of run r18, C2 was filled to the target again (59.9%), and C0 drew gateway logic from C1 and reached 70.5% at global route. Global placement therefore fills C0 to only about 75% of the target and C2 to about 85%, by partial blockages over their rows that it removes once it is done (`place_channel_max_density`). The same blockages on r17's narrower channels pushed C2's logic into the rows between the tiers, and the hold buffers that the clock tree then needed took utilization to 56.7%.
+Wider channels alone do not lower a channel's density, because the placer fills a channel up to its density target where the logic around it pulls. The port, clock, hold and repair buffers come after placement. In run r17 they took C2 from 60.3% after placement to 70.1%, and C0 from 50.8% to 67.3%. On the wider channels of run r18, C2 was filled to the target again (59.9%), and C0 drew gateway logic from C1 and reached 70.5% at global route. Global placement therefore fills C0 to only about 75% of the target and C2 to about 85%, by partial blockages over their rows that it removes once it is done (`place_channel_max_density`). It finds the channels between the macros' keep-outs, and stops if a blockage covers no macro or if the keep-outs leave other than the five channels C0 to C4. In runs r19 and r20 C0 ended 54.3% full and C2 68.4%. The same blockages on r17's narrower channels pushed C2's logic into the rows between the tiers, and the hold buffers that the clock tree then needed took utilization to 56.7%.
 
 The header pins use M4 on the west and east edges, in container order and at equal heights on both sides, so that abutting stages line up. The clock, resets, ring, scan and test pins use M5 on the north edge, with `clk` at its middle.
 

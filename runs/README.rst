@@ -221,7 +221,27 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass; C2 68.4% (`check-floorplan` passes); SIGNOFF FAIL (electrical, slack); flow returned to r17's in `ba521c5`
      - 6,911.3
      - 50,331 standard cells
+   * - :doc:`r19_clean_build`
+     - `c2f8c9a`
+     - r18's floorplan and global placement, the detour rule and guide in the timing ECO, hold swaps; base from an empty build folder to GDS and sign-off; ECO revision layout stopped
+     - +14.4
+     - 0.0
+     - +2.3 (every mode)
+     - 0
+     - 0 router violations; DRC and LVS pass; C2 68.4%; SIGNOFF PASS, own scripts pass; ECO layout: -24.8 ps hold in `shift` or `capture` after its route, swap step crashed
+     - 6,911.3
+     - 50,331 placed cells
+   * - :doc:`r20_new_machine`
+     - `c2f8c9a` (base), `28fc94f` (ECO layout)
+     - the same base rebuilt from an empty build folder on a new machine, same figures; ECO layout with a post-route hold round (not finished in the record)
+     - +14.4
+     - 0.0
+     - +2.3 (every mode)
+     - 0
+     - 0 router violations; DRC and LVS pass; C2 68.4%; SIGNOFF PASS, own scripts pass
+     - 6,911.3
+     - 50,331 placed cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures of the sign-off runs of :doc:`r17_keep_distance_and_eco_swap` for both revisions, written by `signoff run --record`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17 and r18 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r20_new_machine` (equal to :doc:`r19_clean_build`'s), and the ECO revision's from :doc:`r17_keep_distance_and_eco_swap`, the last ECO revision signed off, on r17's base. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19 and r20 are sign-off's own figures, with extracted parasitics.

@@ -4,20 +4,20 @@ mau_stage,bench_update_vectors_per_cycle,0.9375
 mau_stage,bench_vectors_per_cycle,1
 mau_stage,bench_workload_end_ns,26076
 mau_stage,bench_workload_start_ns,14748
-mau_stage,cell_area_um2,6778.84
-mau_stage,core_area_um2,32409.7
-mau_stage,die_area_um2,33213.7
+mau_stage,cell_area_um2,6911.27
+mau_stage,core_area_um2,32586.7
+mau_stage,die_area_um2,33392.6
 mau_stage,excepted_endpoints,13536
 mau_stage,exceptions,15
-mau_stage,hold_slack_ns,0.001065
+mau_stage,hold_slack_ns,0.002278
 mau_stage,max_delays_ns,16
 mau_stage,multicycles,4
 mau_stage,period_ns,1
-mau_stage,power_mw,76.1373
-mau_stage,setup_slack_ns,0.0121
+mau_stage,power_mw,76.5435
+mau_stage,setup_slack_ns,0.014374
 mau_stage,synth_cells,39114
 mau_stage,timed_endpoints,47896
-mau_stage,wire_length_um,644864
+mau_stage,wire_length_um,647897
 mau_stage-eco,bench_latency_cycles,11
 mau_stage-eco,bench_update_vectors_per_cycle,0.9375
 mau_stage-eco,bench_vectors_per_cycle,1
