@@ -52,4 +52,8 @@ The ECO layout had reached its first detailed route when this record was written
 Views
 -----
 
-`make views-base` on the base of this run ran beside the ECO layout; see the README for whether it finished.
+`make views-base` on the base of this run, beside the ECO layout, wrote every view of the base and printed::
+
+   check-view-corners: pass, 425 output pins grow from FF to TT to SS (slowest hdr_out_data[294]: 331.3, 428.1, 594.3 ps)
+
+The test command in a clean clone of `4cad063`, with an empty HOME, printed ``ci: 11 passed, 0 failed`` in 26 minutes, beside the ECO layout's route at 12 threads (6 minutes on an idle machine in run r19).

@@ -52,7 +52,7 @@ Open:
 * Hold margins at FF are thin: +2.3 ps on the base. A chip that times the stage flat should expect to see some of them (see the integration notes).
 * Release 1.0 is not tagged.
 
-The views of `make views` were last built from run r19's base on its machine (`corners.txt`: 331.3, 428.1 and 594.3 ps at FF, TT and SS at `hdr_out_data[294]`); run r20 has not built them.
+`make views-base` built the base's views from run r20's final database under `build/views/base`: GDS, LEF, netlists, SPEF per corner, SDC per mode and Liberty per corner (`corners.txt`: 425 output pins grow from FF to TT to SS, slowest `hdr_out_data[294]` at 331.3, 428.1 and 594.3 ps). The ECO revision's views wait on its layout.
 
 ## Tools
 
