@@ -233,7 +233,7 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 50,331 placed cells
    * - :doc:`r20_new_machine`
      - `c2f8c9a` (base), `28fc94f` (ECO layout)
-     - the same base rebuilt from an empty build folder on a new machine, same figures; ECO layout with a post-route hold round (not finished in the record)
+     - the same base rebuilt from an empty build folder on a new machine, same figures; ECO layout with a post-route hold round, cut short by the end of the session in its first detailed route (2,059 violations after iteration 3)
      - +14.4
      - 0.0
      - +2.3 (every mode)

@@ -47,7 +47,14 @@ ECO revision
 
 Neighbours on the chain therefore sit on different clock nets, two of them split nets that the base's timing ECO stage added behind a buffer, and a shift path from one to the next sees their skew (design review finding 53). The repair met hold in every mode on the estimated wires, and in r19 the extracted route read -24.8 ps.
 
-The ECO layout had reached its first detailed route when this record was written, and its result is not in this record: the post-route hold round, the swap step and the ECO revision's sign-off have not been seen to run on a database. The ECO revision stays open.
+The run was cut short. Its first detailed route started at 20:10 and was stopped with the session at 21:34, after iteration 3, by then slowed by the test command and the base's views running beside it::
+
+   [INFO DRT-0199]   Number of violations = 31466.
+   [INFO DRT-0199]   Number of violations = 12510.
+   [INFO DRT-0199]   Number of violations = 12111.
+   [INFO DRT-0199]   Number of violations = 2059.
+
+No extraction of its route was read, so the post-route hold round, the swap step and the ECO revision's sign-off have not run on a database. The ECO revision stays open; `make eco-layout FLOW_THREADS=12` from a clean checkout on this base repeats the run.
 
 Views
 -----

@@ -12,9 +12,9 @@ Congestion of the global route of runs r19 and r20, which share it (`flow/conges
 
 ## Status
 
-**Base revision: signed off.** `signoff` printed **SIGNOFF PASS mau_stage** (28 checks passed) in run r20 (record `runs/r20_new_machine.rst`), and every project script passed on its final database: four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources. Run r20 built the base from an empty build folder with `make signoff-base SIGNOFF_ARGS=--record` at the pinned 12 threads, on commit `c2f8c9a`, on a machine where nothing of earlier runs was left; its figures equal those of run r19 (record `runs/r19_clean_build.rst`), which built the same commit on another machine. `signoff/pending` is empty.
+**Base revision: signed off.** `signoff` printed **SIGNOFF PASS mau_stage** (28 checks passed) in run r20 (record `runs/r20_new_machine.rst`), and every project script passed on its final database: four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources. Run r20 built the base from an empty build folder with `make signoff-base SIGNOFF_ARGS=--record` at the pinned 12 threads, on commit `c2f8c9a`, on a machine where nothing of earlier runs was left; its figures equal those of run r19 (record `runs/r19_clean_build.rst`), which built the same commit on another machine. `signoff/pending` is empty: the base's run missed nothing, and the ECO revision has had no sign-off run on this base whose misses a row could name.
 
-**ECO revision: open.** In run r19 the ECO layout's route ended at -24.8 ps of hold in `shift` or `capture` mode, and its swap step then crashed; no final database was made. Commit `28fc94f` adds a post-route hold round to the ECO layout and fixes the crash, and changes nothing else (`git diff c2f8c9a 28fc94f` touches `eco/eco.tcl` alone). Run r20 laid the ECO revision out again with it on the base above; that layout had reached its first detailed route when this README was written, and its post-route hold round, swap step and sign-off have not been seen to run. The eight new flops sit on four different clock nets and are stitched by location, so that neighbours on their chain see the skew between those nets (design review finding 53); the post-route round answers the miss with hold buffers, and clocking the new flops from their chain neighbours' net would remove it at its cause.
+**ECO revision: open.** In run r19 the ECO layout's route ended at -24.8 ps of hold in `shift` or `capture` mode, and its swap step then crashed; no final database was made. Commit `28fc94f` adds a post-route hold round to the ECO layout and fixes the crash, and changes nothing else (`git diff c2f8c9a 28fc94f` touches `eco/eco.tcl` alone). Run r20 laid the ECO revision out again with it on the base above; that layout was cut short by the end of the session in its first detailed route (2,059 violations after iteration 3, 84 minutes in), so its post-route hold round, swap step and sign-off have not run. `make eco-layout` from a clean checkout repeats it. The eight new flops sit on four different clock nets and are stitched by location, so that neighbours on their chain see the skew between those nets (design review finding 53); the post-route round answers the miss with hold buffers, and clocking the new flops from their chain neighbours' net would remove it at its cause.
 
 Release 1.0 is not tagged, since the ECO revision is not signed off.
 
