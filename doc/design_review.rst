@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47, 49 and 51 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
+The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47, 49, 51 and 53 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +283,15 @@ Later findings
    * - 52
      - The timing ECO stage repairs hold to a 5 ps margin on the wires it reads before its route, and the route that follows moves some paths by a few ps. In run r19 the base read -1.6 ps of hold at FF after that route, from `u_front/header_s5[345]` through one inverter to `header_s6[345]`, with 67 ps of clock skew between them, and the swap stage could only undo its own swaps, so the miss would have stood for sign-off.
      - lesser
-     - The swap stage, which leaves the wires as they are, swaps one low-threshold cell driving each hold path at FF under 2 ps to its regular-threshold twin, kept only if the worst setup at SS stays over 10 ps. In run r19 it swapped the launching flop, and hold went to +0.5 ps in the flow and +2.3 ps in sign-off. The ECO layout's swap step does the same on cells other than registers (not yet run to its end on a database: in r19 that step crashed before it, see finding 53). Each swap round now reads its paths' cells before the first swap: a swap makes the timer drop the paths found before it, and reading them after one crashed the timer.
-     - runs r19 and r20 (the base's swap stage log; sign-off `slack` on the base)
+     - The swap stage, which leaves the wires as they are, swaps one low-threshold cell driving each hold path at FF under 2 ps to its regular-threshold twin, kept only if the worst setup at SS stays over 10 ps. In run r19 it swapped the launching flop, and hold went to +0.5 ps in the flow and +2.3 ps in sign-off. The ECO layout's swap step does the same on cells other than registers; in run r21 it found two paths under 2 ps with no cell to swap, and sign-off read +1.04 ps. Each swap round now reads its paths' cells before the first swap: a swap makes the timer drop the paths found before it, and reading them after one crashed the timer.
+     - runs r19 and r20 (the base's swap stage log; sign-off `slack` on the base); run r21 (the ECO layout's swap step log; sign-off `slack` on the ECO revision)
    * - 53
-     - The ECO layout clocks each new flop from the clock net of the nearest base flop of its clock, and stitches the eight flops into one chain by location, so that neighbours on the chain may sit on different clock nets. In runs r19 and r20 the eight `gateway_skip` flops went onto four nets (two clock split nets of the timing ECO stage and two tree nets, `clknet_3_1_0_clk_regs` and `clknet_3_2_0_clk_regs`), and the estimate before the repair read -9.9 ps of hold in `shift` or `capture`. In r19 the repair met hold on the estimated wires, but the extracted route read -24.8 ps, and the swap step, which can only trade threshold flavours, then crashed in its hold reverts on a path from a port.
+     - The ECO layout clocks each new flop from the clock net of the nearest base flop of its clock, and stitches the eight flops into one chain by location, so that neighbours on the chain may sit on different clock nets, and a clock net that takes new flops clocks its own flops later. In runs r19 and r20 the eight `gateway_skip` flops went onto four nets (two clock split nets of the timing ECO stage and two tree nets, `clknet_3_1_0_clk_regs` and `clknet_3_2_0_clk_regs`), and the estimate before the repair read -9.9 ps of hold in `shift` or `capture`. In r19 the repair met hold on the estimated wires, but the extracted route read -24.8 ps (its path was not read), and the swap step, which can only trade threshold flavours, then crashed in its hold reverts on a path from a port.
      - serious
-     - Open. Commit `28fc94f` adds one post-route hold round to the ECO layout: where the extracted route misses hold in any mode, the cones behind the endpoints under 0 ps are repaired on the extracted wires and every net is routed again along its guides, within the cell limit; the swap step's reverts skip ports. Clocking all new flops from the clock net of their chain neighbours would remove the skew at its cause, and is not done.
-     - run r19 (ECO layout log, `eco_final.txt`); run r20 (ECO layout log)
+     - Closed in run r21. The ECO layout now stitches the eight new flops between two chain neighbours of their clock that share one clock net, the pair nearest to them, and clocks all eight from that net, so that no shift path into, along or out of them crosses clock nets; the inputs of the base flops on that net join the repair's scope, since the added load clocks them later (commit `24aeba3`). Run r21 put them on `eco_clock_split_net_817985` (7 flops before, 15 after), between `program_valid[53]` and `program_valid[49]` on chain 5 (349 flops); the estimate before the repair read -3.0 ps in `shift` or `capture`, the repair met hold in every mode on the estimated wires, and the extracted route read +1.0 ps in every mode, so the post-route hold round that commit `28fc94f` added did not run (it stays untried on a database). Sign-off: hold +1.04 ps at FF in every mode, and the new flops 84.0 ps after the mean `clk` arrival at SS in `shift`, inside that mode's 500 ps.
+     - run r19 (ECO layout log, `eco_final.txt`); run r20 (ECO layout log); run r21 (ECO layout log, `eco_final.txt`; SIGNOFF PASS `mau_stage-eco`, 29 passed)
+   * - 54
+     - The ECO layout timed `shift` mode with `scan_en` free, as `read_mode` leaves it so that the timer's clock gates stay open, while the base's timing ECO stage and sign-off time no path from `scan_en`, which sign-off holds constant in every mode. Read so, run r20's signed-off base misses hold at FF by 26.7 ps from `scan_en` to the scan enable of `program_valid[54]`, behind the late clock split net `eco_clock_split_net_817985`. The ECO layout's figures for `shift` and `capture` therefore counted misses that sign-off does not see, and its repair and post-route round would spend cells on them; r19's -24.8 ps lies near that path's figure.
+     - lesser
+     - The ECO layout switches modes as the base's timing ECO stage does, with a false path from `scan_en` in `shift` mode and its written reason (commit `24aeba3`). On run r20's base the estimate before the repair then read -3.0 ps in `shift` or `capture`, where the same patch had read -20.7 ps.
+     - run r21 (an OpenSTA session on the base with the ECO layout's mode reading, and the repair step's log before and after)

@@ -49,7 +49,7 @@ Clocks and port budgets
 
 Bring `clk` and `ring_clk` from the chip's clock trees to their pins. The two clocks are asynchronous. In functional mode `clk` runs at 1.0 GHz and `ring_clk` at 125 MHz, and in `shift` and `capture` both run at 100 MHz.
 
-The stage builds its own clock tree below each pin. Every port budget counts from the mean arrival of the port's clock at the stage's registers, not from the clock pin. A header input, for example, may arrive up to 380 ps after the clock edge reaches that mean, which is the edge at the `clk` pin plus the stage's insertion delay. The port registers are held within 30 ps of the mean. In run r20 the mean insertion of `clk` was 390 ps at SS, and the S1 and S11 port registers were within 29.4 ps of the mean at SS, 24.7 ps at TT and 21.4 ps at FF in the base. The timing views of your revision give its insertion at each corner, as the `min_clock_tree_path` and `max_clock_tree_path` arcs of `clk` and `ring_clk`.
+The stage builds its own clock tree below each pin. Every port budget counts from the mean arrival of the port's clock at the stage's registers, not from the clock pin. A header input, for example, may arrive up to 380 ps after the clock edge reaches that mean, which is the edge at the `clk` pin plus the stage's insertion delay. The port registers are held within 30 ps of the mean. In run r20 the mean insertion of `clk` was 390 ps at SS, and the S1 and S11 port registers were within 29.4 ps of the mean at SS, 24.7 ps at TT and 21.4 ps at FF in the base. In the ECO revision of run r21 the mean was 388 ps at SS, and the port registers were within 28.8, 24.4 and 21.3 ps. The timing views of your revision give its insertion at each corner, as the `min_clock_tree_path` and `max_clock_tree_path` arcs of `clk` and `ring_clk`.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ Power
 
 The supply pins are the stage's M7 straps of `VDD` and `VSS`, 0.544 um wide, with one strap of each rail every 10.8 um. Feed them from chip M8 straps that cross them. The stage's static drop was judged with one M8 strap per rail every 21.6 um, `VDD` at 6.48 um above the south edge of the die and `VSS` 10.8 um above each `VDD` strap. Each crossing of an M8 strap with an M7 pin of its own rail served as an ideal source (the list is in `signoff/mau_stage.power.toml`). Put your M8 straps at the same pitch and offsets, because a sparser feed raises the stage's drop above the figure that sign-off judged.
 
-The drops of the chip and the stage add. The stage's share is the specification's 3% of the supply per rail, from the M8 crossings down to its cells. Your grid's drop, from the bumps down to the crossings, comes on top of it and must fit in the rest of the chip's budget. In run r20 the base's own drop was 1.15% on `VDD` and 1.20% on `VSS`, fed at 147 and 132 crossings, and the stage drew 76.54 mW on the testbench's workload.
+The drops of the chip and the stage add. The stage's share is the specification's 3% of the supply per rail, from the M8 crossings down to its cells. Your grid's drop, from the bumps down to the crossings, comes on top of it and must fit in the rest of the chip's budget. In run r20 the base's own drop was 1.15% on `VDD` and 1.20% on `VSS`, fed at 147 and 132 crossings, and the stage drew 76.54 mW on the testbench's workload. The ECO revision of run r21 dropped 1.14% and 1.20% and drew 76.58 mW.
 
 Resets and the ring
 -------------------
@@ -127,7 +127,7 @@ Scan
      - 0
      - both 100 MHz
 
-Every flop except those of the two reset synchronizers is on one of 17 chains, from `scan_in[k]` to `scan_out[k]`. Chains 0 to 15 are clocked by `clk` and chain 16 by `ring_clk`, no chain mixes the two, and each holds at most 600 flops. The ECO revision's eight new flops join the chain nearest them (chain 5, then 349 flops, in runs r19 and r20 on the present base). Each `scan_out` pin is held at 0 while `scan_en` is 0. The ASAP7 scan flop has only an inverted output, so a chain inverts its data once for each flop. Its polarity follows from its length and from any inverter on it. The chains are stitched by location on each run, so take their lengths and polarities from the netlist view of your revision:
+Every flop except those of the two reset synchronizers is on one of 17 chains, from `scan_in[k]` to `scan_out[k]`. Chains 0 to 15 are clocked by `clk` and chain 16 by `ring_clk`, no chain mixes the two, and each holds at most 600 flops. The ECO revision's eight new flops join the chain whose two neighbouring flops, on one clock net, lie nearest them, and take that clock net (chain 5, then 349 flops, between `program_valid[53]` and `program_valid[49]`, in run r21). Each `scan_out` pin is held at 0 while `scan_en` is 0. The ASAP7 scan flop has only an inverted output, so a chain inverts its data once for each flop. Its polarity follows from its length and from any inverter on it. The chains are stitched by location on each run, so take their lengths and polarities from the netlist view of your revision:
 
 .. code-block:: sh
 
@@ -211,4 +211,4 @@ Each timing abstract is written in a session that loads only its own corner's Li
 
 Each SDC view is the project's constraints, read in its mode on the final database with its parasitics and written out flat by OpenROAD. Times are in ps and capacitances in fF, as in the kit's Liberty. Port delays name the register nearest the mean clock arrival as their reference pin, and the reason for each exception is given in `constraints/mau_stage.sdc`.
 
-The base views are built by `make views-base` from the base's final database, which passes sign-off (SIGNOFF PASS for `mau_stage`, run r20). The ECO revision is not signed off on the present base (the README gives the status), so take the base revision until it is. Each corner's timing abstract is written in a session of its own, and `corners.txt` beside the views checks that each output's clock-to-output grows from FF to TT to SS. Hold at FF inside the stage has little margin: +2.3 ps in the base. A chip that times the stage flat may read hold inside it a few ps worse than the stage alone does, so time the stage's hold with its own views, or leave that margin at the top. A netlist with SLVT cells (the ECO revision's swap step may use them) needs the kit's SLVT Liberty read with it.
+The views are built by `make views-base` and `make views-eco` from the final databases, which pass sign-off (SIGNOFF PASS for `mau_stage` in runs r20 and r21, and for `mau_stage-eco` in run r21). In the ECO revision the slowest output, `hdr_out_data[294]`, has 325.9, 420.5 and 581.3 ps of clock-to-output at FF, TT and SS (331.3, 428.1 and 594.3 ps in the base). Each corner's timing abstract is written in a session of its own, and `corners.txt` beside the views checks that each output's clock-to-output grows from FF to TT to SS. Hold at FF inside the stage has little margin: +2.3 ps in the base and +1.0 ps in the ECO revision. A chip that times the stage flat may read hold inside it a few ps worse than the stage alone does, so time the stage's hold with its own views, or leave that margin at the top. A netlist with SLVT cells (the ECO revision's swap step may use them) needs the kit's SLVT Liberty read with it.

@@ -241,7 +241,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass; C2 68.4%; SIGNOFF PASS, own scripts pass
      - 6,911.3
      - 50,331 placed cells
+   * - :doc:`r21_eco_signed_off`
+     - `c2f8c9a` (base), `24aeba3` (ECO layout and both sign-offs)
+     - r20's base signed off again; ECO layout with the base's mode reading and the new flops on one clock net, routed to zero violations, swap step, sign-off of both revisions, views of the ECO revision
+     - +13.1 (ECO)
+     - 0.0
+     - +1.0 (ECO, every mode)
+     - 0
+     - 0 router violations; DRC and LVS pass; C2 68.7%; SIGNOFF PASS for both revisions, own scripts pass; 188 cells added and 23 moved
+     - 6,931.6 (ECO)
+     - 50,473 placed cells (ECO)
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r20_new_machine` (equal to :doc:`r19_clean_build`'s), and the ECO revision's from :doc:`r17_keep_distance_and_eco_swap`, the last ECO revision signed off, on r17's base. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19 and r20 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures written by `signoff run --record`: both revisions' rows from :doc:`r21_eco_signed_off` (the base's equal to :doc:`r20_new_machine`'s and :doc:`r19_clean_build`'s). Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20 and r21 are sign-off's own figures, with extracted parasitics.

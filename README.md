@@ -12,47 +12,50 @@ Congestion of the global route of runs r19 and r20, which share it (`flow/conges
 
 ## Status
 
-**Base revision: signed off.** `signoff` printed **SIGNOFF PASS mau_stage** (28 checks passed) in run r20 (record `runs/r20_new_machine.rst`), and every project script passed on its final database: four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources. Run r20 built the base from an empty build folder with `make signoff-base SIGNOFF_ARGS=--record` at the pinned 12 threads, on commit `c2f8c9a`, on a machine where nothing of earlier runs was left; its figures equal those of run r19 (record `runs/r19_clean_build.rst`), which built the same commit on another machine. `signoff/pending` is empty: the base's run missed nothing, and the ECO revision has had no sign-off run on this base whose misses a row could name.
+**Both revisions are signed off.** In run r21 (record `runs/r21_eco_signed_off.rst`), on commit `24aeba3`:
 
-**ECO revision: open.** In run r19 the ECO layout's route ended at -24.8 ps of hold in `shift` or `capture` mode, and its swap step then crashed; no final database was made. Commit `28fc94f` adds a post-route hold round to the ECO layout and fixes the crash, and changes nothing else (`git diff c2f8c9a 28fc94f` touches `eco/eco.tcl` alone). Run r20 laid the ECO revision out again with it on the base above; that layout was cut short by the end of the session in its first detailed route (2,059 violations after iteration 3, 84 minutes in), so its post-route hold round, swap step and sign-off have not run. `make eco-layout` from a clean checkout repeats it. The eight new flops sit on four different clock nets and are stitched by location, so that neighbours on their chain see the skew between those nets (design review finding 53); the post-route round answers the miss with hold buffers, and clocking the new flops from their chain neighbours' net would remove it at its cause.
+* **Base revision:** `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF PASS mau_stage** (28 checks passed) and `make signoff-base: SIGNOFF PASS, own scripts pass` (four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources). The database is run r20's, built from an empty build folder by `make` at the pinned 12 threads on commit `c2f8c9a` (record `runs/r20_new_machine.rst`); no base flow input changed after that commit, and r19 and r20 built it with equal figures on two machines.
+* **ECO revision (gateway skip):** `make eco-layout` on that base, then `make signoff-eco SIGNOFF_ARGS=--record`, printed **SIGNOFF PASS mau_stage-eco** (29 checks passed, `frozen` pins, outline and clock tree unchanged, 188 cells added and 23 moved against the goal of 250) and `make signoff-eco: SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass`. Both revisions share the outline and pins.
 
-Release 1.0 is not tagged, since the ECO revision is not signed off.
+`signoff/pending` is empty. `make views-base` (run r20) and `make views-eco` (run r21) wrote every view of both revisions.
 
-RTL freeze: declared at commit `2ed94c6`. No RTL change was made since.
+RTL freeze: declared at commit `2ed94c6`. No RTL change was made since; the ECO revision's RTL is the patch `eco/gateway_skip.patch` on it.
 
-Figures are sign-off's unless marked as the project's own scripts. The ECO revision's column is run r17's, the last ECO revision that passed sign-off, laid out on r17's base (another floorplan, whose channel C2 failed `check-floorplan`); it is not the ECO revision of this base.
+Figures are sign-off's unless marked as the project's own scripts.
 
-| Target (specification) | Base revision, run r20 | | ECO revision, run r17 (on r17's base) | |
+| Target (specification) | Base revision, run r20, signed off again in r21 | | ECO revision, run r21 | |
 |---|---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +14.4 ps in `func` at SS, +215.9 ps at TT, +327.8 ps at FF; +5.05 ns in `shift` and `capture` | met | setup +16.3 ps in `func` at SS, +217.0 ps at TT, +328.6 ps at FF | met |
-| Hold at FF, 8 ps uncertainty | +2.3 ps in every mode at FF; +17.2 ps at SS, +10.2 ps at TT | met | +0.5 ps in `shift`, +1.7 ps in `func` and `capture` at FF | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +14.4 ps in `func` at SS, +215.9 ps at TT, +327.8 ps at FF; +5.05 ns in `shift` and `capture` | met | setup +13.1 ps in `func` at SS, +218.3 ps at TT, +329.4 ps at FF; +5.11 ns in `shift` and `capture` | met |
+| Hold at FF, 8 ps uncertainty | +2.3 ps in every mode at FF; +17.2 ps at SS, +10.2 ps at TT | met | +1.0 ps in every mode at FF; +18.5 ps at SS, +10.0 ps at TT | met |
 | Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | the same | met |
 | Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | sdc passes | met |
-| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (29.4 ps at SS, 24.7 ps at TT, 21.4 ps at FF, over 782 `clk` port registers) | met | `clocks` passes (24.1 ps at SS) | met |
-| Clock tree | clock pin slew 53.0 ps at TT, at most 60 ps; mean `clk` insertion 390 ps at SS | met | clock pin slew 53.5 ps at TT; `frozen` clock_tree: 0 changes | met |
-| Slew and capacitance | `electrical` passes at every corner and mode (worst 304.4 ps at SS against 320) | met | `electrical` passes (worst 300.1 ps at SS) | met |
+| Port registers within 30 ps of the mean arrival | `clocks` passes its port items (29.4 ps at SS, 24.7 ps at TT, 21.4 ps at FF, over 782 `clk` port registers) | met | `clocks` passes (28.8 ps at SS, 24.4 ps at TT, 21.3 ps at FF, over 782) | met |
+| Clock tree | clock pin slew 53.0 ps at TT, at most 60 ps; mean `clk` insertion 390 ps at SS | met | clock pin slew 54.3 ps at TT; mean `clk` insertion 388 ps at SS; `frozen` clock_tree: 0 changes beyond the eight new flops | met |
+| Slew and capacitance | `electrical` passes at every corner and mode (worst 304.4 ps at SS against 320) | met | `electrical` passes (worst 301.4 ps at SS) | met |
 | Latency 11 cycles; one vector per cycle, 15 per 16 during updates | 11; 1.0 and 0.9375 | met | 11; 1.0 and 0.9375 in the ECO bench | met |
-| Rectangle about 1.6:1; die at most 33,400 um2 | core 228.15 x 142.83 um (1.60), die 230.31 x 144.99 um = 33,393 um2 | met | r17's outline, 33,214 um2 | met |
-| Utilization 55% | 55.6% of the core less macros and halos (own script) | met | 55.5% (own script) | met |
-| Channel density at most about 70% | C0 54.3%, C1 56.8%, C2 68.4%, C3 52.3%, C4 54.4% (own script, bound 70%) | met | C2 70.4% (own script) | **missed by 0.4 point** |
+| Rectangle about 1.6:1; die at most 33,400 um2 | core 228.15 x 142.83 um (1.60), die 230.31 x 144.99 um = 33,393 um2 | met | the same outline and pins (`frozen`) | met |
+| Utilization 55% | 55.6% of the core less macros and halos (own script) | met | 55.8% (own script) | met |
+| Channel density at most about 70% | C0 54.3%, C1 56.8%, C2 68.4%, C3 52.3%, C4 54.4% (own script, bound 70%) | met | C0 54.4%, C1 57.5%, C2 68.7%, C3 52.3%, C4 54.4% (own script) | met |
 | Signal layers M1 to M7 | routing passes, no wire above M7 | met | routing passes | met |
-| SLVT at most 32% of cells | 0% (own script) | met | 0.6% (own script) | met |
-| Static IR drop at most 3% per rail | VDD 1.15%, VSS 1.20%, fed at the 147 and 132 M8 crossings | met | VDD 0.77%, VSS 0.91% | met |
-| Power | 76.54 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.18 mW on the workload run | |
-| About 48,000 placed cells, 12 macros | 50,331 placed cells, 6,911.3 um2; 39,114 cells synthesized; 12 macros | met | 48,715 placed cells; 222 added and 26 moved (goal at most 250) | met |
-| DRC and LVS | both pass (40,879 markers in stock rules not judged; ASAP7 has no LVS deck) | met | both pass | met |
+| SLVT at most 32% of cells | 0% (own script) | met | 0.3% (own script) | met |
+| Static IR drop at most 3% per rail | VDD 1.15%, VSS 1.20%, fed at the 147 and 132 M8 crossings | met | VDD 1.14%, VSS 1.20% | met |
+| Power | 76.54 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.58 mW on the workload run | |
+| About 48,000 placed cells, 12 macros | 50,331 placed cells, 6,911.3 um2; 39,114 cells synthesized; 12 macros | met | 50,473 placed cells, 6,931.6 um2; 188 added and 23 moved (goal at most 250) | met |
+| DRC and LVS | both pass (40,879 markers in stock rules not judged; ASAP7 has no LVS deck) | met | both pass (41,063 markers in stock rules not judged) | met |
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
-| Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL | met |
+| Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL, the same survivor | met |
 
-Closed: specification, interface and review documents (findings 1 to 52; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves; finding 53, the ECO's new flops on different clock nets, is open), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55% with every channel under 70%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage with its detour rule, the threshold swap, fill and GDS, the IR sources, and every sign-off check of the base. The ECO revision's RTL patch, model, bench, coverage and mutants on the patched RTL, and its equivalence proof passed in run r17; its layout on the present base is open (above).
+Closed: specification, interface and review documents (findings 1 to 54; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55% with every channel under 70%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage with its detour rule, the threshold swap, fill and GDS, the IR sources, every sign-off check of both revisions, the ECO revision's patch, bench, coverage, mutants, equivalence proof and layout, and the views of both revisions.
 
-Open:
+Open, and noticed but left alone:
 
-* The ECO revision on the present base: no final database yet (run r19: -24.8 ps of hold in `shift` or `capture` after its route; run r20: not finished). Its sign-off, the views of `make views-eco` and release 1.0 wait on it.
-* Hold margins at FF are thin: +2.3 ps on the base. A chip that times the stage flat should expect to see some of them (see the integration notes).
-* Release 1.0 is not tagged.
+* Hold margins at FF are thin: +2.3 ps on the base and +1.0 ps on the ECO revision. A chip that times the stage flat should expect to see some of them (see the integration notes).
+* The ECO layout's post-route hold round has not run on a database: run r21's route met hold, so the round was not entered.
+* Finding 34 (above).
 
-`make views-base` built the base's views from run r20's final database under `build/views/base`: GDS, LEF, netlists, SPEF per corner, SDC per mode and Liberty per corner (`corners.txt`: 425 output pins grow from FF to TT to SS, slowest `hdr_out_data[294]` at 331.3, 428.1 and 594.3 ps). The ECO revision's views wait on its layout.
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`. Its figures are those of run r21: the ECO layout and both `make signoff-base` and `make signoff-eco` ran on commit `24aeba3`, with the base's database from run r20 (commit `c2f8c9a`, whose base flow `24aeba3` keeps unchanged); the commits after `24aeba3` up to the tag change only the documents and the recorded figures. Both revisions: SIGNOFF PASS and every project script passes; views built by `make views-base` (r20) and `make views-eco` (r21, check-view-corners: 425 output pins grow from FF to TT to SS, slowest `hdr_out_data[294]` at 325.9, 420.5 and 581.3 ps).
 
 ## Tools
 
