@@ -77,4 +77,4 @@ Views
 
    check-view-corners: pass, 425 output pins grow from FF to TT to SS (slowest hdr_out_data[294]: 325.9, 420.5, 581.3 ps)
 
-The test command in a clean clone of `24aeba3`, with an empty HOME, printed ``ci: 11 passed, 0 failed`` in 24 minutes, beside the ECO layout's repair step and route.
+The test command in a clean clone of `24aeba3`, with an empty HOME, printed ``ci: 11 passed, 0 failed`` in 24 minutes, beside the ECO layout's repair step and route. In a clean clone of `3699f95`, the commit that records this run, it printed ``ci: 11 passed, 0 failed`` in 18 minutes on an idle machine.
