@@ -291,7 +291,7 @@ Later findings
      - Closed in run r21. The ECO layout now stitches the eight new flops between two chain neighbours of their clock that share one clock net, the pair nearest to them, and clocks all eight from that net, so that no shift path into, along or out of them crosses clock nets; the inputs of the base flops on that net join the repair's scope, since the added load clocks them later (commit `24aeba3`). Run r21 put them on `eco_clock_split_net_817985` (7 flops before, 15 after), between `program_valid[53]` and `program_valid[49]` on chain 5 (349 flops); the estimate before the repair read -3.0 ps in `shift` or `capture`, the repair met hold in every mode on the estimated wires, and the extracted route read +1.0 ps in every mode, so the post-route hold round that commit `28fc94f` added did not run (it stays untried on a database). Sign-off: hold +1.04 ps at FF in every mode, and the new flops 84.0 ps after the mean `clk` arrival at SS in `shift`, inside that mode's 500 ps.
      - run r19 (ECO layout log, `eco_final.txt`); run r20 (ECO layout log); run r21 (ECO layout log, `eco_final.txt`; SIGNOFF PASS `mau_stage-eco`, 29 passed)
    * - 54
-     - The ECO layout timed `shift` mode with `scan_en` free, as `read_mode` leaves it so that the timer's clock gates stay open, while the base's timing ECO stage and sign-off time no path from `scan_en`, which sign-off holds constant in every mode. Read so, run r20's signed-off base misses hold at FF by 26.7 ps from `scan_en` to the scan enable of `program_valid[54]`, behind the late clock split net `eco_clock_split_net_817985`. The ECO layout's figures for `shift` and `capture` therefore counted misses that sign-off does not see, and its repair and post-route round would spend cells on them; r19's -24.8 ps lies near that path's figure.
+     - The ECO layout timed `shift` mode with `scan_en` free, as `read_mode` leaves it so that the timer's clock gates stay open, while the base's timing ECO stage and sign-off time no path from `scan_en`, which sign-off holds constant in every mode. Read so, run r20's signed-off base misses hold at FF by up to 31.0 ps from `scan_en` to the scan enables of the `program_valid` flops behind the late clock split net `eco_clock_split_net_817985` (`program_valid[47]` -31.0 ps, `program_valid[54]` -26.7 ps), and meets it by 1.4 ps in the flow's timer with the false path (`make trial-scan-en-hold`). The ECO layout's figures for `shift` and `capture` therefore counted misses that sign-off does not see, and its repair and post-route round would spend cells on them; r19's -24.8 ps lies near that path's figure.
      - lesser
      - The ECO layout switches modes as the base's timing ECO stage does, with a false path from `scan_en` in `shift` mode and its written reason (commit `24aeba3`). On run r20's base the estimate before the repair then read -3.0 ps in `shift` or `capture`, where the same patch had read -20.7 ps.
-     - run r21 (an OpenSTA session on the base with the ECO layout's mode reading, and the repair step's log before and after)
+     - run r21 (`make trial-scan-en-hold` on the base and at the repair step's first estimate; the repair step's log before and after)

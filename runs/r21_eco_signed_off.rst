@@ -6,17 +6,18 @@ Run r20 (:doc:`r20_new_machine`) left the base signed off and the ECO revision w
 Diagnosis
 ---------
 
-An OpenSTA session on the patch step's database, set up as the repair step sets it up (estimated changed nets, the base's extraction for the rest), reported the worst hold paths at FF in each mode. The repair step then read -20.7 ps in `shift` or `capture`, from a first try of the new leaf choice below::
+An OpenSTA session on the patch step's database, set up as the repair step sets it up (estimated changed nets, the base's extraction for the rest), reported the worst hold paths at FF in each mode, after the repair step of a try of the new leaf choice below had read -20.7 ps in `shift` or `capture`. `make trial-scan-en-hold` repeats that session on the committed scripts, and a session on the base alone, and prints::
 
-   Startpoint: scan_en (input port clocked by clk)
-   Endpoint: u_front/u_program/program_valid[54]$_SDFFE_PN0P_
-        22.16    1.31  281.49 v u_front/u_program/program_valid[54]$_SDFFE_PN0P_/SE (SDFHx1_ASAP7_75t_L)
-                      291.36  291.36   clock network delay (propagated)
-                                -20.67   slack (VIOLATED)
+   trial: base, shift, scan_en free: worst hold at ff -30.95 ps
+   trial: base, shift, false path from scan_en: worst hold at ff 1.40 ps
+   trial: base, capture: hold at ff into program_valid[57]/SI 11.19 ps
+   trial: shift, scan_en free: worst hold at ff -20.67 ps
+   trial: shift, false path from scan_en: worst hold at ff -2.99 ps
+   trial: capture: worst hold at ff -2.99 ps
 
-A session on r20's signed-off base alone, with the base's final database and the extraction of the patch step, and `shift` read as the ECO layout read it, gave the same path at -26.65 ps. The ECO layout switched modes with `read_mode`, which leaves `scan_en` free in `shift` so that the timer's clock gates stay open; sign-off holds `scan_en` at 1 in `shift` and at 0 in the other modes, so it times no path from it, and the base's timing ECO stage sets a false path from `scan_en` in `shift` for that reason. The ECO layout therefore counted misses that sign-off does not see (design review finding 54). r19's -24.8 ps lies near that path's figure; r19's path itself was not read.
+The first three lines are r20's signed-off base, with its final database and the patch step's extraction of it; the last three are the patch at the repair step's first estimate. With `scan_en` free, the worst paths run from `scan_en` to the scan enables of the `program_valid` flops behind the late clock split net `eco_clock_split_net_817985`: on the base -30.95 ps at `program_valid[47]` and -26.65 ps at `program_valid[54]`; at the estimate -20.67 ps at `program_valid[54]`. The ECO layout switched modes with `read_mode`, which leaves `scan_en` free in `shift` so that the timer's clock gates stay open; sign-off holds `scan_en` at 1 in `shift` and at 0 in the other modes, so it times no path from it, and the base's timing ECO stage sets a false path from `scan_en` in `shift` for that reason. The ECO layout therefore counted misses that sign-off does not see (design review finding 54). r19's -24.8 ps lies near those figures; r19's path itself was not read.
 
-The same session showed a miss that is the ECO's own, in `capture`: `program_valid[60]` to the scan input of `program_valid[57]`, -2.99 ps, with `program_valid[57]` clocked 3.8 ps later than in the base (295.15 against 291.36 ps) once new flops had joined its clock net, the clock split net `eco_clock_split_net_817985`. A repair kept to the new cones could not touch that path.
+The miss that is the ECO's own is in `capture`: `program_valid[60]` to the scan input of `program_valid[57]`, -2.99 ps at the estimate against +11.19 ps on the base, with `program_valid[57]` clocked at 295.15 ps against 284.19 ps, 11.0 ps later, once the new flops had joined its clock net. A repair kept to the new cones could not touch that path. The comment in `eco/eco.tcl` that quotes this path gives 3.8 ps (the difference to another flop's clock arrival, misread), and the one on `read_eco_mode` gives -26.7 ps, the figure at `program_valid[54]` rather than the worst; both are left as they are, since the signed-off ECO database was made by that script.
 
 Changes (commit `24aeba3`, `eco/eco.tcl` only)
 ----------------------------------------------
@@ -27,7 +28,7 @@ Changes (commit `24aeba3`, `eco/eco.tcl` only)
 * Clock wires are estimated on M5, as the base's clock tree stage estimates them.
 * The route before a post-route hold round is kept beside it, so that a round that stops does not take it with it.
 
-A first try with the leaf choice alone (before the mode reading changed) was stopped in its repair step, once its estimate had shown the -20.7 ps path above.
+Two tries before the committed one were stopped in their repair steps: the leaf choice alone, and the leaf choice with the scope and the clock estimate, whose estimate read -20.7 ps as above. Neither reached a route.
 
 ECO layout
 ----------

@@ -1,4 +1,4 @@
-# Trials whose results the run records quote (runs r14 to r18). None is a
+# Trials whose results the run records quote (runs r14 to r18 and r21). None is a
 # flow stage, none writes a database that the flow reads, and none runs in
 # make ci or make signoff. Each reads the flow's own databases, which it
 # needs built first; outputs go under build/trials.
@@ -6,9 +6,9 @@
 TRIALS := build/trials
 TRIAL_ECO_NETS := u_front/accept_hit_s5\[6\] u_front/u_predicate/eco_net_600 u_front/eco_net_602 u_front/u_predicate/eco_net_580 net11687
 
-.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density
+.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density trial-scan-en-hold
 
-trials: trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density
+trials: trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density trial-scan-en-hold
 
 # Share of each long net's length on M2 and M3, before and after the timing
 # ECO stage's route
@@ -56,3 +56,15 @@ trial-channel-density: $(FLOW_BUILD)/2_scan.odb
 	  mkdir -p $(TRIALS); env $$trial openroad -no_init -no_splash -exit -threads 4 -log $(TRIALS)/channel_density.log scripts/trials/channel_density.tcl > /dev/null || { tail -n 5 $(TRIALS)/channel_density.log; exit 1; }; \
 	  grep '^trial:' $(TRIALS)/channel_density.log || exit 1; \
 	done
+
+# Hold at FF in shift mode with scan_en free, as read_mode leaves it, and with
+# the false path from scan_en that sign-off's case analysis implies: on the
+# base's final database with the patch step's extraction of it, and at the
+# ECO repair step's first estimate of the patch (run r21). Four threads each.
+trial-scan-en-hold: $(FLOW_BUILD)/6_final.odb $(ECO_FLOW)/5_eco_patch.odb
+	@mkdir -p $(TRIALS)
+	TRIAL_DB=$(FLOW_BUILD)/6_final.odb TRIAL_SPEF=$(ECO_FLOW)/5_eco_base.spef openroad -no_init -no_splash -exit -threads 4 -log $(TRIALS)/scan_en_hold_base.log scripts/trials/scan_en_hold_base.tcl > /dev/null || { tail -n 5 $(TRIALS)/scan_en_hold_base.log; exit 1; }
+	python3 scripts/trials/scan_en_hold.py eco/eco.tcl $(TRIALS)/scan_en_hold_eco.tcl
+	ECO_STEP=repair ECO_FLOW=$(ECO_FLOW) ECO_BASE=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -threads 4 -log $(TRIALS)/scan_en_hold_eco.log $(TRIALS)/scan_en_hold_eco.tcl > /dev/null || { tail -n 5 $(TRIALS)/scan_en_hold_eco.log; exit 1; }
+	@grep -h '^trial:' $(TRIALS)/scan_en_hold_base.log $(TRIALS)/scan_en_hold_eco.log
+	@test $$(cat $(TRIALS)/scan_en_hold_base.log $(TRIALS)/scan_en_hold_eco.log | grep -c '^trial:') -eq 6 || { echo "trial-scan-en-hold: a report is missing"; exit 1; }

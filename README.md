@@ -79,7 +79,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `make eco-sources`, `eco-synth`, `eco-layout`, `signoff-eco` | ECO revision: the patched copy of RTL, model and bench under `build/eco/`, its synthesis, its layout stage (`eco/eco.tcl`: patch, repair on wires scaled by the measured detour, route, one post-route hold round where the extracted route misses hold, then a threshold swap step on the routed database) on the base's final database, and its sign-off (`signoff/mau_stage_eco.toml`) |
 | `make views` | Hand-off views of both revisions under `build/views/`: GDS, LEF, netlists, SPEF per corner, SDC per mode, and Liberty per corner, each corner in its own session; `scripts/check_view_corners.py` then checks that each output's clock-to-output grows from FF to TT to SS (`corners.txt`), and `views-corners-faults` is its planted-fault run |
 | `make doc-images` | The README's pictures under `doc/images/`: the labelled layout from the final GDS, the placement density, and the congestion map of the global route (`flow/congestion_picture.tcl`, which routes `5_1_grt.odb` globally again outside the flow's stages) |
-| `make trials` | The trials that runs r14 to r18 quote, outside the flow and sign-off, on the built databases: `trial-layer-shift`, `trial-guide-compare`, `trial-reuse-bound`, `trial-detour` and `trial-channel-density` (`scripts/trials/`), each writing under `build/trials/` |
+| `make trials` | The trials that runs r14 to r18 and r21 quote, outside the flow and sign-off, on the built databases: `trial-layer-shift`, `trial-guide-compare`, `trial-reuse-bound`, `trial-detour`, `trial-channel-density` and `trial-scan-en-hold` (`scripts/trials/`), each writing under `build/trials/` |
 
 `build/` may be a link to a cache folder. Each flow stage reruns only when the content of its script, its settings or its inputs changed. Flow runs use `FLOW_THREADS` threads (12 by default), and results repeat only at a fixed thread count.
 
