@@ -55,7 +55,7 @@ Open, and noticed but left alone:
 
 ## Release 1.0
 
-Release 1.0 is the tag `v1.0`. Its figures are those of run r21: the ECO layout and both `make signoff-base` and `make signoff-eco` ran on commit `24aeba3`, with the base's database from run r20 (commit `c2f8c9a`, whose base flow `24aeba3` keeps unchanged); the commits after `24aeba3` up to the tag change only the documents and the recorded figures. Both revisions: SIGNOFF PASS and every project script passes; views built by `make views-base` (r20) and `make views-eco` (r21, check-view-corners: 425 output pins grow from FF to TT to SS, slowest `hdr_out_data[294]` at 325.9, 420.5 and 581.3 ps). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `3699f95` with an empty HOME: 11 passed, in 18 minutes.
+Release 1.0 is the tag `v1.0`. Its figures are those of run r21: the ECO layout and both `make signoff-base` and `make signoff-eco` ran on commit `24aeba3`, with the base's database from run r20 (commit `c2f8c9a`, whose base flow `24aeba3` keeps unchanged); the commits after `24aeba3` up to the tag change only the documents, the recorded figures and a trial script outside the flow (`trial-scan-en-hold`). Both revisions: SIGNOFF PASS and every project script passes; views built by `make views-base` (r20) and `make views-eco` (r21, check-view-corners: 425 output pins grow from FF to TT to SS, slowest `hdr_out_data[294]` at 325.9, 420.5 and 581.3 ps). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `3699f95` with an empty HOME: 11 passed, in 18 minutes.
 
 ## Tools
 
