@@ -294,8 +294,17 @@ set swap_setup_margin 10
 set swap_hold_margin 0
 
 # Hold slack at FF in ps under which a path's low-threshold cells take their
-# regular-threshold twins, one a path in each round, where setup allows
-set swap_hold_target 2
+# regular-threshold twins, one a path in each round, where setup allows. The
+# stage is placed 96 times, and a chip timed flat can read hold inside a
+# block 4 to 6 ps worse than the block alone (the sign-off tool's notes on
+# closing, section asap7 at 20,000 cells and more); the ECO revision's
+# route moved the hold of the base's paths under 12 ps by up to 6.2 ps
+# (runs r20 and r21, sign-off's func mode at FF). On run r20's routed
+# database, 508 hold paths at FF were under 8 ps, and on 501 of them the
+# launching register (SDFHx1, low threshold) was the only low-threshold
+# cell; its regular-threshold twin has the same outline and pins and a
+# clock pin 0.02 fF lighter. With a target of 2 ps run r20 ended at +2.3 ps.
+set swap_hold_target 8
 
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
