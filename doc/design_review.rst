@@ -283,7 +283,7 @@ Later findings
    * - 52
      - The timing ECO stage repairs hold to a 5 ps margin on the wires it reads before its route, and the route that follows moves some paths by a few ps. In run r19 the base read -1.6 ps of hold at FF after that route, from `u_front/header_s5[345]` through one inverter to `header_s6[345]`, with 67 ps of clock skew between them, and the swap stage could only undo its own swaps, so the miss would have stood for sign-off.
      - lesser
-     - The swap stage, which leaves the wires as they are, swaps one low-threshold cell driving each hold path at FF under 2 ps to its regular-threshold twin, kept only if the worst setup at SS stays over 10 ps. In run r19 it swapped the launching flop, and hold went to +0.5 ps in the flow and +2.3 ps in sign-off. The ECO layout's swap step does the same on cells other than registers; in run r21 it found two paths under 2 ps with no cell to swap, and sign-off read +1.04 ps. Each swap round now reads its paths' cells before the first swap: a swap makes the timer drop the paths found before it, and reading them after one crashed the timer.
+     - The swap stage, which leaves the wires as they are, swaps one low-threshold cell driving each hold path at FF under 2 ps (8 ps since run r22, finding 55) to its regular-threshold twin, kept only if the worst setup at SS stays over 10 ps. In run r19 it swapped the launching flop, and hold went to +0.5 ps in the flow and +2.3 ps in sign-off. The ECO layout's swap step does the same on cells other than registers; in run r21 it found two paths under 2 ps with no cell to swap, and sign-off read +1.04 ps. Each swap round now reads its paths' cells before the first swap: a swap makes the timer drop the paths found before it, and reading them after one crashed the timer.
      - runs r19 and r20 (the base's swap stage log; sign-off `slack` on the base); run r21 (the ECO layout's swap step log; sign-off `slack` on the ECO revision)
    * - 53
      - The ECO layout clocks each new flop from the clock net of the nearest base flop of its clock, and stitches the eight flops into one chain by location, so that neighbours on the chain may sit on different clock nets, and a clock net that takes new flops clocks its own flops later. In runs r19 and r20 the eight `gateway_skip` flops went onto four nets (two clock split nets of the timing ECO stage and two tree nets, `clknet_3_1_0_clk_regs` and `clknet_3_2_0_clk_regs`), and the estimate before the repair read -9.9 ps of hold in `shift` or `capture`. In r19 the repair met hold on the estimated wires, but the extracted route read -24.8 ps (its path was not read), and the swap step, which can only trade threshold flavours, then crashed in its hold reverts on a path from a port.
@@ -295,3 +295,8 @@ Later findings
      - lesser
      - The ECO layout switches modes as the base's timing ECO stage does, with a false path from `scan_en` in `shift` mode and its written reason (commit `24aeba3`). On run r20's base the estimate before the repair then read -3.0 ps in `shift` or `capture`, where the same patch had read -20.7 ps.
      - run r21 (`make trial-scan-en-hold` on the base and at the repair step's first estimate; the repair step's log before and after)
+   * - 55
+     - The stage signed off with little hold at FF: run r20's base at +2.3 ps and run r21's ECO revision at +1.0 ps, with 137 and 138 endpoints under 6 ps in every mode. The stage is placed 96 times, and a chip that times it flat can read hold inside a block 4 to 6 ps worse than the block alone does (the sign-off tool's notes on closing, section asap7 at 20,000 cells and more), so those endpoints would fail at the top. The swap stage, which could have lifted them, was asked only for 2 ps. On r20's routed base, 508 hold paths at FF were under 8 ps, and on 501 of them the launching register, at the low threshold, was the only low-threshold cell.
+     - lesser
+     - The swap stage and the ECO layout's swap step swap one low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, of the same outline and pins, kept only where the worst setup at SS stays over 10 ps; the ECO's step may now swap registers too, not clock gates (commit `ed15a7f`). In run r22 the base's swap stage swapped 501 cells (488 registers), and sign-off read hold at FF +6.3 ps in every mode (a ring input whose budget the SDC sets), +8.0 ps between registers, and no endpoint under 6 ps; setup at SS went from +14.4 to +10.7 ps.
+     - run r22 (the swap stage's log and `swap.txt`; SIGNOFF PASS `mau_stage`, sign-off `slack` at every corner and mode)

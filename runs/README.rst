@@ -251,7 +251,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass; C2 68.7%; SIGNOFF PASS for both revisions, own scripts pass; 188 cells added and 23 moved
      - 6,931.6 (ECO)
      - 50,473 placed cells (ECO)
+   * - :doc:`r22_hold_margin`
+     - `ed15a7f`
+     - swap stage's hold target raised from 2 to 8 ps on r20's routed base (501 cells to the regular threshold, 488 of them launching registers), finish, sign-off, views of the base; ECO layout on that base
+     - +10.7
+     - 0.0
+     - +6.3 (every mode; +8.0 between registers)
+     - 0
+     - 0 router violations; DRC and LVS pass; C2 68.4%; SIGNOFF PASS, own scripts pass
+     - 6,911.3
+     - 50,331 placed cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures written by `signoff run --record`: both revisions' rows from :doc:`r21_eco_signed_off` (the base's equal to :doc:`r20_new_machine`'s and :doc:`r19_clean_build`'s). Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20 and r21 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r22_hold_margin`, the ECO revision's from :doc:`r21_eco_signed_off`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21 and r22 are sign-off's own figures, with extracted parasitics.

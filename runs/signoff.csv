@@ -9,12 +9,12 @@ mau_stage,core_area_um2,32586.7
 mau_stage,die_area_um2,33392.6
 mau_stage,excepted_endpoints,13536
 mau_stage,exceptions,15
-mau_stage,hold_slack_ns,0.002278
+mau_stage,hold_slack_ns,0.006322
 mau_stage,max_delays_ns,16
 mau_stage,multicycles,4
 mau_stage,period_ns,1
-mau_stage,power_mw,76.5435
-mau_stage,setup_slack_ns,0.014374
+mau_stage,power_mw,76.5273
+mau_stage,setup_slack_ns,0.010747
 mau_stage,synth_cells,39114
 mau_stage,timed_endpoints,47896
 mau_stage,wire_length_um,647897

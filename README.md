@@ -4,7 +4,7 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of the base revision of run r20 (`make signoff-base`, commit `c2f8c9a`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
+GDS of the base revision of run r22 (`make signoff-base`, commit `ed15a7f`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
 
 ![Global route congestion of mau_stage](doc/images/congestion.png)
 
@@ -12,21 +12,21 @@ Congestion of the global route of runs r19 and r20, which share it (`flow/conges
 
 ## Status
 
-**Both revisions are signed off.** In run r21 (record `runs/r21_eco_signed_off.rst`), on commit `24aeba3`:
+**The base revision is signed off with the hold margin of run r22; the ECO revision is being laid out again on that base.**
 
-* **Base revision:** `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF PASS mau_stage** (28 checks passed) and `make signoff-base: SIGNOFF PASS, own scripts pass` (four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources). The database is run r20's, built from an empty build folder by `make` at the pinned 12 threads on commit `c2f8c9a` (record `runs/r20_new_machine.rst`); no base flow input changed after that commit, and r19 and r20 built it with equal figures on two machines.
-* **ECO revision (gateway skip):** `make eco-layout` on that base, then `make signoff-eco SIGNOFF_ARGS=--record`, printed **SIGNOFF PASS mau_stage-eco** (29 checks passed, `frozen` pins, outline and clock tree unchanged, 188 cells added and 23 moved against the goal of 250) and `make signoff-eco: SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass`. Both revisions share the outline and pins.
+* **Base revision (run r22, record `runs/r22_hold_margin.rst`, commit `ed15a7f`):** the swap stage now swaps a low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, which raised hold at FF from +2.3 to +6.3 ps (+8.0 ps between registers) and took setup at SS from +14.4 to +10.7 ps. `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF PASS mau_stage** (28 checks passed) and `make signoff-base: SIGNOFF PASS, own scripts pass` (four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources). The stages before the swap stage are run r20's, built from an empty build folder by `make` at the pinned 12 threads on commit `c2f8c9a` (record `runs/r20_new_machine.rst`), whose inputs `ed15a7f` keeps.
+* **ECO revision (gateway skip), run r21 on run r20's base:** `make eco-layout` on r20's base, then `make signoff-eco SIGNOFF_ARGS=--record`, printed **SIGNOFF PASS mau_stage-eco** (29 checks passed, `frozen` pins, outline and clock tree unchanged, 188 cells added and 23 moved against the goal of 250) and `make signoff-eco: SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass`. Both revisions share the outline and pins.
 
-`signoff/pending` is empty. `make views-base` (run r20) and `make views-eco` (run r21) wrote every view of both revisions.
+`signoff/pending` is empty. `make views-base` (run r22) and `make views-eco` (run r21) wrote every view of both revisions.
 
 RTL freeze: declared at commit `2ed94c6`. No RTL change was made since; the ECO revision's RTL is the patch `eco/gateway_skip.patch` on it.
 
 Figures are sign-off's unless marked as the project's own scripts.
 
-| Target (specification) | Base revision, run r20, signed off again in r21 | | ECO revision, run r21 | |
+| Target (specification) | Base revision, run r22 | | ECO revision, run r21 (on run r20's base) | |
 |---|---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +14.4 ps in `func` at SS, +215.9 ps at TT, +327.8 ps at FF; +5.05 ns in `shift` and `capture` | met | setup +13.1 ps in `func` at SS, +218.3 ps at TT, +329.4 ps at FF; +5.11 ns in `shift` and `capture` | met |
-| Hold at FF, 8 ps uncertainty | +2.3 ps in every mode at FF; +17.2 ps at SS, +10.2 ps at TT | met | +1.0 ps in every mode at FF; +18.5 ps at SS, +10.0 ps at TT | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.7 ps in `func` at SS, +215.8 ps at TT, +327.8 ps at FF; +5.05 ns in `shift` and `capture` | met | setup +13.1 ps in `func` at SS, +218.3 ps at TT, +329.4 ps at FF; +5.11 ns in `shift` and `capture` | met |
+| Hold at FF, 8 ps uncertainty | +6.3 ps in every mode at FF (a ring input; +8.0 ps between registers, no endpoint under 6 ps); +19.2 ps at SS, +12.8 ps at TT | met | +1.0 ps in every mode at FF; +18.5 ps at SS, +10.0 ps at TT | met |
 | Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | the same | met |
 | Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | sdc passes | met |
 | Port registers within 30 ps of the mean arrival | `clocks` passes its port items (29.4 ps at SS, 24.7 ps at TT, 21.4 ps at FF, over 782 `clk` port registers) | met | `clocks` passes (28.8 ps at SS, 24.4 ps at TT, 21.3 ps at FF, over 782) | met |
@@ -39,17 +39,17 @@ Figures are sign-off's unless marked as the project's own scripts.
 | Signal layers M1 to M7 | routing passes, no wire above M7 | met | routing passes | met |
 | SLVT at most 32% of cells | 0% (own script) | met | 0.3% (own script) | met |
 | Static IR drop at most 3% per rail | VDD 1.15%, VSS 1.20%, fed at the 147 and 132 M8 crossings | met | VDD 1.14%, VSS 1.20% | met |
-| Power | 76.54 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.58 mW on the workload run | |
+| Power | 76.53 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.58 mW on the workload run | |
 | About 48,000 placed cells, 12 macros | 50,331 placed cells, 6,911.3 um2; 39,114 cells synthesized; 12 macros | met | 50,473 placed cells, 6,931.6 um2; 188 added and 23 moved (goal at most 250) | met |
 | DRC and LVS | both pass (40,879 markers in stock rules not judged; ASAP7 has no LVS deck) | met | both pass (41,063 markers in stock rules not judged) | met |
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL, the same survivor | met |
 
-Closed: specification, interface and review documents (findings 1 to 54; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55% with every channel under 70%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage with its detour rule, the threshold swap, fill and GDS, the IR sources, every sign-off check of both revisions, the ECO revision's patch, bench, coverage, mutants, equivalence proof and layout, and the views of both revisions.
+Closed: specification, interface and review documents (findings 1 to 55; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55% with every channel under 70%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage with its detour rule, the threshold swap, fill and GDS, the IR sources, every sign-off check of both revisions, the ECO revision's patch, bench, coverage, mutants, equivalence proof and layout, and the views of both revisions.
 
 Open, and noticed but left alone:
 
-* Hold margins at FF are thin: +2.3 ps on the base and +1.0 ps on the ECO revision. A chip that times the stage flat should expect to see some of them (see the integration notes).
+* The ECO revision's figures are run r21's, on run r20's base with +1.0 ps of hold at FF. Its layout on run r22's base, with the same hold target, is running; until it is signed off, the committed flow's ECO revision is not.
 * The ECO layout's post-route hold round has not run on a database: run r21's route met hold, so the round was not entered.
 * Finding 34 (above).
 
