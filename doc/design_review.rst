@@ -298,5 +298,5 @@ Later findings
    * - 55
      - The stage signed off with little hold at FF: run r20's base at +2.3 ps and run r21's ECO revision at +1.0 ps, with 137 and 138 endpoints under 6 ps in every mode. The stage is placed 96 times, and a chip that times it flat can read hold inside a block 4 to 6 ps worse than the block alone does (the sign-off tool's notes on closing, section asap7 at 20,000 cells and more), so those endpoints would fail at the top. The swap stage, which could have lifted them, was asked only for 2 ps. On r20's routed base, 508 hold paths at FF were under 8 ps, and on 501 of them the launching register, at the low threshold, was the only low-threshold cell.
      - lesser
-     - The swap stage and the ECO layout's swap step swap one low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, of the same outline and pins, kept only where the worst setup at SS stays over 10 ps; the ECO's step may now swap registers too, not clock gates (commit `ed15a7f`). In run r22 the base's swap stage swapped 501 cells (488 registers), and sign-off read hold at FF +6.3 ps in every mode (a ring input whose budget the SDC sets), +8.0 ps between registers, and no endpoint under 6 ps; setup at SS went from +14.4 to +10.7 ps.
-     - run r22 (the swap stage's log and `swap.txt`; SIGNOFF PASS `mau_stage`, sign-off `slack` at every corner and mode)
+     - The swap stage and the ECO layout's swap step swap one low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, of the same outline and pins, kept only where the worst setup at SS stays over 10 ps; the ECO's step may now swap registers too, not clock gates (commit `ed15a7f`). In run r22 the base's swap stage swapped 501 cells (488 registers), and sign-off read hold at FF +6.3 ps in every mode (a ring input whose budget the SDC sets), +8.0 ps between registers, and no endpoint under 6 ps; setup at SS went from +14.4 to +10.7 ps. On the ECO revision laid out on that base, the swap step swapped 32 cells (29 registers), `frozen` still found the clock tree unchanged, and sign-off read +6.0 ps in every mode (a ring input), +8.0 ps between registers and setup +12.6 ps. The ring inputs stay under the 8 ps target: their drivers are regular-threshold port and hold buffers.
+     - run r22 (the swap stage's log and `swap.txt`, the ECO layout's swap step log and `eco_swap.txt`; SIGNOFF PASS `mau_stage` and `mau_stage-eco`, sign-off `slack` at every corner and mode)

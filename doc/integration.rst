@@ -211,4 +211,4 @@ Each timing abstract is written in a session that loads only its own corner's Li
 
 Each SDC view is the project's constraints, read in its mode on the final database with its parasitics and written out flat by OpenROAD. Times are in ps and capacitances in fF, as in the kit's Liberty. Port delays name the register nearest the mean clock arrival as their reference pin, and the reason for each exception is given in `constraints/mau_stage.sdc`.
 
-The views are built by `make views-base` and `make views-eco` from the final databases, which pass sign-off (SIGNOFF PASS for `mau_stage` in run r22, and for `mau_stage-eco` in run r21 on run r20's base). In the ECO revision the slowest output, `hdr_out_data[294]`, has 325.9, 420.5 and 581.3 ps of clock-to-output at FF, TT and SS (331.3, 428.1 and 594.3 ps in the base). Each corner's timing abstract is written in a session of its own, and `corners.txt` beside the views checks that each output's clock-to-output grows from FF to TT to SS. Hold at FF inside the base stage has +8.0 ps between registers and +6.3 ps from a ring input (run r22), kept for a chip that times the stage flat and may read hold inside it 4 to 6 ps worse than the stage alone does; the ECO revision of run r21 has +1.0 ps and is being laid out again on r22's base. A netlist with SLVT cells (the ECO revision's swap step may use them) needs the kit's SLVT Liberty read with it.
+The views are built by `make views-base` and `make views-eco` from the final databases, which pass sign-off (SIGNOFF PASS for `mau_stage` and `mau_stage-eco` in run r22). In the ECO revision the slowest output, `hdr_out_data[294]`, has 325.9, 420.5 and 581.3 ps of clock-to-output at FF, TT and SS (331.3, 428.1 and 594.3 ps in the base). Each corner's timing abstract is written in a session of its own, and `corners.txt` beside the views checks that each output's clock-to-output grows from FF to TT to SS. Hold at FF inside the stage has +8.0 ps between registers in both revisions, and +6.3 ps (base) and +6.0 ps (ECO revision) from a ring input (run r22). That margin is kept for a chip that times the stage flat, which may read hold inside it 4 to 6 ps worse than the stage alone does. The ring input figure counts from the SDC's minimum input delay of 0 ps after the mean `ring_clk` arrival, so the previous ring node's clock-to-output adds to it. A netlist with SLVT cells (the ECO revision's swap step may use them) needs the kit's SLVT Liberty read with it.

@@ -253,15 +253,15 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 50,473 placed cells (ECO)
    * - :doc:`r22_hold_margin`
      - `ed15a7f`
-     - swap stage's hold target raised from 2 to 8 ps on r20's routed base (501 cells to the regular threshold, 488 of them launching registers), finish, sign-off, views of the base; ECO layout on that base
-     - +10.7
+     - swap stage's hold target raised from 2 to 8 ps on r20's routed base (501 cells to the regular threshold, 488 of them launching registers), finish; ECO layout on that base with registers allowed in its hold swaps (32 cells, 29 registers); sign-off and views of both revisions
+     - +10.7 (base), +12.6 (ECO)
      - 0.0
-     - +6.3 (every mode; +8.0 between registers)
+     - +6.3 (base), +6.0 (ECO), every mode; +8.0 between registers in both
      - 0
-     - 0 router violations; DRC and LVS pass; C2 68.4%; SIGNOFF PASS, own scripts pass
-     - 6,911.3
-     - 50,331 placed cells
+     - 0 router violations; DRC and LVS pass; C2 68.4% (base), 68.7% (ECO); SIGNOFF PASS for both revisions, own scripts pass; 188 cells added and 23 moved
+     - 6,911.3 (base), 6,931.6 (ECO)
+     - 50,331 (base), 50,473 (ECO) placed cells
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r22_hold_margin`, the ECO revision's from :doc:`r21_eco_signed_off`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21 and r22 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures written by `signoff run --record`: both revisions' rows from :doc:`r22_hold_margin`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21 and r22 are sign-off's own figures, with extracted parasitics.

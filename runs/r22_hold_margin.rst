@@ -71,3 +71,89 @@ Sign-off's items against run r20's:
      - 76.53 (leakage 1.58)
 
 Unchanged: 50,331 placed cells and 6,911.3 um2 (a swap keeps the outline), `clk` port registers within 29.4 ps of the mean at SS, clock pin slew 53.0 ps at TT, `electrical` worst 304.4 ps at SS, IR drop 1.15% and 1.20%, 40,879 DRC markers in stock rules, SLVT 0%. The project's scripts pass: four-state, ring-chain, sram-enables, scan-shift, check-floorplan (utilization 55.6%, C2 68.4%) and check-power-sources.
+
+ECO revision
+------------
+
+`make eco-layout` on commit `ed15a7f`, on the base above: the patch step printed run r21's lines to the cell (318 cells copied, 151 onto freed base cells, 46 dead base cells removed, the eight new flops on `eco_clock_split_net_817985` and stitched into chain 5 between `program_valid[53]` and `program_valid[49]`), and the repair step::
+
+   eco: before repair, setup -655.5 ps at ss, hold -3.0 ps at ff, shift and capture hold -3.0 ps
+   eco: 920 changed nets estimated at 1.5 times the platform's wire values: setup 10.7 ps at ss, hold 3.3 ps at ff, shift and capture hold 3.3 ps
+   eco: 925 changed nets estimated at 1.0 times the platform's wire values: setup 10.7 ps at ss, hold 5.9 ps at ff, shift and capture hold 5.9 ps
+   eco: after the repair, against the base, 188 cells added, 23 moved, 114 resized, 46 removed
+   eco: 52000 nets keep their guides, 382 take new ones
+   eco: 0 of 52027 nets over the limit of 2.5 times the half-perimeter plus 50 um
+   eco: routed, round 0: setup 9.8 ps at ss, hold 5.0 ps at ff, shift and capture hold 5.0 ps
+
+The detailed route took the same 13 iterations as r21's, with the same violation counts (31,803 after the first, 0 after the last), about 150 minutes, partly beside the test command and the base's views: the swaps change no cell's outline, so the router saw r21's layout. Hold met in every mode, so the post-route hold round did not run. The swap step printed::
+
+   eco: swap, before: setup 9.8 ps at ss, hold 0.3 ps at ff, shift and capture hold 5.0 ps
+   eco: swap round 1, 1 paths under 10 ps, 21 cells swapped, worst setup now 12.6 ps
+   eco: swap, 0 drivers of nets over 320 ps swapped
+   eco: swap, hold round 1, 35 paths under 8.0 ps, 31 cells swapped to the regular threshold, worst hold now 5.2 ps
+   eco: swap, hold round 2, 5 paths under 8.0 ps, 1 cells swapped to the regular threshold, worst hold now 5.2 ps
+   eco: swap, hold round 3, 4 paths under 8.0 ps, 0 cells swapped to the regular threshold, worst hold now 5.2 ps
+
+Of the 32 cells swapped for hold, 29 are registers (`eco_swap.txt`). The four paths left under 8 ps in the flow start at ring inputs.
+
+`make signoff-eco SIGNOFF_ARGS=--record` on commit `ed15a7f` printed::
+
+   SIGNOFF PASS mau_stage-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=39237 die_area_um2=33393 core_area_um2=32587 cell_area_um2=6931.6 wire_length_um=6.5213e+05 power_mw=76.563 period_ns=1 setup_slack_ns=0.012649 hold_slack_ns=0.005962 ... eco_cells=211
+   make signoff-eco: SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass
+
+Sign-off's items against run r21's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r21
+     - r22
+   * - Setup at SS, `func` (ps)
+     - +13.1
+     - +12.6 (`header_s7[305]` to `header_s8[319]`)
+   * - Setup at TT and FF (ps)
+     - +218.3, +329.4
+     - +218.3, +329.4
+   * - Hold at FF, every mode (ps)
+     - +1.04 (`header_s8[162]` to the scan input of `header_s8[188]`)
+     - +5.96 (`ring_in_data[23]` to `command_target[2]`; `ring_in_data[4]` +6.07)
+   * - Hold at FF between registers (ps)
+     - +1.04
+     - +8.0 (`header_s3[320]` to the scan input of `key_s3[44]`)
+   * - Hold endpoints at FF under 6, 8 and 10 ps
+     - 138, 479, 1,121
+     - 1, 2, 567
+   * - Hold at TT and SS (ps)
+     - +10.0, +18.5
+     - +13.6, +20.8
+   * - Cells added, moved, resized, removed
+     - 188, 23, 114, 46
+     - 188, 23, 167, 46
+   * - Power (mW)
+     - 76.58
+     - 76.56
+
+`frozen`: pins, outline and clock tree 0 changes, with the 29 registers swapped for hold among the clock tree's sinks, and the eight new flops under `except`; goal `eco_cells` 211 (at most 250). Unchanged from r21: `clk` port registers within 28.8 ps of the mean at SS, clock pin slew 54.3 ps at TT, mean `clk` insertion 388 ps at SS, `electrical` worst 301.4 ps at SS, IR drop 1.14% and 1.20%, 41,063 DRC markers in stock rules, 50,473 placed cells and 6,931.6 um2. `check-floorplan` passes (utilization 55.8%; C0 54.4%, C1 57.5%, C2 68.7%, C3 52.3%, C4 54.4%; SLVT 0.4%; 7,044 scan flops), as do the shift simulation of every chain and the four-state simulation on the ECO netlist.
+
+The one endpoint under 6 ps, +5.96 ps, is a ring input port path. The SDC gives the ring inputs a minimum input delay of 0 ps after the mean `ring_clk` arrival at the stage's registers, so the figure is the margin left when the previous ring node's output changes at that instant; at the chip, the previous node's clock-to-output adds to it. Its drivers are regular-threshold port and hold buffers, which have no slower twin of the same outline, so the swap step could not lift it.
+
+Views
+-----
+
+`make views-base` (after the base's sign-off) and `make views-eco` (beside the ECO's sign-off) rewrote every view of both revisions and printed::
+
+   check-view-corners: pass, 425 output pins grow from FF to TT to SS (slowest hdr_out_data[294]: 331.3, 428.1, 594.3 ps)
+   check-view-corners: pass, 425 output pins grow from FF to TT to SS (slowest hdr_out_data[294]: 325.9, 420.5, 581.3 ps)
+
+for the base and the ECO revision, r20's and r21's figures: the register of `hdr_out_data[294]` was not swapped.
+
+The test command in a clean clone of `ed15a7f`, with an empty HOME, printed ``ci: 11 passed, 0 failed`` in 23 minutes, beside the ECO layout's repair step and route.
+
+Left as it was
+--------------
+
+* Setup at SS is now +10.7 ps on the base and +12.6 ps on the ECO revision, against +14.4 and +13.1 ps before: the hold round trades setup down to its 10 ps floor on the worst path.
+* The ring input paths stay at +6.0 to +6.3 ps, under the 8 ps target.
+* The ECO layout's post-route hold round still has not run on a database.

@@ -29,12 +29,12 @@ mau_stage-eco,die_area_um2,33392.6
 mau_stage-eco,eco_cells,211
 mau_stage-eco,excepted_endpoints,13536
 mau_stage-eco,exceptions,15
-mau_stage-eco,hold_slack_ns,0.00104
+mau_stage-eco,hold_slack_ns,0.005962
 mau_stage-eco,max_delays_ns,16
 mau_stage-eco,multicycles,4
 mau_stage-eco,period_ns,1
-mau_stage-eco,power_mw,76.5789
-mau_stage-eco,setup_slack_ns,0.0131
+mau_stage-eco,power_mw,76.5625
+mau_stage-eco,setup_slack_ns,0.012649
 mau_stage-eco,synth_cells,39237
 mau_stage-eco,timed_endpoints,47944
 mau_stage-eco,wire_length_um,652126

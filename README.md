@@ -12,21 +12,21 @@ Congestion of the global route of runs r19 and r20, which share it (`flow/conges
 
 ## Status
 
-**The base revision is signed off with the hold margin of run r22; the ECO revision is being laid out again on that base.**
+**Both revisions are signed off.** In run r22 (record `runs/r22_hold_margin.rst`), on commit `ed15a7f`:
 
-* **Base revision (run r22, record `runs/r22_hold_margin.rst`, commit `ed15a7f`):** the swap stage now swaps a low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, which raised hold at FF from +2.3 to +6.3 ps (+8.0 ps between registers) and took setup at SS from +14.4 to +10.7 ps. `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF PASS mau_stage** (28 checks passed) and `make signoff-base: SIGNOFF PASS, own scripts pass` (four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources). The stages before the swap stage are run r20's, built from an empty build folder by `make` at the pinned 12 threads on commit `c2f8c9a` (record `runs/r20_new_machine.rst`), whose inputs `ed15a7f` keeps.
-* **ECO revision (gateway skip), run r21 on run r20's base:** `make eco-layout` on r20's base, then `make signoff-eco SIGNOFF_ARGS=--record`, printed **SIGNOFF PASS mau_stage-eco** (29 checks passed, `frozen` pins, outline and clock tree unchanged, 188 cells added and 23 moved against the goal of 250) and `make signoff-eco: SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass`. Both revisions share the outline and pins.
+* **Base revision:** the swap stage now swaps a low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, which raised hold at FF from +2.3 to +6.3 ps (+8.0 ps between registers) and took setup at SS from +14.4 to +10.7 ps. `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF PASS mau_stage** (28 checks passed) and `make signoff-base: SIGNOFF PASS, own scripts pass` (four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources). The stages before the swap stage are run r20's, built from an empty build folder by `make` at the pinned 12 threads on commit `c2f8c9a` (record `runs/r20_new_machine.rst`), whose inputs `ed15a7f` keeps.
+* **ECO revision (gateway skip):** `make eco-layout` on that base, then `make signoff-eco SIGNOFF_ARGS=--record`, printed **SIGNOFF PASS mau_stage-eco** (29 checks passed, `frozen` pins, outline and clock tree unchanged, 188 cells added and 23 moved against the goal of 250) and `make signoff-eco: SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass`. Both revisions share the outline and pins.
 
-`signoff/pending` is empty. `make views-base` (run r22) and `make views-eco` (run r21) wrote every view of both revisions.
+`signoff/pending` is empty. `make views-base` and `make views-eco` (run r22) wrote every view of both revisions.
 
 RTL freeze: declared at commit `2ed94c6`. No RTL change was made since; the ECO revision's RTL is the patch `eco/gateway_skip.patch` on it.
 
 Figures are sign-off's unless marked as the project's own scripts.
 
-| Target (specification) | Base revision, run r22 | | ECO revision, run r21 (on run r20's base) | |
+| Target (specification) | Base revision, run r22 | | ECO revision, run r22 | |
 |---|---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.7 ps in `func` at SS, +215.8 ps at TT, +327.8 ps at FF; +5.05 ns in `shift` and `capture` | met | setup +13.1 ps in `func` at SS, +218.3 ps at TT, +329.4 ps at FF; +5.11 ns in `shift` and `capture` | met |
-| Hold at FF, 8 ps uncertainty | +6.3 ps in every mode at FF (a ring input; +8.0 ps between registers, no endpoint under 6 ps); +19.2 ps at SS, +12.8 ps at TT | met | +1.0 ps in every mode at FF; +18.5 ps at SS, +10.0 ps at TT | met |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.7 ps in `func` at SS, +215.8 ps at TT, +327.8 ps at FF; +5.05 ns in `shift` and `capture` | met | setup +12.6 ps in `func` at SS, +218.3 ps at TT, +329.4 ps at FF; +5.11 ns in `shift` and `capture` | met |
+| Hold at FF, 8 ps uncertainty | +6.3 ps in every mode at FF (a ring input; +8.0 ps between registers, no endpoint under 6 ps); +19.2 ps at SS, +12.8 ps at TT | met | +6.0 ps in every mode at FF (a ring input; +8.0 ps between registers, one endpoint under 6 ps); +20.8 ps at SS, +13.6 ps at TT | met |
 | Ring clock 125 MHz, scan shift 100 MHz, modes func, shift, capture | all three modes timed at SS, TT and FF; sdc, constrained and exceptions pass | met | the same | met |
 | Header ports 380 ps; ring and scan ports 4.0 ns | set from the mean clock arrival; sdc passes | met | sdc passes | met |
 | Port registers within 30 ps of the mean arrival | `clocks` passes its port items (29.4 ps at SS, 24.7 ps at TT, 21.4 ps at FF, over 782 `clk` port registers) | met | `clocks` passes (28.8 ps at SS, 24.4 ps at TT, 21.3 ps at FF, over 782) | met |
@@ -37,9 +37,9 @@ Figures are sign-off's unless marked as the project's own scripts.
 | Utilization 55% | 55.6% of the core less macros and halos (own script) | met | 55.8% (own script) | met |
 | Channel density at most about 70% | C0 54.3%, C1 56.8%, C2 68.4%, C3 52.3%, C4 54.4% (own script, bound 70%) | met | C0 54.4%, C1 57.5%, C2 68.7%, C3 52.3%, C4 54.4% (own script) | met |
 | Signal layers M1 to M7 | routing passes, no wire above M7 | met | routing passes | met |
-| SLVT at most 32% of cells | 0% (own script) | met | 0.3% (own script) | met |
+| SLVT at most 32% of cells | 0% (own script) | met | 0.4% (own script) | met |
 | Static IR drop at most 3% per rail | VDD 1.15%, VSS 1.20%, fed at the 147 and 132 M8 crossings | met | VDD 1.14%, VSS 1.20% | met |
-| Power | 76.53 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.58 mW on the workload run | |
+| Power | 76.53 mW on the workload run, of which 61.9 mW in the SRAMs: the specification's stated 28 mW that sign-off adds, and 33.9 mW of the macros' own Liberty power | | 76.56 mW on the workload run | |
 | About 48,000 placed cells, 12 macros | 50,331 placed cells, 6,911.3 um2; 39,114 cells synthesized; 12 macros | met | 50,473 placed cells, 6,931.6 um2; 188 added and 23 moved (goal at most 250) | met |
 | DRC and LVS | both pass (40,879 markers in stock rules not judged; ASAP7 has no LVS deck) | met | both pass (41,063 markers in stock rules not judged) | met |
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
@@ -49,13 +49,16 @@ Closed: specification, interface and review documents (findings 1 to 55; finding
 
 Open, and noticed but left alone:
 
-* The ECO revision's figures are run r21's, on run r20's base with +1.0 ps of hold at FF. Its layout on run r22's base, with the same hold target, is running; until it is signed off, the committed flow's ECO revision is not.
-* The ECO layout's post-route hold round has not run on a database: run r21's route met hold, so the round was not entered.
+* Hold at FF from the ring inputs stays at +6.0 ps (ECO revision) and +6.3 ps (base), under the swap stage's 8 ps target: their drivers are regular-threshold port and hold buffers. The SDC counts their minimum input delay of 0 ps from the mean `ring_clk` arrival, so the previous ring node's clock-to-output adds to it at the chip.
+* Setup at SS is +10.7 ps on the base and +12.6 ps on the ECO revision, down from +14.4 and +13.1 ps: the hold swaps trade it down to their 10 ps floor on the worst path.
+* The ECO layout's post-route hold round has not run on a database: the routes of runs r21 and r22 met hold, so the round was not entered.
 * Finding 34 (above).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the tag `v1.0`. Its figures are those of run r21: the ECO layout and both `make signoff-base` and `make signoff-eco` ran on commit `24aeba3`, with the base's database from run r20 (commit `c2f8c9a`, whose base flow `24aeba3` keeps unchanged); the commits after `24aeba3` up to the tag change only the documents, the recorded figures and a trial script outside the flow (`trial-scan-en-hold`). Both revisions: SIGNOFF PASS and every project script passes; views built by `make views-base` (r20) and `make views-eco` (r21, check-view-corners: 425 output pins grow from FF to TT to SS, slowest `hdr_out_data[294]` at 325.9, 420.5 and 581.3 ps). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `3699f95` with an empty HOME: 11 passed, in 18 minutes.
+Release 1.1 is the tag `v1.1`. Its figures are those of run r22: the swap stage, the finish, the ECO layout and both `make signoff-base` and `make signoff-eco` ran on commit `ed15a7f`, on the stages before the swap stage from run r20 (commit `c2f8c9a`, whose inputs `ed15a7f` keeps); the commits after `ed15a7f` up to the tag change only the documents, the recorded figures and the layout picture. Both revisions: SIGNOFF PASS and every project script passes; views built by `make views-base` and `make views-eco` (check-view-corners: 425 output pins grow from FF to TT to SS; slowest `hdr_out_data[294]` at 331.3, 428.1 and 594.3 ps on the base and 325.9, 420.5 and 581.3 ps on the ECO revision). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `ed15a7f` with an empty HOME: 11 passed, in 23 minutes beside the ECO layout.
+
+Release 1.0, the tag `v1.0`, is run r21's: the same design and flow with the swap stage's hold target at 2 ps, signed off with +2.3 ps of hold at FF on the base and +1.0 ps on the ECO revision (record `runs/r21_eco_signed_off.rst`). Release 1.1 replaces it for a chip that times the stage flat.
 
 ## Tools
 
@@ -67,7 +70,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants through `signoff`, the shift proof of the SRAM wrappers, the four-state simulation, the two-stage ring test, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check, each own check with its planted-fault run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and hold misses at FF under 2 ps by swapping a cell back to the regular threshold, which leave the wires as they are |
+| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and lifts every hold path at FF under 8 ps by swapping one low-threshold cell on it, most often the launching register, to its regular-threshold twin where setup at SS keeps 10 ps; both kinds of swap leave the wires as they are |
 | `make signoff` | Both revisions: `make signoff-base` (the flow to GDS, the whole sign-off run and the project's own scripts, with one verdict; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and `make signoff-eco`, then one verdict over both |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
