@@ -6,9 +6,9 @@ Run r21 (:doc:`r21_eco_signed_off`) left both revisions signed off with +2.3 ps 
 Diagnosis
 ---------
 
-An OpenSTA session on run r20's swap database (`5_3_swap.odb` with the timing ECO stage's extraction, set up as the swap stage sets it up), outside the flow and not kept, listed every hold path at FF under 8 ps in `func` mode with the drivers on its data part: 508 paths, and on 501 of them the only low-threshold cell was the launching register, an `SDFHx1_ASAP7_75t_L`. The rest of each path is regular-threshold hold buffers and inverters, so the swap stage's hold round, which swaps one low-threshold driver a path, had already been able to act on them; it was asked only for 2 ps. The seven paths left run from the ring inputs (`ring_in_data[23]` to `command_target[2]` and six more), whose drivers are regular-threshold port buffers and hold buffers; the flow reads them about 6 ps lower than sign-off does, since it counts their input delay from another reference. The register's regular-threshold twin has the same outline and pins and a clock pin 0.02 fF lighter (0.5196 against 0.5396 fF at FF), so the clock tree is not changed by the swap.
+An OpenSTA session on run r20's swap database (`5_3_swap.odb` with the timing ECO stage's extraction, set up as the swap stage sets it up), outside the flow and not kept, listed every hold path at FF under 8 ps in `func` mode with the drivers on its data part: 508 paths, and on 501 of them the only low-threshold cell was the launching register, an `SDFHx1_ASAP7_75t_L`. The rest of each path is regular-threshold hold buffers and inverters, so the swap stage's hold round, which swaps one low-threshold driver a path, had already been able to act on them; it was asked only for 2 ps. The five worst of the paths left (under 6 ps in that session) run from the ring inputs (`ring_in_data[23]` to `command_target[2]`, and from `ring_in_data[4]`, `[25]`, `[22]` and `[3]`), whose drivers are regular-threshold port buffers and hold buffers; the paths between 6 and 8 ps were not listed. The flow reads the ring input paths about 6 ps lower than sign-off does (0.45 against 6.32 ps at `ring_in_data[23]`, in r20 and after the swaps alike); the cause of that difference was not read. The register's regular-threshold twin has the same outline and pins and a clock pin 0.02 fF lighter (0.5196 against 0.5396 fF at FF), so the clock tree is not changed by the swap.
 
-The same session read, on the base alone, how the ECO revision's route moves the base's paths: between r20's and r21's sign-off, the hold at FF of the base's endpoints under 12 ps moved by -6.2 ps at worst and by -1.4 ps at the first percentile, since the ECO layout routes every net again along its guides.
+Sign-off's own timing tables of runs r20 and r21 (`func` mode at FF, endpoint by endpoint) show how the ECO revision's route moves the base's paths: the hold of the base's endpoints under 12 ps moved by -6.2 ps at worst and by -1.4 ps at the first percentile, since the ECO layout routes every net again along its guides.
 
 Changes (commit `ed15a7f`)
 -------------------------
@@ -62,7 +62,7 @@ Sign-off's items against run r20's:
      - +8.0 (`header_s3[284]` to the scan input of `header_s3[268]`)
    * - Hold endpoints at FF under 6, 8 and 10 ps
      - 137, 504, 1,145
-     - 0, 3, 618
+     - 0, 3 (all from ring inputs: `ring_in_data[23]`, `[4]`, `[25]`), 618
    * - Hold at TT and SS (ps)
      - +10.2, +17.2
      - +12.8, +19.2
@@ -94,7 +94,7 @@ The detailed route took the same 13 iterations as r21's, with the same violation
    eco: swap, hold round 2, 5 paths under 8.0 ps, 1 cells swapped to the regular threshold, worst hold now 5.2 ps
    eco: swap, hold round 3, 4 paths under 8.0 ps, 0 cells swapped to the regular threshold, worst hold now 5.2 ps
 
-Of the 32 cells swapped for hold, 29 are registers (`eco_swap.txt`). The four paths left under 8 ps in the flow start at ring inputs.
+Of the 32 cells swapped for hold, 29 are registers (`eco_swap.txt`). The four paths left under 8 ps in the flow were not listed; sign-off reads two endpoints under 8 ps, both from ring inputs (below).
 
 `make signoff-eco SIGNOFF_ARGS=--record` on commit `ed15a7f` printed::
 
@@ -149,7 +149,7 @@ Views
 
 for the base and the ECO revision, r20's and r21's figures: the register of `hdr_out_data[294]` was not swapped.
 
-The test command in a clean clone of `ed15a7f`, with an empty HOME, printed ``ci: 11 passed, 0 failed`` in 23 minutes, beside the ECO layout's repair step and route.
+The test command in a clean clone of `ed15a7f`, with an empty HOME, printed ``ci: 11 passed, 0 failed`` in 23 minutes, beside the ECO layout's repair step and route. In a clean clone of `e9f4ee1`, the commit that records this run (tag `v1.1`), it printed the same in 15 minutes on an idle machine.
 
 Left as it was
 --------------
