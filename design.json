@@ -68,6 +68,7 @@
       "+test=ring_writes",
       "+test=back_to_back",
       "+test=core_reset",
+      "+test=core_reset_pairs",
       "+test=ring_reset",
       "+test=workload",
       "+test=random +seed=1",

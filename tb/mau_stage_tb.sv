@@ -662,13 +662,20 @@ module mau_stage_tb;
 
   // A command taken before the node sees the core's flush is discarded.
   // The node sees it within three ring cycles of the core's reset, and
-  // takes nothing more until the flush ends, after the reset.
+  // takes nothing more until the flush ends, after the reset. A command
+  // taken less than three cycles before the core's reset begins is
+  // discarded too, since its request still has to pass the core's
+  // synchronizer and the two-cycle wait before it can claim a slot.
   function automatic void note_taken(ring_command command);
     realtime since;
     since = command.status_time - core_reset_start;
-    if (since > 0 && since <= FLUSH_WINDOW) begin
+    if (since > -3 * period_ns && since <= FLUSH_WINDOW) begin
       command.discarded = 1;
-      say($sformatf("%s taken %0.1f ns into a core reset, so it is discarded", command.describe(), since));
+      if (since > 0) begin
+        say($sformatf("%s taken %0.1f ns into a core reset, so it is discarded", command.describe(), since));
+      end else begin
+        say($sformatf("%s taken %0.1f ns before a core reset, so it is discarded", command.describe(), -since));
+      end
     end else if (since > FLUSH_WINDOW && (core_in_reset || command.status_time < core_reset_end)) begin
       fail($sformatf("%s taken %0.1f ns into a core reset, after the node must see the flush", command.describe(),
                      since));
@@ -1719,6 +1726,260 @@ module mau_stage_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Two core resets in quick succession
+
+  localparam int PAIR_PROGRAM_ENTRY = 44;
+  localparam int PAIR_CLEAR_ENTRY = 52;
+
+  // Timing of one pair, in ns and clk cycles
+  typedef struct {
+    real gap;
+    int first_hold;
+    int second_hold;
+    real offset;
+  } reset_pair_t;
+
+  int pair_number;
+  int pair_commands_taken;
+  int pair_commands_refused;
+
+  // Draw a gap and the status word's place after the second fall from
+  // the given ranges, and hold lengths of 4 to 9 cycles
+  function automatic reset_pair_t draw_pair(real gap_low, real gap_high, real offset_low, real offset_high);
+    reset_pair_t pair;
+    gap_low = (gap_low < RING_PERIOD + 0.2) ? RING_PERIOD + 0.2 : gap_low;
+    gap_high = (gap_high > 20 * RING_PERIOD - 0.2) ? 20 * RING_PERIOD - 0.2 : gap_high;
+    pair.gap = gap_low + (gap_high - gap_low) * real'(rng.below(1000)) / 1000.0;
+    pair.offset = offset_low + (offset_high - offset_low) * real'(rng.below(1000)) / 1000.0;
+    pair.first_hold = 4 + rng.below(6);
+    pair.second_hold = 4 + rng.below(6);
+
+    // Keep rst_n high for at least one cycle between the two resets
+    while ((pair.first_hold + 1) * period_ns > pair.gap) begin
+      pair.first_hold--;
+    end
+    return pair;
+  endfunction
+
+  function automatic string pair_text(reset_pair_t pair);
+    return $sformatf("falls %0.1f ns apart, held %0d and %0d cycles", pair.gap, pair.first_hold, pair.second_hold);
+  endfunction
+
+  // Move an rst_n edge earlier when it lies within 5% of a period of a rising clk edge
+  function automatic real clear_of_clk(real moment);
+    real phase;
+    phase = (moment - 0.5 * period_ns) / period_ns;
+    phase = phase - $floor(phase);
+    if (phase < 0.05 || phase > 0.95) begin
+      return moment - 0.1 * period_ns;
+    end
+    return moment;
+  endfunction
+
+  // Queue a command with its status word set to reach the node a chosen
+  // time after the second rst_n fall, and drive both core resets
+  task automatic command_across_reset_pair(ring_command attempt, ref reset_pair_t pair);
+    ring_word word;
+    real status_time;
+    real first_fall;
+    real second_fall;
+    int words;
+    while (ring_queue.size() > 0) begin
+      @(negedge ring_clk);
+    end
+    idle_hold = 1;
+
+    // Place the first fall after the header, so the node takes the header
+    @(posedge ring_clk);
+    words = data_words(attempt.target) + 1;
+    while (words * RING_PERIOD < pair.offset + pair.gap + 2.0) begin
+      words++;
+    end
+    queue_word(1, attempt.header(), ROLE_HEADER, attempt);
+    for (int k = 0; k < data_words(attempt.target); k++) begin
+      queue_word(0, attempt.data(k), ROLE_DATA, attempt);
+    end
+    repeat (words - 1 - data_words(attempt.target)) begin
+      word = new(0, 0, 32'(rng.next()), ROLE_IDLE, null);
+      ring_queue.push_back(word);
+    end
+    queue_word(0, attempt.status, ROLE_STATUS, attempt);
+    status_time = $realtime + RING_PERIOD * (words + 1);
+    second_fall = clear_of_clk(status_time - pair.offset);
+    first_fall = clear_of_clk(second_fall - pair.gap);
+    pair.offset = status_time - second_fall;
+    pair.gap = second_fall - first_fall;
+
+    // Drive the two resets
+    #(first_fall - $realtime);
+    assert_core_reset();
+    #(pair.first_hold * period_ns);
+    release_core_reset();
+    #(second_fall - $realtime);
+    assert_core_reset();
+    #(pair.second_hold * period_ns);
+    release_core_reset();
+    wait_resolved(attempt);
+
+    // Check the status word's place
+    if (attempt.status_time - second_fall <= 0 || attempt.status_time - second_fall > FLUSH_WINDOW) begin
+      fail($sformatf("bench: status word %0.1f ns after the second rst_n fall", attempt.status_time - second_fall));
+    end
+    if (attempt.taken) begin
+      pair_commands_taken++;
+    end else begin
+      pair_commands_refused++;
+    end
+    say($sformatf("%s: rst_n %s, status word %0.1f ns after the second fall, %s", attempt.name, pair_text(pair),
+                  attempt.status_time - second_fall, taken_text(attempt)));
+  endtask
+
+  function automatic string taken_text(ring_command attempt);
+    return attempt.taken ? "taken" : "not taken";
+  endfunction
+
+  function automatic void watch(int entry);
+    watch_entry = entry;
+    watch_unchanged = 0;
+    watch_changed = 0;
+  endfunction
+
+  // Probe vectors on one entry, until they have left the stage
+  task automatic probe_entry(int entry, int count);
+    repeat (count) begin
+      directed.push_back(vector_t'({TABLE_ID_BITS'(entry), directed_data.plain_vector()}));
+    end
+    while (directed.size() > 0) begin
+      @(negedge clk);
+    end
+    clk_cycles(LATENCY + 2);
+  endtask
+
+  // A program whose status word follows the second reset is never written
+  task automatic program_across_reset_pair(reset_pair_t pair);
+    ring_command template;
+    ring_command attempt;
+    pair_number++;
+    say($sformatf("pair %0d: program %0d across two core resets", pair_number, PAIR_PROGRAM_ENTRY));
+    template = program_command(PAIR_PROGRAM_ENTRY, directed_data.program_row(1));
+    note_sent(template);
+    attempt = template.copy();
+    stage_quiet = 0;
+    writes_pending = 1;
+
+    // Watch the entry from the first reset on, when its program-valid flop clears
+    fork
+      command_across_reset_pair(attempt, pair);
+      begin
+        @(posedge core_in_reset);
+        watch(PAIR_PROGRAM_ENTRY);
+      end
+    join
+    resume_after_core_reset();
+    noop_within(1us);
+
+    // Report a landed write at once, before the vector errors end the run
+    if (watch_changed == 0) begin
+      probe_entry(PAIR_PROGRAM_ENTRY, 12);
+    end
+    if (watch_unchanged < 12 || watch_changed != 0) begin
+      fail($sformatf("entry %0d after two core resets (%s, status word %0.1f ns after the second fall, %s): %0d vectors unchanged, %0d rewritten",
+                     PAIR_PROGRAM_ENTRY, pair_text(pair), pair.offset, taken_text(attempt),
+                     watch_unchanged, watch_changed));
+    end
+    watch_entry = -1;
+    resend_after_core_reset();
+    finish_writes();
+  endtask
+
+  // A clear whose status word follows the second reset, then a program and
+  // a no-op, each sent until taken. The program is live once the no-op is.
+  task automatic clear_across_reset_pair(reset_pair_t pair);
+    ring_command clear;
+    ring_command attempt;
+    pair_number++;
+    say($sformatf("pair %0d: clear across two core resets, then program %0d and a no-op", pair_number,
+                  PAIR_CLEAR_ENTRY));
+    clear = clear_command();
+    note_sent(clear);
+    attempt = clear.copy();
+    stage_quiet = 0;
+    writes_pending = 1;
+    command_across_reset_pair(attempt, pair);
+    resume_after_core_reset();
+    if (!attempt.taken) begin
+      put(clear);
+    end
+    put(program_command(PAIR_CLEAR_ENTRY, directed_data.program_row(2)));
+    finish_writes();
+
+    // Vectors in flight may have entered before the program landed. Check
+    // soon after, before the vector errors end the run.
+    clk_cycles(LATENCY + 2);
+    watch(PAIR_CLEAR_ENTRY);
+    probe_entry(PAIR_CLEAR_ENTRY, 8);
+    if (watch_changed < 8 || watch_unchanged != 0) begin
+      fail($sformatf("entry %0d after its program and a no-op returned taken (%s, clear %s %0.1f ns after the second fall): %0d vectors unchanged, %0d rewritten",
+                     PAIR_CLEAR_ENTRY, pair_text(pair), taken_text(attempt), pair.offset,
+                     watch_unchanged, watch_changed));
+    end
+    watch_entry = -1;
+    resend_after_core_reset();
+    finish_writes();
+  endtask
+
+  task automatic test_core_reset_pairs();
+    ring_command commands [$];
+    reset_pair_t pair;
+    pair_number = 0;
+    pair_commands_taken = 0;
+    pair_commands_refused = 0;
+
+    // Match rows clear, so every lookup misses and applies the miss action
+    say("clear, the two miss actions, and programs 44 and 52");
+    commands.push_back(clear_command());
+    commands.push_back(action_command(0, 10, directed_data.action_row(0, 10)));
+    commands.push_back(action_command(1, 10, directed_data.action_row(1, 10)));
+    commands.push_back(program_command(PAIR_PROGRAM_ENTRY, directed_data.program_row(1)));
+    commands.push_back(program_command(PAIR_CLEAR_ENTRY, directed_data.program_row(2)));
+    put_all(commands);
+    finish_writes();
+    directed_traffic('{PAIR_PROGRAM_ENTRY, PAIR_CLEAR_ENTRY, 1});
+    idle_percent = 50;
+    traffic(200);
+
+    // Sweep the gap over 1 to 20 ring cycles, the status word anywhere in its window
+    for (int cycles = 1; cycles <= 20; cycles++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        pair = draw_pair(RING_PERIOD * (cycles - 0.5), RING_PERIOD * (cycles + 0.5), 0.3, FLUSH_WINDOW - 0.3);
+        if (kind == 0) begin
+          program_across_reset_pair(pair);
+        end else begin
+          clear_across_reset_pair(pair);
+        end
+      end
+    end
+
+    // Sweep 3 to 6 ring cycles in 2 ns steps, where the first flush's echo
+    // may still stand as the second reset begins, with the status word
+    // where the node may not yet see the second flush
+    for (int step = 0; step < 12; step++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        pair = draw_pair(3 * RING_PERIOD + 2.0 * step, 3 * RING_PERIOD + 2.0 * (step + 1), 6.0, 20.0);
+        if (kind == 0) begin
+          program_across_reset_pair(pair);
+        end else begin
+          clear_across_reset_pair(pair);
+        end
+      end
+    end
+    say($sformatf("%0d status words after the second reset returned taken and were discarded, %0d did not",
+                  pair_commands_taken, pair_commands_refused));
+    traffic(200);
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Ring reset alone in mid-command
 
   // A command taken after a ring reset must wait for the clear before it
@@ -2215,6 +2476,7 @@ module mau_stage_tb;
       "ring_writes": test_ring_writes();
       "back_to_back": test_back_to_back();
       "core_reset": test_core_reset();
+      "core_reset_pairs": test_core_reset_pairs();
       "ring_reset": test_ring_reset();
       "workload": test_workload();
       "random": test_random();
