@@ -36,8 +36,9 @@ if {$mode eq "func"} {
 } else {
   # Capture mode: reset synchronizers bypassed
   set_case_analysis 1 [get_ports test_mode]
-  # Capture mode: flops load their functional inputs
-  set_case_analysis 0 [get_ports scan_en]
+  # Capture mode leaves scan_en free, so that its paths to the scan enables
+  # are timed at the test clocks with the port window below. Sign-off holds it
+  # at 1 in shift and at 0 in func, and the path is the same in every mode.
 }
 
 # Derates

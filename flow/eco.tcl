@@ -29,16 +29,13 @@ proc read_routed_parasitics {spef} {
 
 # Switch modes as read_mode does. Shift mode leaves scan_en free, as in the
 # earlier stages, so that the timer propagates clocks through the clock
-# gates. Sign-off holds scan_en at 1 in shift mode and at 0 in the others, so
-# it times no path from scan_en: here those paths are false too. Timed, the
-# path from scan_en to a scan enable pin asked for a hold repair that no
-# sign-off mode needs and that the repair could not make (run r09c, -15.7 ps
-# at u_write_engine/state[0]).
+# gates. Sign-off holds scan_en at 1 in shift mode, so the paths from it are
+# false there, and capture mode times them.
 proc read_eco_mode {mode} {
   unset_path_exceptions -from [get_ports scan_en]
   read_mode $mode
   if {$mode eq "shift"} {
-    # Reason: sign-off holds scan_en constant in every mode, so no path from it is timed there
+    # Reason: sign-off holds scan_en at 1 in shift mode, and capture mode times the same paths
     set_false_path -from [get_ports scan_en]
   }
 }
@@ -386,6 +383,42 @@ proc pad_scan_inputs {margin_ps cell} {
   return $count
 }
 
+# Scan enables whose paths from scan_en have less hold slack in capture mode
+# than a margin get a hold buffer in front of them, one for the failing loads
+# of each net, in rounds until they meet it. Hold repair left -15.7 ps on
+# such a path in run r09c, behind a clock leaf that came later.
+proc pad_scan_enables {margin_ps cell rounds} {
+  set count 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set groups {}
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes ff \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin_ps] {
+      set pin [get_property $path endpoint]
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    if {![dict size $groups]} {
+      break
+    }
+    dict for {net pins} $groups {
+      set insts {}
+      foreach pin $pins {
+        lappend insts [sta::sta_to_db_inst [$pin instance]]
+      }
+      lassign [centre $insts] x y
+      incr count
+      set name "eco_scan_enable_hold_$count"
+      puts [format "eco: round %d, %d scan enables on %s under %.1f ps in capture mode, hold buffer %s added" \
+        $round [llength $pins] $net $margin_ps $name]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name $name -net_name "eco_scan_enable_hold_net_$count"
+      est::estimate_parasitic_net [get_nets $net]
+      est::estimate_parasitic_net [get_nets "eco_scan_enable_hold_net_$count"]
+    }
+  }
+  return $count
+}
+
 # Repair with the routed parasitics, in every mode, inside an incremental
 # global route. Without one open, the first resized cell crashed the repair
 # in run r08 (a segmentation fault in the global router's callback), and
@@ -445,6 +478,9 @@ foreach mode {shift capture} {
 read_eco_mode shift
 set scan_hold_buffers [pad_scan_inputs $eco_scan_input_hold_margin $eco_scan_input_hold_cell]
 puts "eco: $scan_hold_buffers hold buffers at scan inputs"
+read_eco_mode capture
+set scan_enable_hold_buffers [pad_scan_enables $eco_scan_enable_hold_margin $eco_scan_input_hold_cell $eco_scan_enable_hold_rounds]
+puts "eco: $scan_enable_hold_buffers hold buffers at scan enables"
 read_eco_mode func
 
 # Legalize with every untouched cell locked, so that only new, resized and
@@ -557,7 +593,7 @@ report_checks -scenes ff -path_delay min -group_path_count 10 -fields {slew capa
 set summary [open $reports/eco.txt w]
 puts $summary [format "before: setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_before $hold_before $shift_before]
 puts $summary [format "after:  setup %.1f ps at ss, hold %.1f ps at ff, shift hold %.1f ps" $setup_after $hold_after $shift_after]
-puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, cells resized or moved within $eco_guide_keep_um um $resized_in_place, clock buffers added $clock_splits, scan enable buffers added $scan_enable_splits, scan input hold buffers $scan_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides, [llength $widened] over their pins' bounding box), router violations $violations"
+puts $summary "cells added $changed, clock leaf drivers moved $clock_changes, cells resized or moved within $eco_guide_keep_um um $resized_in_place, clock buffers added $clock_splits, scan enable buffers added $scan_enable_splits, scan input hold buffers $scan_hold_buffers, scan enable hold buffers $scan_enable_hold_buffers, nets changed [dict size $touched], nets routed again $destroyed ($guides_kept along their own guides, [llength $widened] over their pins' bounding box), router violations $violations"
 set over 0
 set worst 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {

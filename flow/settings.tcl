@@ -228,6 +228,13 @@ set eco_slew_margin 20
 set eco_scan_input_hold_margin 15
 set eco_scan_input_hold_cell BUFx2_ASAP7_75t_R
 
+# Hold margin in capture mode on the paths from scan_en to the scan enables,
+# in ps, met by hold buffers of the same cell in at most this many rounds:
+# sign-off's timer read -31.0 ps at FF on such a path of run r20's base with
+# scan_en free, behind a clock leaf that the timing ECO had lengthened
+set eco_scan_enable_hold_margin 15
+set eco_scan_enable_hold_rounds 4
+
 # Clock nets with a sink slew over eco_clock_slew_ps at SS have their driver
 # moved to their sinks, or a buffer at their far sinks, where the driver
 # stands more than eco_clock_distance_um from them. The limit is 60 ps at

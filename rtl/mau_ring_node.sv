@@ -5,6 +5,7 @@ module mau_ring_node
   input  logic                            ring_clk,
   input  logic                            ring_rst_n,
   input  logic                            command_flush,
+  input  logic                            flush_token,
   output logic                            flush_seen,
   input  logic                            scan_en,
 
@@ -59,8 +60,9 @@ module mau_ring_node
 
   assign buffer_free = !command_request && !acknowledge_sync;
 
-  // Synchronize the core's flush after its reset
+  // Synchronize the core's flush and its token
   logic flush_sync;
+  logic token_sync;
 
   mau_sync u_flush_sync (
     .clk(ring_clk),
@@ -68,9 +70,21 @@ module mau_ring_node
     .q  (flush_sync)
   );
 
-  // Echo the flush in the cycle that drops the request
+  mau_sync u_token_sync (
+    .clk(ring_clk),
+    .d  (flush_token),
+    .q  (token_sync)
+  );
+
+  // Echo the token while the flush is seen, in the cycle that drops the request
+  // The ring reset clears the echo so that it is known from power-up. The core
+  // still waits for the request to fall, and the node takes nothing in reset.
   always_ff @(posedge ring_clk) begin
-    flush_seen <= flush_sync;
+    if (!ring_rst_n) begin
+      flush_seen <= 1'b0;
+    end else if (flush_sync) begin
+      flush_seen <= token_sync;
+    end
   end
 
   // Classify the word

@@ -48,6 +48,7 @@ module mau_stage
   logic                            command_request;
   logic                            command_acknowledge;
   logic                            command_flush;
+  logic                            flush_token;
   logic                            flush_seen;
   logic [3:0]                      command_target;
   logic [COMMAND_ADDRESS_BITS-1:0] command_address;
@@ -57,6 +58,7 @@ module mau_stage
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_side_rst_n),
     .command_flush      (command_flush),
+    .flush_token        (flush_token),
     .flush_seen         (flush_seen),
     .scan_en            (scan_en),
     .ring_in_valid      (ring_in_valid),
@@ -90,6 +92,7 @@ module mau_stage
     .command_acknowledge(command_acknowledge),
     .flush_seen         (flush_seen),
     .command_flush      (command_flush),
+    .flush_token        (flush_token),
     .command_target     (command_target),
     .command_address    (command_address),
     .command_data       (command_data),

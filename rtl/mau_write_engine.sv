@@ -10,6 +10,7 @@ module mau_write_engine
   output logic                            command_acknowledge,
   input  logic                            flush_seen,
   output logic                            command_flush,
+  output logic                            flush_token,
   input  logic [3:0]                      command_target,
   input  logic [COMMAND_ADDRESS_BITS-1:0] command_address,
   input  logic [PROGRAM_BITS-1:0]         command_data,
@@ -46,7 +47,10 @@ module mau_write_engine
   // Flush the command taken before a reset
   // The ring node may have taken a command that the core never wrote. The
   // flush stays up until the node has dropped its request, so that the
-  // stale request is never served and a new one is never missed.
+  // stale request is never served and a new one is never missed. Each reset
+  // sets the flush token to the complement of the echo, and the node echoes
+  // the token only while it sees the flush, so a matching echo answers the
+  // flush now standing and never one that has already ended.
   logic flush_seen_sync;
 
   mau_sync u_flush_seen_sync (
@@ -58,7 +62,8 @@ module mau_write_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_flush <= 1'b1;
-    end else if (flush_seen_sync && !request_sync) begin
+      flush_token <= !flush_seen_sync;
+    end else if (flush_seen_sync == flush_token && !request_sync) begin
       command_flush <= 1'b0;
     end
   end

@@ -55,8 +55,8 @@ reason = "each reset is an asynchronous input in functional mode, sampled for as
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.command_request", "u_write_engine.command_acknowledge", "u_write_engine.command_flush", "u_ring_node.flush_seen"]
-reason = "four-phase handshakes between the ring node and the write engine: the request and its acknowledge, and the core's flush after a reset and its echo. Each is a level that holds until the other side answers"
+from = ["u_ring_node.command_request", "u_write_engine.command_acknowledge", "u_write_engine.command_flush", "u_write_engine.flush_token", "u_ring_node.flush_seen"]
+reason = "four-phase handshakes between the ring node and the write engine: the request and its acknowledge, and the core's flush after a reset with its token and the echo of that token. Each is a level that holds until the other side answers, and the token changes only while the flush is up"
 
 [[crossing]]
 scheme = "qualified"
