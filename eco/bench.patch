@@ -267,7 +267,7 @@
      function void summary();
 --- a/tb/mau_stage_tb.sv
 +++ b/tb/mau_stage_tb.sv
-@@ -1972,10 +1972,10 @@
+@@ -2233,10 +2233,10 @@
      put(program_command(id, random_rows[id]));
    endtask
  
@@ -280,7 +280,7 @@
      say($sformatf("seed %0d", seed));
      alphabet.random(rng);
      random_ids.delete();
-@@ -2021,6 +2021,11 @@
+@@ -2282,6 +2282,11 @@
        random_entry(1);
      end
      finish_writes();
@@ -292,7 +292,7 @@
  
      // Traffic with writes
      say("random traffic with random writes");
-@@ -2067,6 +2072,325 @@
+@@ -2328,6 +2333,325 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -618,7 +618,7 @@
    // Run
  
    initial begin
-@@ -2161,6 +2485,7 @@
+@@ -2422,6 +2746,7 @@
      directed_data = new();
      alphabet = new();
      random_data = new(rng, alphabet);
@@ -626,7 +626,7 @@
      driven = new(0, 0, '0, ROLE_IDLE, null);
  
      // Both resets from the start, inputs quiet
-@@ -2218,6 +2543,12 @@
+@@ -2485,6 +2810,12 @@
        "ring_reset": test_ring_reset();
        "workload": test_workload();
        "random": test_random();

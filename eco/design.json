@@ -67,7 +67,7 @@
       "+test=program_swap",
       "+test=ring_writes",
       "+test=back_to_back",
-      "+test=core_reset",
+      "+test=core_reset +pairs",
       "+test=ring_reset",
       "+test=workload",
       "+test=random +seed=1",

@@ -2475,7 +2475,12 @@ module mau_stage_tb;
       "program_swap": test_program_swap();
       "ring_writes": test_ring_writes();
       "back_to_back": test_back_to_back();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        if ($test$plusargs("pairs")) begin
+          test_core_reset_pairs();
+        end
+      end
       "core_reset_pairs": test_core_reset_pairs();
       "ring_reset": test_ring_reset();
       "workload": test_workload();
