@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47, 49, 51 and 53 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
+The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47, 49, 51, 53, 56 and 57 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +293,20 @@ Later findings
    * - 54
      - The ECO layout timed `shift` mode with `scan_en` free, as `read_mode` leaves it so that the timer's clock gates stay open, while the base's timing ECO stage and sign-off time no path from `scan_en`, which sign-off holds constant in every mode. Read so, run r20's signed-off base misses hold at FF by up to 31.0 ps from `scan_en` to the scan enables of the `program_valid` flops behind the late clock split net `eco_clock_split_net_817985` (`program_valid[47]` -31.0 ps, `program_valid[54]` -26.7 ps), and meets it by 1.4 ps in the flow's timer with the false path (`make trial-scan-en-hold`). The ECO layout's figures for `shift` and `capture` therefore counted misses that sign-off does not see, and its repair and post-route round would spend cells on them; r19's -24.8 ps lies near that path's figure.
      - lesser
-     - The ECO layout switches modes as the base's timing ECO stage does, with a false path from `scan_en` in `shift` mode and its written reason (commit `24aeba3`). On run r20's base the estimate before the repair then read -3.0 ps in `shift` or `capture`, where the same patch had read -20.7 ps.
+     - The ECO layout switches modes as the base's timing ECO stage does, with a false path from `scan_en` in `shift` mode and its written reason (commit `24aeba3`). On run r20's base the estimate before the repair then read -3.0 ps in `shift` or `capture`, where the same patch had read -20.7 ps. Since finding 57, `capture` times the paths from `scan_en`, and `shift` keeps the false path.
      - run r21 (`make trial-scan-en-hold` on the base and at the repair step's first estimate; the repair step's log before and after)
    * - 55
      - The stage signed off with little hold at FF: run r20's base at +2.3 ps and run r21's ECO revision at +1.0 ps, with 137 and 138 endpoints under 6 ps in every mode. The stage is placed 96 times, and a chip that times it flat can read hold inside a block 4 to 6 ps worse than the block alone does (the sign-off tool's notes on closing, section asap7 at 20,000 cells and more), so those endpoints would fail at the top. The swap stage, which could have lifted them, was asked only for 2 ps. On r20's routed base, 508 hold paths at FF were under 8 ps, and on 501 of them the launching register, at the low threshold, was the only low-threshold cell.
      - lesser
      - The swap stage and the ECO layout's swap step swap one low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, of the same outline and pins, kept only where the worst setup at SS stays over 10 ps; the ECO's step may now swap registers too, not clock gates (commit `ed15a7f`). In run r22 the base's swap stage swapped 501 cells (488 registers), and sign-off read hold at FF +6.3 ps in every mode (a ring input whose budget the SDC sets), +8.0 ps between registers, and no endpoint under 6 ps; setup at SS went from +14.4 to +10.7 ps. On the ECO revision laid out on that base, the swap step swapped 32 cells (29 registers), `frozen` still found the clock tree unchanged, and sign-off read +6.0 ps in every mode (a ring input), +8.0 ps between registers and setup +12.6 ps. The ring inputs stay under the 8 ps target: their drivers are regular-threshold port and hold buffers.
      - run r22 (the swap stage's log and `swap.txt`, the ECO layout's swap step log and `eco_swap.txt`; SIGNOFF PASS `mau_stage` and `mau_stage-eco`, sign-off `slack` at every corner and mode)
+   * - 56
+     - The core ended its flush on any high echo with the request low, and nothing tied the echo to the flush then standing. After a flush ends, the core still reads the node's echo high for three to four `ring_clk` cycles while the node already takes commands, so a second core reset in that window ended its flush one cycle after release. Two resets whose `rst_n` falls 37.3 ns apart then let the write engine load a program whose status word came 13.1 ns after the second fall, which the node dropped too late, and entry 44 left with next table 40. With a clear in that place, the stale clear's acknowledge answered the next command's request, and a program that had returned taken, vouched for by a later no-op, was never written.
+     - serious
+     - Each core reset sets a flush token to the complement of the echo then seen, the node synchronizes the token beside the flush and echoes it only while it sees the flush, and the flush ends once the synchronized echo equals the token with the request low. A flush that the node sees as one level with the one before it still ends, since the node echoes the new token while it sees the flush (commit `50805b6`).
+     - bench `test=core_reset_pairs` (64 pairs of core resets 1 to 20 ring cycles apart, each held 4 to 9 cycles, a program and a clear with a program and a no-op whose status words fall in the three ring cycles after the second fall; fails on the RTL before the fix, commit `e8413a8`); run r23 (the base laid out on the fixed RTL)
+   * - 57
+     - The SDC held `scan_en` by case analysis in every mode, so no mode timed a path from it, and the hand-off SDC views kept that case analysis. With `scan_en` free, run r20's signed-off base missed hold at FF by 31.0 ps from `scan_en` to the scan enable of `program_valid[47]`, behind a clock leaf that the timing ECO had lengthened. A tester that moves `scan_en` early in its 0 to 4.0 ns window would corrupt the last shift or the capture at those flops.
+     - serious
+     - `capture` leaves `scan_en` free, so its paths to the scan enables, the clock gates' test enables and the SRAM enables are timed there at the test clocks with the port window, and `func` and `shift` keep their case analysis. The timing ECO stage and the ECO layout pad each net whose scan enables have less than 15 ps of hold in `capture` with a hold buffer, in up to four rounds (commit `50805b6`). Open: the input delay of `scan_en` counts from `clk`, so its paths into the `ring_clk` domain (the scan enables of chain 16 and the ring node's clock gates) fall under the clock-crossing exceptions and get no hold check.
+     - run r23 (sign-off `slack` in `capture` at FF on the base); `make trial-scan-en-hold` on run r20's base (the miss before the fix)

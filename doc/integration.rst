@@ -47,7 +47,7 @@ These pins can only be reached from outside the stage, so leave a routing channe
 Clocks and port budgets
 -----------------------
 
-Bring `clk` and `ring_clk` from the chip's clock trees to their pins. The two clocks are asynchronous. In functional mode `clk` runs at 1.0 GHz and `ring_clk` at 125 MHz, and in `shift` and `capture` both run at 100 MHz.
+Bring `clk` and `ring_clk` from the chip's clock trees to their pins. The two clocks are asynchronous. In functional mode `clk` runs at 1.0 GHz and `ring_clk` at 125 MHz, and in `shift` and `capture` both run at 100 MHz. `ring_clk` may stop only after a no-op to the stage has returned taken and while neither reset is applied.
 
 The stage builds its own clock tree below each pin. Every port budget counts from the mean arrival of the port's clock at the stage's registers, not from the clock pin. A header input, for example, may arrive up to 380 ps after the clock edge reaches that mean, which is the edge at the `clk` pin plus the stage's insertion delay. The port registers are held within 30 ps of the mean. In run r20 the mean insertion of `clk` was 390 ps at SS, and the S1 and S11 port registers were within 29.4 ps of the mean at SS, 24.7 ps at TT and 21.4 ps at FF in the base. In the ECO revision of run r21 the mean was 388 ps at SS, and the port registers were within 28.8, 24.4 and 21.3 ps. The timing views of your revision give its insertion at each corner, as the `min_clock_tree_path` and `max_clock_tree_path` arcs of `clk` and `ring_clk`.
 
@@ -75,6 +75,8 @@ The stage builds its own clock tree below each pin. Every port budget counts fro
      - 4.0 ns
      - 0
 
+`scan_en` is held at 0 in `func` and at 1 in `shift`. It is left free in `capture`, where its paths to the scan enables, the clock gates' test enables and the SRAM enables are timed at the test clocks with the window above, except that paths into the `ring_clk` domain are bounded as clock crossings, with no hold check.
+
 Every input was timed with a `BUFx4_ASAP7_75t_R` driver, the header outputs with a 4 fF load and the north outputs with 10 fF.
 
 Between two abutted stages, the stage's own sign-off does not cover the header path. Each stage was timed with 380 ps outside it, so the path between two stages closes when the clock-to-output at `hdr_out_*` of one stage and the setup time at `hdr_in_*` of the next each stay within 380 ps, both counted from the mean clock arrival, and both stages see the `clk` edge at nearly the same time. Time these paths at the chip, with the timing views or flat, and with your own clock arrival at each stage. Hold is the tighter check, because the abutted path has no wire. Its margin is the fast corner's clock-to-output at `hdr_out_*` less the next stage's hold time at `hdr_in_*`, and any delay of the next stage's clock behind this one's comes off it.
@@ -97,10 +99,10 @@ Each reset is sampled by a two-flop synchronizer in its own domain, for assertio
 
 #. Start both clocks and keep them running.
 #. Hold `rst_n` low for at least four `clk` cycles and `ring_rst_n` low for at least four `ring_clk` cycles, then release both.
-#. Send a no-op to each stage until it returns taken. The core's reset raises a flush that the ring node must echo before any command is taken, so this is the first sign that the stage is ready.
+#. Send a no-op to each stage, the first no earlier than the node must see the core's flush (:doc:`interface`, "Resets"), until it returns taken. From then until the flush ends the node takes no command, so a taken no-op is the first sign that the stage is ready.
 #. Send a clear to each stage, because the match rows power up with random contents, then its programs and action entries, and `gateway_skip` in the ECO revision.
 
-A core reset also drops any command that the ring node holds, which a ring reset alone does not, so the power-up sequence needs both. Keep `ring_clk` running whenever you reset the core, because the core takes no command until the ring node has echoed its flush. A core reset clears every program-valid flag and `gateway_skip`, so after a core reset alone, resend every command sent to the stage since the last no-op that returned taken before the reset.
+A core reset also drops any command that the ring node holds, which a ring reset alone does not, so the power-up sequence needs both. Keep `ring_clk` running whenever you reset the core, because the core takes no command until the ring node has echoed its flush. A core reset clears every program-valid flag and `gateway_skip`. After a core reset, write every program entry and `gateway_skip` again, and resend every other command sent after the last no-op that returned taken before the reset.
 
 Connect the stages in a daisy chain: each stage's `ring_out_valid`, `ring_out_first` and `ring_out_data` drive the next stage's `ring_in_*`, and the last stage returns to the controller. Each stage forwards every word exactly one `ring_clk` cycle later, so a ring of N stages returns a word N cycles after it was sent. The controller addresses the stage at position p along the ring, the first being 0, with hop p in the command's header word. A stage that takes a command forwards its header with hop 127, so at most 128 stages can share one ring.
 

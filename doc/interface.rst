@@ -128,7 +128,7 @@ While `hdr_out_valid` is low, `hdr_out_table` and `hdr_out_data` keep the values
 Ring interface
 --------------
 
-Each valid word on `ring_in_*` is forwarded on `ring_out_*` exactly one `ring_clk` cycle later. Words are never dropped, added or reordered outside a ring reset. Two fields can change on the way through: the hop count of every header word, and the taken bit of the status word of a command that this stage takes. `ring_out_first` is 0 whenever `ring_out_valid` is 0, and `ring_out_data` keeps its last value.
+Each valid word on `ring_in_*` is forwarded on `ring_out_*` exactly one `ring_clk` cycle later. Words are never dropped, added or reordered outside a ring reset. Two fields can change on the way through: the hop count of every header word, and the taken bit of the status word of a command that this stage takes. `ring_out_first` is 0 whenever `ring_out_valid` is 0, and `ring_out_data` keeps its last value. `ring_in_first` and `ring_in_data` are ignored while `ring_in_valid` is 0.
 
 A command is a header word with `ring_in_first` high, its data words, and a closing status word, all with `ring_in_first` low except the header. Words of a command need not be in consecutive cycles. A header word that arrives before the previous command's status word abandons that command, which is then neither taken nor written.
 
@@ -201,8 +201,10 @@ A stage takes a command when all of these hold.
 
 * The header arrives with hop 0 while the ring node is out of reset.
 * The core has no flush pending, as the ring node sees it through its synchronizer, both at the header and at the status word (see `Resets`_).
-* The command buffer is free at the header and at the status word. It is free when no earlier command is waiting for the core or being written.
+* The command buffer is free at the header and at the status word. It is free when no earlier command is waiting for the core, being written or finishing its handshake, which ends at most six `ring_clk` cycles and three `clk` cycles after the command's last row is written, or eight `ring_clk` cycles and three `clk` cycles at the 1:1 clock ratio of `capture`.
 * Every data word and the status word arrive with `ring_in_first` low and no ring reset in between.
+
+A core reset that begins and ends between the header and the status word does not stop the command from being taken, provided that the node sees no flush at either word.
 
 A taken command other than a no-op is handed to the core at its status word. The core writes it in the next idle slot that it can claim (see `Writes and idle slots`_). A no-op carries no data. Because it needs a free buffer, a taken no-op shows that every command taken before it has been written.
 
@@ -444,10 +446,10 @@ The core writes one command at a time, in the order the ring node took them. Aft
      - S5
      - 1
    * - Clear
-     - S3 (row r of all eight ways, r = 0 to 255 in order)
+     - S3 (row r of all eight ways in the r-th idle slot after the first claimed, r = 0 to 255, with no idle slot passed over)
      - 256
 
-A vector accepted before the claimed slot sees the old contents in every memory and register that the command writes. A vector accepted after it sees the new contents. For a clear, this holds row by row. The claimed slot is the first idle slot in S1 from the second cycle after the write engine sees the request, which reaches it through a two-flop synchronizer.
+A vector accepted before the claimed slot sees the old contents in every memory and register that the command writes. A vector accepted after it sees the new contents. For a clear, this holds row by row. The claimed slot is the first idle slot sampled at or after the fifth rising edge of `clk` after the `ring_clk` edge that samples the status word, or the sixth when the request's synchronizer resolves a cycle late.
 
 Match rows power up with random contents, so the controller must send a clear before it writes the first program after power-up.
 
@@ -476,9 +478,9 @@ Where requests meet
    * - A command during a ring reset
      - Words in reset are dropped and not forwarded. A partly received command is neither taken nor written. A command handed to the core before the reset is written
    * - Two commands to this stage back to back
-     - The second arrives while the buffer is busy and is not taken, unless the first has already been written
+     - The second arrives while the buffer is busy and is not taken, unless the first has been written and its handshake has completed
    * - A no-op behind a write
-     - Taken only once the write has been done
+     - Taken only once the write has been done and its handshake has completed
    * - A command whose hop count is not 0 on arrival
      - Never taken, forwarded with hop lowered by one
    * - A command with hop 0 at this stage, seen by the stages after it
@@ -497,9 +499,9 @@ Core reset (`rst_n` low):
 * The 64 program-valid flops and `gateway_skip` clear. Every entry-table ID then passes vectors unchanged until the controller writes its program again. SRAM contents are kept.
 * A write in progress is abandoned. A command that the ring node has taken but the core has not finished writing is discarded, even if its status word has already returned taken. A clear that is cut short leaves the rows it has not reached as they were.
 * Release takes two cycles. If `rst_n` is first sampled high at rising edge n, vectors sampled at edges n and n+1 are ignored and the first vector accepted is the one sampled at edge n+2.
-* The core raises a flush when its reset begins and keeps it up after release until the ring node, through a synchronizer, has seen it and has dropped any command it holds. While the ring node sees the flush it keeps forwarding words and takes no command. Because the flush ends only after the node has echoed it, even a reset shorter than one `ring_clk` cycle is seen. The node sees the flush two to three `ring_clk` cycles after the core's reset begins, and a command taken before then is discarded as above.
+* The core raises a flush when its reset begins and keeps it up after release until the ring node, through a synchronizer, has seen it and has dropped any command it holds. While the ring node sees the flush it keeps forwarding words and takes no command. The flush ends only on the node's echo of this reset's flush, so even a reset shorter than one `ring_clk` cycle, or one that closely follows another, is seen. The node sees the flush one to two `ring_clk` cycles after the core's reset begins and refuses commands from the next `ring_clk` edge on, and a command taken before then is discarded as above. The node takes commands again at most six `ring_clk` cycles after the later of the reset's release and the point at which it sees the flush, or eight at the 1:1 clock ratio of `capture`.
 
-After a core reset the controller must resend every command to this stage that it sent after the last no-op that returned taken before the reset.
+After a core reset, write every program entry and `gateway_skip` again, and resend every other command sent after the last no-op that returned taken before the reset.
 
 Ring reset (`ring_rst_n` low):
 

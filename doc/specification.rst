@@ -144,7 +144,7 @@ Clocking
      - 10 ns
      - Ring node and command buffer
 
-The clocks are asynchronous. Four signals cross between them, each through a two-flop synchronizer: the command request and its acknowledge, and the core's flush and its echo from the ring node. The command buffer, its target and its address cross as held data qualified by the synchronized request. Every crossing path is bounded by a maximum delay and has no hold check.
+The clocks are asynchronous. Five signals cross between them, each through a two-flop synchronizer: the command request and its acknowledge, and the core's flush, its token and the ring node's echo of the token. The command buffer, its target and its address cross as held data qualified by the synchronized request. Every crossing path is bounded by a maximum delay and has no hold check.
 
 The clock enters at the middle of the north edge. The tree builder makes one branch for the ungated registers and one below each clock gate. The flow then balances those groups against the mean arrival of all registers, by taking buffers off the ungated branch or moving a late gate up a level, and by adding whole buffers in front of an early gate. The S1 and S11 port registers, and the ring node's port registers, are then brought within 20 ps of their clock's mean, so that they stay within 30 ps after routing.
 
@@ -155,7 +155,7 @@ Resets
 
 `rst_n` resets the core and `ring_rst_n` the ring node. Each passes through a two-flop synchronizer in its own domain, for assertion as well as release, and no flop has an asynchronous reset. Every flop that is reset takes the synchronized signal on its D side, because no ASAP7 scan flop has an asynchronous reset. An asynchronous assertion would reach those flops in the middle of a cycle, and some of them a cycle before others, which could write an SRAM row with a reset address or leave `hdr_out_valid` metastable. Only control state is reset: valid bits, table IDs, state machines, the program-valid flags and the ring framing. Wide data registers are not.
 
-The behaviour of each reset alone is given in :doc:`interface`, "Resets". A ring reset keeps the command request, so that a command already handed to the core finishes its handshake. A core reset raises the core's flush (`command_flush`), which the ring node synchronizes. The node drops its request and echoes the flush (`flush_seen`), and the core ends the flush once it sees the echo with the request low. The core serves no request while the flush is up. A stale command is therefore never written after a core reset, and a core reset shorter than a `ring_clk` cycle is still seen by the ring node.
+The behaviour of each reset alone is given in :doc:`interface`, "Resets". A ring reset keeps the command request, so that a command already handed to the core finishes its handshake. A core reset raises the core's flush (`command_flush`), and in every cycle of the reset the core sets its flush token (`flush_token`) to the complement of the synchronized echo. The ring node synchronizes both, and while it sees the flush it drops its request and echoes the token (`flush_seen`). A ring reset clears the echo. The core ends the flush once the synchronized echo equals the token and the synchronized request is low, so the echo answers the flush now standing and never one that has already ended. The core serves no request while the flush is up, so the node has seen every core reset and dropped its request before the write engine can load one. A stale command is therefore never written after a core reset, and a core reset shorter than a `ring_clk` cycle is still seen by the ring node. A second core reset whose flush the node sees as one level with the first still ends its flush, because the node keeps echoing the newest token while it sees the flush.
 
 Test modes
 ----------
@@ -178,7 +178,7 @@ Test modes
    * - `capture`
      - 1
      - 0
-     - Scan capture at 100 MHz, reset synchronizers bypassed
+     - Scan capture at 100 MHz. The stage works as in `func`, with both reset synchronizers bypassed
 
 Every flop except the reset synchronizers is on a scan chain. Chains never mix clock domains. Sixteen chains serve `clk` (`scan_in[15:0]`, `scan_out[15:0]`) and one serves `ring_clk` (`scan_in[16]`, `scan_out[16]`), each with at most 600 flops. The RTL holds the scan ports with `scan_out` tied low. The flow swaps each flop for its scan twin and stitches the chains by location.
 
