@@ -413,7 +413,7 @@ proc pad_scan_enables {margin_ps cell rounds} {
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name $name -net_name "eco_scan_enable_hold_net_$count"
       est::estimate_parasitic_net [get_nets $net]
-      est::estimate_parasitic_net [get_nets "eco_scan_enable_hold_net_$count"]
+      est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
     }
   }
   return $count
