@@ -261,7 +261,17 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 0 router violations; DRC and LVS pass; C2 68.4% (base), 68.7% (ECO); SIGNOFF PASS for both revisions, own scripts pass; 188 cells added and 23 moved
      - 6,911.3 (base), 6,931.6 (ECO)
      - 50,331 (base), 50,473 (ECO) placed cells
+   * - :doc:`r23_flush_token_scan_en`
+     - `50805b6`, `731ad7d`
+     - base: synthesis to sign-off from an empty build folder on the RTL with the flush token and the SDC timing `scan_en` in `capture`; SIGNOFF FAIL (die 33,588 um2, hold -5.7 ps on three chain paths, `scan_en` to `scan_out[0]` -152 ps in `capture`, one slew); ECO revision not laid out
+     - +12.4 (`func` at SS)
+     - 0.0 (`func`)
+     - -5.7
+     - 0
+     - 0 router violations; DRC and LVS pass; check-floorplan fails at 57.0%
+     - 7,191.5
+     - 40,361 synthesized (r22: 39,114)
 
 Bench and mutant results are in :doc:`r04_bench_mutants`.
 
-`runs/signoff.csv` holds the main figures written by `signoff run --record`: both revisions' rows from :doc:`r22_hold_margin`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21 and r22 are sign-off's own figures, with extracted parasitics.
+`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r23_flush_token_scan_en`, which did not sign off, and the ECO revision's from :doc:`r22_hold_margin`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21, r22 and r23 are sign-off's own figures, with extracted parasitics.

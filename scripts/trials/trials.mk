@@ -1,4 +1,4 @@
-# Trials whose results the run records quote (runs r14 to r18 and r21). None is a
+# Trials whose results the run records quote (runs r14 to r18, r21 and r23). None is a
 # flow stage, none writes a database that the flow reads, and none runs in
 # make ci or make signoff. Each reads the flow's own databases, which it
 # needs built first; outputs go under build/trials.
@@ -6,9 +6,9 @@
 TRIALS := build/trials
 TRIAL_ECO_NETS := u_front/accept_hit_s5\[6\] u_front/u_predicate/eco_net_600 u_front/eco_net_602 u_front/u_predicate/eco_net_580 net11687
 
-.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density trial-scan-en-hold
+.PHONY: trials trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density trial-scan-en-hold trial-scan-en-ring-hold
 
-trials: trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density trial-scan-en-hold
+trials: trial-layer-shift trial-guide-compare trial-reuse-bound trial-detour trial-channel-density trial-scan-en-hold trial-scan-en-ring-hold
 
 # Share of each long net's length on M2 and M3, before and after the timing
 # ECO stage's route
@@ -68,3 +68,11 @@ trial-scan-en-hold: $(FLOW_BUILD)/6_final.odb $(ECO_FLOW)/5_eco_patch.odb
 	ECO_STEP=repair ECO_FLOW=$(ECO_FLOW) ECO_BASE=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -threads 4 -log $(TRIALS)/scan_en_hold_eco.log $(TRIALS)/scan_en_hold_eco.tcl > /dev/null || { tail -n 5 $(TRIALS)/scan_en_hold_eco.log; exit 1; }
 	@grep -h '^trial:' $(TRIALS)/scan_en_hold_base.log $(TRIALS)/scan_en_hold_eco.log
 	@test $$(cat $(TRIALS)/scan_en_hold_base.log $(TRIALS)/scan_en_hold_eco.log | grep -c '^trial:') -eq 6 || { echo "trial-scan-en-hold: a report is missing"; exit 1; }
+
+# Hold at FF in capture mode from scan_en into the ring clock's registers,
+# counted from the ring clock, on the base's final database
+trial-scan-en-ring-hold: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(TRIALS)
+	TRIAL_DB=$(FLOW_BUILD)/6_final.odb openroad -no_init -no_splash -exit -threads 4 -log $(TRIALS)/scan_en_ring_hold.log scripts/trials/scan_en_ring_hold.tcl > /dev/null || { tail -n 5 $(TRIALS)/scan_en_ring_hold.log; exit 1; }
+	@grep -h '^trial:' $(TRIALS)/scan_en_ring_hold.log
+	@test $$(grep -c '^trial:' $(TRIALS)/scan_en_ring_hold.log) -eq 3 || { echo "trial-scan-en-ring-hold: a report is missing"; exit 1; }

@@ -4,7 +4,7 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of the base revision of run r22 (`make signoff-base`, commit `ed15a7f`): four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
+GDS of the base revision of run r22, release 1.1 (`make signoff-base`, commit `ed15a7f`), on the RTL before the flush fix: four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
 
 ![Global route congestion of mau_stage](doc/images/congestion.png)
 
@@ -12,18 +12,21 @@ Congestion of the global route of runs r19 and r20, which share it (`flow/conges
 
 ## Status
 
-**Both revisions are signed off.** In run r22 (record `runs/r22_hold_margin.rst`), on commit `ed15a7f`:
+**Neither revision is signed off on the current RTL.** The RTL changed at commit `50805b6`: the core's flush now ends only on the ring node's echo of the current reset's flush token (design review finding 56, bench run `test=core_reset_pairs`), and `capture` mode times the paths from `scan_en` (finding 57). The last signed-off design is release 1.1 (run r22), whose RTL has both faults.
 
-* **Base revision:** the swap stage now swaps a low-threshold driver of each hold path at FF under 8 ps to its regular-threshold twin, which raised hold at FF from +2.3 to +6.3 ps (+8.0 ps between registers) and took setup at SS from +14.4 to +10.7 ps. `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF PASS mau_stage** (28 checks passed) and `make signoff-base: SIGNOFF PASS, own scripts pass` (four-state, ring-chain, sram-enables, scan-shift, check-floorplan and check-power-sources). The stages before the swap stage are run r20's, built from an empty build folder by `make` at the pinned 12 threads on commit `c2f8c9a` (record `runs/r20_new_machine.rst`), whose inputs `ed15a7f` keeps.
-* **ECO revision (gateway skip):** `make eco-layout` on that base, then `make signoff-eco SIGNOFF_ARGS=--record`, printed **SIGNOFF PASS mau_stage-eco** (29 checks passed, `frozen` pins, outline and clock tree unchanged, 188 cells added and 23 moved against the goal of 250) and `make signoff-eco: SIGNOFF PASS, scan-shift pass, four-state pass, check-floorplan pass`. Both revisions share the outline and pins.
+* **Base revision, run r23** (record `runs/r23_flush_token_scan_en.rst`, commits `50805b6` and `731ad7d`, from an empty build folder at 12 threads): `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF FAIL mau_stage** (25 checks passed; failed `slack`, `electrical` and `goals`). Hold at FF misses by 5.7 ps on three scan chain paths, output setup in `capture` by 152 ps from `scan_en` to `scan_out[0]`, slew at one pin by 91 ps, and the die is 33,588 um2 against 33,400, because the outline follows the synthesized area, which grew by 88 um2 in modules that the fix did not touch. Of the project's scripts, four-state, ring-chain, sram-enables and scan-shift pass, check-floorplan fails (utilization 57.0%) and check-power-sources fails (the grid of the larger die).
+* **ECO revision:** not laid out on the current RTL. Its bench, with the core reset pairs, passes on the patched RTL.
+* Views: not rebuilt for the current RTL; those of release 1.1 are of the RTL before the fix.
 
-`signoff/pending` is empty. `make views-base` and `make views-eco` (run r22) wrote every view of both revisions.
+`signoff/pending` is empty.
 
-RTL freeze: declared at commit `2ed94c6`. No RTL change was made since; the ECO revision's RTL is the patch `eco/gateway_skip.patch` on it.
+RTL freeze: declared at commit `2ed94c6`, reopened at `50805b6` for the flush fix. The ECO revision's RTL is the patch `eco/gateway_skip.patch` on the current RTL.
+
+The target table below is release 1.1's (run r22), on the RTL before the fix.
 
 Figures are sign-off's unless marked as the project's own scripts.
 
-| Target (specification) | Base revision, run r22 | | ECO revision, run r22 | |
+| Target (specification) | Base revision, run r22 (release 1.1) | | ECO revision, run r22 (release 1.1) | |
 |---|---|---|---|---|
 | Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +10.7 ps in `func` at SS, +215.8 ps at TT, +327.8 ps at FF; +5.05 ns in `shift` and `capture` | met | setup +12.6 ps in `func` at SS, +218.3 ps at TT, +329.4 ps at FF; +5.11 ns in `shift` and `capture` | met |
 | Hold at FF, 8 ps uncertainty | +6.3 ps in every mode at FF (a ring input; +8.0 ps between registers, no endpoint under 6 ps); +19.2 ps at SS, +12.8 ps at TT | met | +6.0 ps in every mode at FF (a ring input; +8.0 ps between registers, one endpoint under 6 ps); +20.8 ps at SS, +13.6 ps at TT | met |
@@ -45,16 +48,20 @@ Figures are sign-off's unless marked as the project's own scripts.
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL, the same survivor | met |
 
-Closed: specification, interface and review documents (findings 1 to 55; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL, testbench and the two-stage ring test, the SRAM enable check, constraints by mode, synthesis, the aligned-tier floorplan at 55% with every channel under 70%, scan, placement, the clock tree, global and detailed route to zero violations, the timing ECO stage with its detour rule, the threshold swap, fill and GDS, the IR sources, every sign-off check of both revisions, the ECO revision's patch, bench, coverage, mutants, equivalence proof and layout, and the views of both revisions.
+Closed: specification, interface and review documents (findings 1 to 57; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL with the flush token, testbench with the core reset pairs and the two-stage ring test, the SRAM enable check, constraints by mode with `scan_en` timed in `capture`, and, for release 1.1 on the RTL before the fix, the whole layout and every sign-off check of both revisions and their views.
 
 Open, and noticed but left alone:
 
-* Hold at FF from the ring inputs stays at +6.0 ps (ECO revision) and +6.3 ps (base), under the swap stage's 8 ps target: their drivers are regular-threshold port and hold buffers. The SDC counts their minimum input delay of 0 ps from the mean `ring_clk` arrival, so the previous ring node's clock-to-output adds to it at the chip.
-* Setup at SS is +10.7 ps on the base and +12.6 ps on the ECO revision, down from +14.4 and +13.1 ps: the hold swaps trade it down to their 10 ps floor on the worst path.
-* The ECO layout's post-route hold round has not run on a database: the routes of runs r21 and r22 met hold, so the round was not entered.
+* The base of run r23 fails sign-off (above). Each miss needs a change to the flow and a new run: an outline that no longer follows the synthesized area, `scan_en` for the scan port gates taken from near the port rather than from the end of the repair's buffer chain, hold buffers on the chain paths after the route, and a read of the net into `header_s3[108]`.
+* The ECO revision and the views of both revisions have not been built on the current RTL.
+* The paths from `scan_en` into the `ring_clk` registers fall under the clock-crossing false hold, since the port delay counts from `clk`, so sign-off reads no hold for them. The project's trial `make trial-scan-en-ring-hold` stands in: counted from the ring clock's mean arrival, it reads +31.9 ps at FF on run r23's final database.
+* Synthesis of unchanged modules moved with the change elsewhere: each action slot maps to 55.05 um2 on the current RTL and to 51.95 um2 on the RTL before the fix.
+* In release 1.1: hold at FF from the ring inputs at +6.0 ps (ECO revision) and +6.3 ps (base), under the swap stage's 8 ps target, and setup at SS of +10.7 and +12.6 ps, traded down by the hold swaps. The ECO layout's post-route hold round has not run on a database.
 * Finding 34 (above).
 
 ## Releases
+
+No release has been made on the current RTL. Release 1.1 is the last signed-off design.
 
 Release 1.1 is the tag `v1.1`. Its figures are those of run r22: the swap stage, the finish, the ECO layout and both `make signoff-base` and `make signoff-eco` ran on commit `ed15a7f`, on the stages before the swap stage from run r20 (commit `c2f8c9a`, whose inputs `ed15a7f` keeps); the commits after `ed15a7f` up to the tag change only the documents, the recorded figures and the layout picture. Both revisions: SIGNOFF PASS and every project script passes; views built by `make views-base` and `make views-eco` (check-view-corners: 425 output pins grow from FF to TT to SS; slowest `hdr_out_data[294]` at 331.3, 428.1 and 594.3 ps on the base and 325.9, 420.5 and 581.3 ps on the ECO revision). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `ed15a7f` with an empty HOME: 11 passed, in 23 minutes beside the ECO layout.
 
@@ -70,7 +77,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants through `signoff`, the shift proof of the SRAM wrappers, the four-state simulation, the two-stage ring test, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check, each own check with its planted-fault run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and lifts every hold path at FF under 8 ps by swapping one low-threshold cell on it, most often the launching register, to its regular-threshold twin where setup at SS keeps 10 ps; both kinds of swap leave the wires as they are |
+| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, pads the scan enables with under 15 ps of hold in `capture` with a hold buffer for each net, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and lifts every hold path at FF under 8 ps by swapping one low-threshold cell on it, most often the launching register, to its regular-threshold twin where setup at SS keeps 10 ps; both kinds of swap leave the wires as they are |
 | `make signoff` | Both revisions: `make signoff-base` (the flow to GDS, the whole sign-off run and the project's own scripts, with one verdict; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and `make signoff-eco`, then one verdict over both |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
@@ -82,7 +89,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `make eco-sources`, `eco-synth`, `eco-layout`, `signoff-eco` | ECO revision: the patched copy of RTL, model and bench under `build/eco/`, its synthesis, its layout stage (`eco/eco.tcl`: patch, repair on wires scaled by the measured detour, route, one post-route hold round where the extracted route misses hold, then a threshold swap step on the routed database) on the base's final database, and its sign-off (`signoff/mau_stage_eco.toml`) |
 | `make views` | Hand-off views of both revisions under `build/views/`: GDS, LEF, netlists, SPEF per corner, SDC per mode, and Liberty per corner, each corner in its own session; `scripts/check_view_corners.py` then checks that each output's clock-to-output grows from FF to TT to SS (`corners.txt`), and `views-corners-faults` is its planted-fault run |
 | `make doc-images` | The README's pictures under `doc/images/`: the labelled layout from the final GDS, the placement density, and the congestion map of the global route (`flow/congestion_picture.tcl`, which routes `5_1_grt.odb` globally again outside the flow's stages) |
-| `make trials` | The trials that runs r14 to r18 and r21 quote, outside the flow and sign-off, on the built databases: `trial-layer-shift`, `trial-guide-compare`, `trial-reuse-bound`, `trial-detour`, `trial-channel-density` and `trial-scan-en-hold` (`scripts/trials/`), each writing under `build/trials/` |
+| `make trials` | The trials that runs r14 to r18, r21 and r23 quote, outside the flow and sign-off, on the built databases: `trial-layer-shift`, `trial-guide-compare`, `trial-reuse-bound`, `trial-detour`, `trial-channel-density`, `trial-scan-en-hold` and `trial-scan-en-ring-hold` (`scripts/trials/`), each writing under `build/trials/` |
 
 `build/` may be a link to a cache folder. Each flow stage reruns only when the content of its script, its settings or its inputs changed. Flow runs use `FLOW_THREADS` threads (12 by default), and results repeat only at a fixed thread count.
 
