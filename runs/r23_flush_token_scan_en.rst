@@ -65,6 +65,10 @@ Sign-off printed::
      - 77.22 mW
      -
 
+With a row in `signoff/pending` for each of these misses, its figure and cause, `signoff run signoff/mau_stage.toml` on the same database printed::
+
+   SIGNOFF OPEN mau_stage (not signed off): 26 passed; open: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The project's scripts: four-state, ring-chain, sram-enables and scan-shift pass; check-floorplan fails on utilization (57.0% of the core less macros and halos, against 54% to 56%; every channel under 70%, C4 the densest at 62.2%); check-power-sources fails because the grid of the larger die has 154 crossings on `VDD` (132 on `VSS`) and `signoff/mau_stage.power.toml` was written for the old outline.
 
 Sign-off read no hold miss from `scan_en` in `capture` among its ten worst paths at FF, all of which are the chain paths above or register paths. `make trial-scan-en-ring-hold` (commit of this record), with the flow's timer on the final database and its own extraction, reads +9.5 ps at FF from `scan_en` in `capture`, at the scan enable of `u_write_engine/state[4]`, where run r20's base had read -31.0 ps. It also reads the paths from `scan_en` into the `ring_clk` registers, which the clock-crossing exceptions leave without a hold check because the port delay counts from `clk`: with the same window counted from the ring clock's mean arrival, it reads +31.9 ps at FF, at `u_ring_node/command_data[419]`'s scan enable. Sign-off does not read it.

@@ -4,11 +4,11 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of the base revision of run r22, release 1.1 (`make signoff-base`, commit `ed15a7f`), on the RTL before the flush fix: four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
+GDS of the base revision of run r23 (`make signoff-base`, commits `50805b6` and `731ad7d`), which did not sign off: four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
 
 ![Global route congestion of mau_stage](doc/images/congestion.png)
 
-Congestion of the global route of runs r19 and r20, which share it (`flow/congestion_picture.tcl`, `make doc-images`), all layers, no overflow. The macros read as full, since they block M1 to M4.
+Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make doc-images`), all layers, no overflow. The macros read as full, since they block M1 to M4.
 
 ## Status
 
@@ -18,7 +18,7 @@ Congestion of the global route of runs r19 and r20, which share it (`flow/conges
 * **ECO revision:** not laid out on the current RTL. Its bench, with the core reset pairs, passes on the patched RTL.
 * Views: not rebuilt for the current RTL; those of release 1.1 are of the RTL before the fix.
 
-`signoff/pending` is empty. The test command (`make ci`, through `.ci/run`) passed in a clean clone of `299d90c` with an empty HOME: 11 passed, in 13 minutes.
+`signoff/pending` holds a row for each miss of run r23, with its figure and cause, and sign-off on r23's database then prints SIGNOFF OPEN mau_stage (26 passed; open `slack`, `electrical` and `goals`). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `299d90c` with an empty HOME: 11 passed, in 13 minutes.
 
 RTL freeze: declared at commit `2ed94c6`, reopened at `50805b6` for the flush fix. The ECO revision's RTL is the patch `eco/gateway_skip.patch` on the current RTL.
 
