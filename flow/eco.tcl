@@ -383,42 +383,6 @@ proc pad_scan_inputs {margin_ps cell} {
   return $count
 }
 
-# Scan enables whose paths from scan_en have less hold slack in capture mode
-# than a margin get a hold buffer in front of them, one for the failing loads
-# of each net, in rounds until they meet it. Hold repair left -15.7 ps on
-# such a path in run r09c, behind a clock leaf that came later.
-proc pad_scan_enables {margin_ps cell rounds} {
-  set count 0
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  for {set round 0} {$round < $rounds} {incr round} {
-    set groups {}
-    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes ff \
-                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin_ps] {
-      set pin [get_property $path endpoint]
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    if {![dict size $groups]} {
-      break
-    }
-    dict for {net pins} $groups {
-      set insts {}
-      foreach pin $pins {
-        lappend insts [sta::sta_to_db_inst [$pin instance]]
-      }
-      lassign [centre $insts] x y
-      incr count
-      set name "eco_scan_enable_hold_$count"
-      puts [format "eco: round %d, %d scan enables on %s under %.1f ps in capture mode, hold buffer %s added" \
-        $round [llength $pins] $net $margin_ps $name]
-      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name $name -net_name "eco_scan_enable_hold_net_$count"
-      est::estimate_parasitic_net [get_nets $net]
-      est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
-    }
-  }
-  return $count
-}
-
 # Repair with the routed parasitics, in every mode, inside an incremental
 # global route. Without one open, the first resized cell crashed the repair
 # in run r08 (a segmentation fault in the global router's callback), and
@@ -479,7 +443,7 @@ read_eco_mode shift
 set scan_hold_buffers [pad_scan_inputs $eco_scan_input_hold_margin $eco_scan_input_hold_cell]
 puts "eco: $scan_hold_buffers hold buffers at scan inputs"
 read_eco_mode capture
-set scan_enable_hold_buffers [pad_scan_enables $eco_scan_enable_hold_margin $eco_scan_input_hold_cell $eco_scan_enable_hold_rounds]
+set scan_enable_hold_buffers [pad_scan_enables $eco_scan_enable_hold_margin $eco_scan_input_hold_cell $eco_scan_enable_hold_rounds eco_scan_enable_hold]
 puts "eco: $scan_enable_hold_buffers hold buffers at scan enables"
 read_eco_mode func
 

@@ -294,3 +294,43 @@ proc destroy_signal_wires {block} {
   }
   return $destroyed
 }
+
+# Scan enables whose paths from scan_en have less hold slack in capture mode
+# than a margin get a hold buffer in front of them, one for the failing loads
+# of each net, in rounds until they meet it. Hold repair left -15.7 ps on
+# such a path in run r09c, behind a clock leaf that came later.
+proc pad_scan_enables {margin_ps cell rounds prefix} {
+  set count 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set groups {}
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes ff \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin_ps] {
+      set pin [get_property $path endpoint]
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    if {![dict size $groups]} {
+      break
+    }
+    dict for {net pins} $groups {
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set x [expr {$x / [llength $pins]}]
+      set y [expr {$y / [llength $pins]}]
+      incr count
+      set name "${prefix}_$count"
+      puts [format "eco: round %d, %d scan enables on %s under %.1f ps in capture mode, hold buffer %s added" \
+        $round [llength $pins] $net $margin_ps $name]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name $name -net_name "${prefix}_net_$count"
+      est::estimate_parasitic_net [get_nets $net]
+      est::estimate_parasitic_net [get_nets -of_objects [lindex $pins 0]]
+    }
+  }
+  return $count
+}
