@@ -17,6 +17,7 @@ Changes
 
 * Commit `50805b6`: each core reset sets `flush_token` to the complement of the synchronized echo; the node synchronizes the token beside the flush and its echo `flush_seen` copies the token only while it sees the flush (a ring reset clears it); the flush ends when the synchronized echo equals the token with the request low. `capture` leaves `scan_en` free with its 0 to 4.0 ns port window. The timing ECO stage pads each net whose scan enables have under 15 ps of hold in `capture` with one `BUFx2` hold buffer, in up to four rounds, and the ECO layout does the same after its repair.
 * Commit `731ad7d`: the pad step estimates the new net from its load pin. The first try of the timing ECO stage stopped after its first pad on a lookup by the name given to `insert_buffer`, which adds a number to it; the stage was run again from the routed database.
+* Commit `46430e8`, after the run: the pad step moves to `flow/eco_route.tcl` for both ECO flows, with the same commands, names and order. `make` at that commit runs the timing ECO stage again, since its script's content changed; that stage has not been run at that commit.
 
 Base
 ----
