@@ -18,7 +18,7 @@ Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make 
 * **ECO revision:** not laid out on the current RTL. Its bench, with the core reset pairs, passes on the patched RTL.
 * Views: not rebuilt for the current RTL; those of release 1.1 are of the RTL before the fix.
 
-`signoff/pending` holds a row for each miss of run r23, with its figure and cause, and sign-off on r23's database then prints SIGNOFF OPEN mau_stage (26 passed; open `slack`, `electrical` and `goals`). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `299d90c` with an empty HOME: 11 passed, in 13 minutes.
+`signoff/pending` holds a row for each miss of run r23, with its figure and cause, and sign-off on r23's database then prints SIGNOFF OPEN mau_stage (26 passed; open `slack`, `electrical` and `goals`). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `3d40059` with an empty HOME: 11 passed, in 13 minutes.
 
 RTL freeze: declared at commit `2ed94c6`, reopened at `50805b6` for the flush fix. The ECO revision's RTL is the patch `eco/gateway_skip.patch` on the current RTL.
 
