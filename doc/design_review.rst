@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47, 49, 51, 53, 56 and 57 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
+The plan of the stage was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed below with its failing case, its severity, the fix now in the design, and the test or run that covers it. Each row gives its severity; findings 1 to 11, 20 to 26, 29 to 32, 35, 36, 40, 46, 47, 49, 51, 53, 56, 57 and 58 are serious. Bench runs are named by their plusargs (for example `test=writes`), and flow runs by their record in `runs/`.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,23 @@ Later findings
      - serious
      - `capture` leaves `scan_en` free, so its paths to the scan enables, the clock gates' test enables and the SRAM enables are timed there at the test clocks with the port window, and `func` and `shift` keep their case analysis. The timing ECO stage and the ECO layout pad each net whose scan enables have less than 15 ps of hold in `capture` with a hold buffer, in up to four rounds (commit `50805b6`). Open: the input delay of `scan_en` counts from `clk`, so its paths into the `ring_clk` domain (the scan enables of chain 16 and the ring node's clock gates) fall under the clock-crossing exceptions and get no hold check.
      - run r23 (sign-off `slack` in `capture` at FF on the base); `make trial-scan-en-hold` on run r20's base (the miss before the fix)
+   * - 58
+     - The floorplan solved the outline from the synthesized area at each run, so the block's footprint followed synthesis. In run r23, on RTL that changed only the write engine and the ring node, synthesis gave 88 um2 more (each of the 24 action slots 55.05 against 51.95 um2), and the die grew to 33,588 um2 against its limit of 33,400.
+     - serious
+     - The core is fixed at 228.15 x 142.83 um (`floorplan_core`), the outline of runs r18 to r22 (die 33,393 um2); the floorplan still reports the utilization that the synthesized area leads it to expect.
+     - run r24 (sign-off `goals` die area; `make check-floorplan`)
+   * - 59
+     - Hold buffers took 535 um2 of run r23's 7,191.5 um2 of standard cells and utilization to 57.0%, against 54% to 56%. The tree stage placed 2,493 of them for skews from its estimate of the clock wires on M5, which moved by -11 to +39 ps per clock gate at the routed tree, and global route added 4,676 more. The hold repair uses `BUFx2` alone, in chains of up to 18, since the platform bars its delay cells with every `*xp*` cell.
+     - lesser
+     - No hold repair in the tree stage; global route's repair in every mode, after which each chain of two or more hold buffers becomes delay cells (HB1 to HB4) of about the same delay at FF, where setup at SS keeps 40 ps after their extra delay at SS.
+     - run r24 (the global route stage's log and `route_global.txt`; `make check-floorplan` utilization)
+   * - 60
+     - Each scan output's gate took `scan_en` from the last flop's SE net, which the repair had strung behind a chain of 20 buffers on the scan enable tree. With `scan_en` timed in `capture`, run r23 missed the 2.0 ns between the scan pins' port windows by 152 ps from `scan_en` to `scan_out[0]`.
+     - lesser
+     - The scan output gates stand at their port buffers on the top row and take `scan_en` from one buffer on the `scan_en` port's net, placed at the middle of the scan output pins.
+     - run r24 (sign-off `slack` output setup in `capture` at SS)
+   * - 61
+     - The timing ECO stage routes every net again, which moves clock wires and so the skew between chain neighbours, and the swap stage after it mends hold only where a low-threshold cell remains on the path. Run r23 kept -5.7 ps of hold at FF on three scan chain paths whose launching registers were of the regular threshold, and one net that the ECO's repair had buffered at its driver's end reached a register across a macro column at 411 ps of slew.
+     - lesser
+     - A pad stage after the swap adds a hold buffer at each endpoint under 8 ps at FF in `func` or `shift` where setup keeps 40 ps, and chains of buffers to each load pin over 300 ps of slew, and routes only the nets that it changed and those of the cells beside the new ones, retrying with the net of any pin that the router finds without access point.
+     - run r24 (the pad stage's log and `pad.txt`; sign-off `slack` and `electrical`)

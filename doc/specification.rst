@@ -257,7 +257,7 @@ The channels between the west edge, the columns and the east edge hold the pipel
      - Compare of match1 way 3, ALUs, S8 to S11, header output pins and their buffers
      - 20.47
 
-The flow derives the outline from the synthesized area at each run (flow/floorplan.tcl). It takes the standard-cell area, adds the area of the scan twins and 21% of the synthesized area for port, repair, clock and hold buffers, and divides by the 55% utilization to get the free area. Utilization here is standard-cell area over the core less the macros and their halos. The final database of run r06 had 20.6%. The flow used 19% up to run r17. Run r18's tries with 19% and 20% both reached 55.7% at global route, against the 56% bound on the final database, and 21% keeps the die under its limit of 33,400 um2. The macro columns and their halos are added, and the height follows from the 1.6:1 aspect, but never below the 130.8 um of a column.
+The outline is fixed (`floorplan_core` in flow/settings.tcl): core 228.15 x 142.83 um, die 230.31 x 144.99 um, 33,393 um2, since it is the footprint of all 96 places. It is the outline that the flow solved from the synthesized area for runs r18 to r22: the standard-cell area, the area of the scan twins and 21% of the synthesized area for port, repair, clock and hold buffers, over the 55% utilization, with the macro columns and their halos and the 1.6:1 aspect. Utilization here is standard-cell area over the core less the macros and their halos. Solved at each run, the outline followed synthesis: in run r23 synthesis gave 88 um2 more in modules whose RTL had not changed, and the die grew to 33,588 um2 against its limit of 33,400. The solve stays in flow/floorplan.tcl for an empty `floorplan_core`, and the floorplan reports the utilization that the synthesized area leads it to expect.
 
 The channel widths then share the remaining width in proportion to the standard-cell area that each channel held on a final database (`floorplan_channel_final`, measured by `make check-floorplan` on the ECO revision of run r17). Each channel is rounded to whole sites, and the widest takes what the rounding adds or leaves. A channel that would get less than 7 um of rows gets 7 um. Up to run r17 the widths followed the synthesized logic of each channel, and C2 (predicate, ring node and write engine) ended 70.1% full on the base and 70.4% on the ECO revision, while C3 and C4 stood at 52% and 51%.
 

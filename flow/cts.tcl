@@ -418,9 +418,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
-# Timing repair, setup at the slow corner and hold at the fast one
+# Timing repair, setup at the slow corner and, where cts_hold_repair is 1,
+# hold at the fast one
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+if {$cts_hold_repair} {
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
 detailed_placement
 
 # Shift mode hold on the stitched chains
@@ -429,7 +432,9 @@ read_mode shift
 estimate_parasitics -placement
 set shift_hold_before [sta::worst_slack -min -scene ff]
 set shift_cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $cts_hold_margin
+if {$cts_hold_repair} {
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
 detailed_placement
 estimate_parasitics -placement
 set shift_hold [sta::worst_slack -min -scene ff]

@@ -1,6 +1,7 @@
-# Procedures shared by the timing ECO stage and the ECO revision's layout:
-# keeping the routed database's global routes for the nets that an ECO
-# leaves alone, and routing every net again along them.
+# Procedures shared by the timing ECO stage, the pad stage and the ECO
+# revision's layout: keeping the routed database's global routes for the
+# nets that an ECO leaves alone, routing every net again along them, and
+# chains of buffers to far load pins.
 #
 # Routing every net anew from fresh global routes moved the worst setup path
 # by 30 ps in run r09a and by 54 ps in run r09d, after a repair that had met
@@ -333,4 +334,80 @@ proc pad_scan_enables {margin_ps cell rounds prefix} {
     }
   }
   return $count
+}
+
+# Centre of instances, in database units
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# Single-linkage groups of far pins, each given as {pin x y} in database
+# units, with no member further than split_um from another of its group
+proc group_far {far split_um dbu} {
+  set groups {}
+  foreach item $far {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        if {(abs([lindex $item 1] - [lindex $other 1]) + abs([lindex $item 2] - [lindex $other 2])) / double($dbu) <= $split_um} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [list {*}$rest [list {*}$joined $item]]
+  }
+  return $groups
+}
+
+# Each group gets a chain of buffers of the given cell from the driver at
+# (dx, dy), one each split_um along the way and the last at the group's
+# centre, so that no wire of the chain is longer than that. The buffers are
+# named prefix_N and their nets prefix_net_N, N counted in the caller's
+# variable countVar. Returns the nets that changed.
+proc chain_to_groups {net groups dx dy split_um dbu cell prefix countVar} {
+  upvar 1 $countVar count
+  set changed {}
+  set name [get_full_name $net]
+  foreach group $groups {
+    set gx 0.0
+    set gy 0.0
+    set group_pins {}
+    foreach item $group {
+      set gx [expr {$gx + [lindex $item 1] / double([llength $group])}]
+      set gy [expr {$gy + [lindex $item 2] / double([llength $group])}]
+      lappend group_pins [lindex $item 0]
+    }
+    set length [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($dbu)}]
+    set buffers [expr {max(1, int(ceil($length / $split_um)))}]
+    set feed $net
+    for {set k 1} {$k <= $buffers} {incr k} {
+      set x [expr {($dx + ($gx - $dx) * $k / $buffers) / double($dbu)}]
+      set y [expr {($dy + ($gy - $dy) * $k / $buffers) / double($dbu)}]
+      incr count
+      insert_buffer -buffer_cell $cell -net $feed -load_pins $group_pins \
+        -location [list $x $y] -buffer_name "${prefix}_$count" -net_name "${prefix}_net_$count"
+      lappend changed $feed
+      # The group's pins now hang on the new buffer's output, wherever in
+      # the hierarchy the buffer was put
+      set feed [get_nets -of_objects [lindex $group_pins 0]]
+      lappend changed $feed
+    }
+    puts [format "eco: net %s, %d pins %.1f um from the driver, %d buffers %s" $name [llength $group_pins] $length $buffers $cell]
+  }
+  return $changed
 }

@@ -5,7 +5,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/5_3_swap.odb
+read_db $build/5_4_pad.odb
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set cells_before [llength [$block getInsts]]

@@ -98,8 +98,9 @@ foreach lib [$db getLibs] {
 set row_height [expr {[$site getHeight] / double($micron)}]
 set site_width [expr {[$site getWidth] / double($micron)}]
 
-# Solve the outline for the utilization and aspect. Each tier of a column
-# blocks its macros and halos, the rows between the tiers stay free.
+# Solve the outline for the utilization and aspect, unless floorplan_core
+# fixes it. Each tier of a column blocks its macros and halos, the rows
+# between the tiers stay free.
 set free_area [expr {$expected_area / $floorplan_utilization}]
 set blocked_area 0.0
 set blocked_width 0.0
@@ -110,11 +111,31 @@ foreach column $columns {
   set blocked_width [expr {$blocked_width + $column_width($column) + 2 * $floorplan_halo}]
   set tallest [expr {max($tallest, $stack)}]
 }
-set height [expr {sqrt(($free_area + $blocked_area) / $floorplan_aspect)}]
-set height [expr {max($height, $floorplan_min_core_height, $tallest)}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+if {[llength $floorplan_core]} {
+  # A fixed core, in whole sites and rows: the channels share what the
+  # columns, each rounded up to a site, and their halos leave of its width
+  lassign $floorplan_core core_width core_height
+  set core_sites [expr {round($core_width / $site_width)}]
+  set height [expr {round($core_height / $row_height) * $row_height}]
+  if {abs($core_sites * $site_width - $core_width) > 1e-6 || abs($height - $core_height) > 1e-6} {
+    error "floorplan_core $floorplan_core is not whole sites of $site_width um and rows of $row_height um"
+  }
+  if {$height < $tallest} {
+    error "floorplan_core is lower than the tallest macro column ($tallest um)"
+  }
+  set column_sites 0
+  foreach column $columns {
+    incr column_sites [expr {int(ceil($column_width($column) / $site_width - 1e-9))}]
+  }
+  set channels_width [expr {($core_sites - $column_sites) * $site_width - 2 * [llength $columns] * $floorplan_halo}]
+} else {
+  set core_sites 0
+  set height [expr {sqrt(($free_area + $blocked_area) / $floorplan_aspect)}]
+  set height [expr {max($height, $floorplan_min_core_height, $tallest)}]
+  set height [expr {ceil($height / $row_height) * $row_height}]
+  set channels_width [expr {($free_area + $blocked_area) / $height - $blocked_width}]
+}
 set bridge_area [expr {$blocked_width * $height - $blocked_area}]
-set channels_width [expr {($free_area + $blocked_area) / $height - $blocked_width}]
 
 # Share the channels' width by the area that each holds on the final
 # database (floorplan_channel_final, measured), or else by the synthesized
@@ -172,7 +193,15 @@ foreach channel $channel_names {
   set channel_width($channel) [expr {round($channel_width($channel))}]
   incr rounded_sites $channel_width($channel)
 }
-incr channel_width($widest) [expr {int(floor($total_sites)) - $rounded_sites}]
+if {$core_sites} {
+  set column_sites 0
+  foreach column $columns {
+    incr column_sites [expr {int(ceil($column_width($column) / $site_width - 1e-9))}]
+  }
+  incr channel_width($widest) [expr {$core_sites - $column_sites - $rounded_sites}]
+} else {
+  incr channel_width($widest) [expr {int(floor($total_sites)) - $rounded_sites}]
+}
 foreach channel $channel_names {
   set channel_width($channel) [expr {$channel_width($channel) * $site_width}]
 }
@@ -193,6 +222,9 @@ foreach channel $channel_names {
   incr index
 }
 set width [expr {$x - $core_x}]
+if {$core_sites && abs($width - $core_sites * $site_width) > 1e-6} {
+  error [format "floorplan: core width %.3f um, floorplan_core asks for %.3f um" $width [expr {$core_sites * $site_width}]]
+}
 puts [format "floorplan: core %.3f x %.3f um, aspect %.2f" $width $height [expr {$width / $height}]]
 
 set die_width [expr {$width + 2 * $core_x}]

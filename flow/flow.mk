@@ -11,7 +11,7 @@ export FLOW_SDC := constraints/mau_stage.sdc
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 FLOW_PLATFORM = flow/platform.tcl
 
-.PHONY: synth floorplan scan global_place place stitch cts global_route route eco swap finish flow-clean flow-force
+.PHONY: synth floorplan scan global_place place stitch cts global_route route eco swap pad finish flow-clean flow-force
 
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
@@ -27,6 +27,7 @@ global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_2_eco.odb
 swap: $(FLOW_BUILD)/5_3_swap.odb
+pad: $(FLOW_BUILD)/5_4_pad.odb
 finish: $(FLOW_BUILD)/6_final.gds
 
 # Each stage depends on the content of its scripts and sources, not on their
@@ -88,9 +89,13 @@ $(FLOW_BUILD)/5_2_eco.odb: $(call flow_inputs,flow/eco.tcl flow/eco_route.tcl $(
 $(FLOW_BUILD)/5_3_swap.odb: $(call flow_inputs,flow/swap.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/swap.tcl $(FLOW_BUILD)/5_2_eco.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_3_swap.log flow/swap.tcl
 
+# Hold and slew pads of the last misses, routing only the nets they change
+$(FLOW_BUILD)/5_4_pad.odb: $(call flow_inputs,flow/pad.tcl flow/eco_route.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/pad.tcl $(FLOW_BUILD)/5_3_swap.odb
+	timeout $(ROUTE_MINUTES)m $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_4_pad.log flow/pad.tcl || { echo "pad: failed or stopped after $(ROUTE_MINUTES) minutes, see $(FLOW_BUILD)/logs/5_4_pad.log"; exit 1; }
+
 # The final database, DEF and netlist come with the GDS, which is streamed
 # from that DEF
-$(FLOW_BUILD)/6_final.odb: $(call flow_inputs,flow/finish.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/finish.tcl $(FLOW_BUILD)/5_3_swap.odb
+$(FLOW_BUILD)/6_final.odb: $(call flow_inputs,flow/finish.tcl $(FLOW_PLATFORM) $(FLOW_SDC)) $(FLOW_BUILD)/settings/finish.tcl $(FLOW_BUILD)/5_4_pad.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/finish.tcl
 
 $(FLOW_BUILD)/6_final.gds: $(call flow_inputs,flow/stream.py flow/gds_picture.py) $(FLOW_BUILD)/6_final.odb

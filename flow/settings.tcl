@@ -31,6 +31,14 @@ set floorplan_halo 2.0
 # Core inside the die, in whole sites and rows
 set floorplan_core_offset {1.08 1.08}
 
+# Fixed core, width and height in um, in whole sites and rows; empty to
+# solve it from the synthesized area and floorplan_growth. The outline is
+# the block's footprint in 96 places, so it no longer follows synthesis:
+# run r23's outline grew to 33,588 um2 (limit 33,400) when synthesis gave
+# 88 um2 more in modules whose RTL had not changed. This is the core that
+# the solve gave runs r18 to r22, a die of 230.31 x 144.99 um (33,393 um2).
+set floorplan_core {228.15 142.83}
+
 # Area that port, repair, clock and hold buffers add to the synthesized cells
 # and scan flops, as a fraction of the synthesized area. The final database
 # of run r06 had 20.6% (6,789 um2 against 5,202 um2 synthesized and 513 um2
@@ -163,6 +171,10 @@ set stitch_synchronizer_first *sync/first*
 set stitch_gate AND2x2_ASAP7_75t_L
 set stitch_port_buffer BUFx2_ASAP7_75t_L
 
+# Buffer on the scan_en port's net that drives the scan output gates, which
+# stand at their pins on the north edge, 71 to 87 um east of scan_en's pin
+set stitch_enable_buffer BUFx4f_ASAP7_75t_L
+
 # Clock tree, margins in ps
 set cts_buffer BUFx12_ASAP7_75t_L
 set cts_wire_layer M5
@@ -181,6 +193,17 @@ set cts_setup_margin 0
 # Hold is repaired with its margin at global route, where the wires are
 # known. A margin of 10 ps here left 2,791 hold buffers in run r06.
 set cts_hold_margin 0
+
+# Hold repair in this stage, 1 to run it. Its clock arrivals come from an
+# estimate of the tree's wires on M5, and in run r23 the mean arrival of
+# each clock gate's registers moved by -11 to +39 ps from that estimate to
+# the routed tree (u_back's stages 8 to 11 +25 to +30 ps, the write data
+# +39 ps, stages 5 and 6 -6 and -11 ps). The 2,493 hold buffers of this
+# stage were placed for the estimated skew, and on the routed database 470
+# endpoints behind hold buffers had over 60 ps of hold slack at FF, while
+# global route's repair, on the routed tree's global routes, added 4,676
+# more. Hold is left to global route.
+set cts_hold_repair 0
 set cts_port_spread_ps 30
 
 # Ring port registers, 5% of the 8 ns ring period
@@ -189,6 +212,32 @@ set cts_ring_port_spread_ps 400
 # Port registers are brought this close to the mean before repair, to leave
 # room for the routed clock wires
 set cts_port_target_ps 20
+
+# Chains of hold buffers that global route's repair builds become delay
+# cells. The platform's *xp* pattern bars its delay cells from ABC and the
+# repair, and the hold repair picks the buffer below alone: in run r23 the
+# final database held 7,335 of them, 535 um2, in 3,890 chains, 1,691 of
+# which had two to 18 buffers. A delay cell gives about twice a BUFx2's
+# delay at FF for its area (in ps at FF with 12 ps of input slew and 0.7 fF
+# of load: BUFx2 13.7, HB1 15.2, HB2 22.3, HB3 29.9, HB4 38.3; area in um2:
+# 0.073, 0.058, 0.073, 0.087, 0.102). At SS they are slower for that: with
+# a falling input of 30 ps and 0.7 fF, 34.1 ps for a BUFx2 and 37.1, 57.5,
+# 80.1 and 104.8 ps for HB1 to HB4 (the SS figures below add the 5% late
+# derate). Each item is a cell with its delay at FF and at SS, in ps, from
+# the Liberty alone. A chain may come out up to
+# route_hold_chain_shortfall_ps short of its buffers' sum at FF, since the
+# functional repair that follows adds a buffer where hold still needs one,
+# and is replaced only where its setup at SS keeps
+# route_hold_chain_setup_keep_ps after the delay that the cells add there.
+# On run r23's global route database, with placement parasitics, replacing
+# every chain took 4,972 buffers out for 2,168 delay cells, 168.6 um2 less,
+# and moved the worst setup from -18.1 to -119.4 ps, on a path with three
+# delay cells in place of six buffers.
+set route_hold_chain_buffer BUFx2_ASAP7_75t_R
+set route_hold_chain_buffer_ps {13.7 36}
+set route_hold_chain_cells {{HB4xp67_ASAP7_75t_R 38.3 110} {HB3xp67_ASAP7_75t_R 29.9 84} {HB2xp67_ASAP7_75t_R 22.3 60} {HB1xp67_ASAP7_75t_R 15.2 39}}
+set route_hold_chain_shortfall_ps 4
+set route_hold_chain_setup_keep_ps 40
 
 # Routing. Global route gives up this share of each layer's tracks, most on
 # M2 and M3, which also serve the cells' pin access. In run r06, 0.10 on both
@@ -312,6 +361,32 @@ set swap_hold_margin 0
 # cell; its regular-threshold twin has the same outline and pins and a
 # clock pin 0.02 fF lighter. With a target of 2 ps run r20 ended at +2.3 ps.
 set swap_hold_target 8
+
+# Pad stage on the swap stage's database, margins in ps. Each endpoint under
+# pad_hold_margin_ps of hold at FF, in func or shift mode, gets a buffer of
+# pad_hold_cell in front of it, in up to pad_hold_rounds rounds, where its
+# setup at SS is at least pad_setup_keep_ps. The margin is the swap stage's
+# hold target: after run r23's swap the flow and sign-off both read -5.7 ps
+# on three scan chain paths whose launching registers were already of the
+# regular threshold. A BUFx2 adds 14 ps at FF and 24 ps at SS.
+set pad_hold_margin_ps 8
+set pad_hold_rounds 3
+set pad_hold_cell BUFx2_ASAP7_75t_R
+set pad_setup_keep_ps 40
+
+# Load pins over pad_slew_ps at SS get a chain of pad_slew_cell buffers from
+# their net's driver, no wire of it longer than pad_split_um. The limit is
+# 320 ps; in run r23 a register 72 um from the repair buffer that drove it,
+# across a macro column, read 411 ps after the timing ECO's route.
+set pad_slew_ps 300
+set pad_split_um 35
+set pad_slew_cell BUFx4f_ASAP7_75t_R
+
+# Nets with a pin on a cell within pad_neighbour_um of a new cell are routed
+# again along their guides, and the router may stop on a pin without access
+# point this many times, each time routing that pin's net again too
+set pad_neighbour_um 3
+set pad_route_tries 4
 
 # Finish, fill cells without their threshold flavour
 set finish_fill_cells {FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}

@@ -257,16 +257,16 @@ foreach chain $chains {
 }
 set chains $fixed
 
-# Place a gate that passes a scan port only while scan_en is 1, beside a
-# flop, and take scan_en from that flop's own SE net
-proc scan_gate {name flop input} {
+# Place a gate that passes a scan port only while scan_en is 1, beside an
+# instance, and take scan_en from the given net
+proc scan_gate {name beside input enable} {
   global block stitch_gate
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $stitch_gate] $name]
-  set box [$flop getBBox]
+  set box [$beside getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $input
-  [$gate findITerm B] connect [[$flop findITerm SE] getNet]
+  [$gate findITerm B] connect $enable
   set output [odb::dbNet_create $block ${name}_out]
   [$gate findITerm Y] connect $output
   return $output
@@ -303,13 +303,37 @@ proc scan_input_net {index} {
   return $output
 }
 
+# The scan output gates stand at their port buffers on the top row and take
+# scan_en from a buffer of their own on the scan_en port's net, placed at
+# the middle of the scan output pins. Taken from the last flop's SE net, as
+# the scan input gates still take it, the enable of scan_out[0] sat behind
+# a chain of 20 repair buffers on the scan enable tree in run r23, and the
+# path from scan_en to scan_out[0] missed the capture mode's 2.0 ns between
+# the two port windows by 152 ps.
+set enable_term [$block findBTerm scan_en]
+set out_x {}
+foreach chain $chains {
+  set box [[$block findBTerm "scan_out\[[lindex $chain 0]\]"] getBBox]
+  lappend out_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stitch_enable_buffer] scan_out_enable_buffer]
+set core [$block getCoreArea]
+$enable_buffer setLocation [expr {round(([tcl::mathfunc::min {*}$out_x] + [tcl::mathfunc::max {*}$out_x]) / 2.0)}] \
+  [expr {[$core yMax] - [[$enable_buffer getMaster] getHeight]}]
+$enable_buffer setPlacementStatus PLACED
+[$enable_buffer findITerm A] connect [$enable_term getNet]
+set scan_out_enable [odb::dbNet_create $block scan_out_enable_buffer_out]
+[$enable_buffer findITerm Y] connect $scan_out_enable
+
 # Stitch each chain, the scan input on the first flop and each QN on the next
 # flop's SI. Both scan ports are gated off by scan_en, so that in functional
-# mode they carry no path, and each has a buffer at its pin. The scan output
-# port leaves its tie cell.
+# mode they carry no path, and each has a buffer at its pin. The scan input
+# gate stands beside the first flop and takes scan_en from its SE net. The
+# scan output port leaves its tie cell.
 foreach chain $chains {
   lassign $chain index port order
-  set net [scan_gate scan_in_gate_$index [lindex $order 0] [scan_input_net $index]]
+  set first [lindex $order 0]
+  set net [scan_gate scan_in_gate_$index $first [scan_input_net $index] [[$first findITerm SE] getNet]]
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
@@ -327,8 +351,8 @@ foreach chain $chains {
     odb::dbInst_destroy $tie
   }
   odb::dbNet_destroy $old_net
-  set net [scan_gate scan_out_gate_$index [lindex $order end] $net]
   set buffer [port_buffer scan_out_buffer_$index $out_port]
+  set net [scan_gate scan_out_gate_$index $buffer $net $scan_out_enable]
   [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block "scan_out_buffer_${index}_out"]
   [$buffer findITerm Y] connect $net

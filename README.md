@@ -77,7 +77,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants through `signoff`, the shift proof of the SRAM wrappers, the four-state simulation, the two-stage ring test, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check, each own check with its planted-fault run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `finish` | Flow stages, each writing its database under `build/flow/`. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, pads the scan enables with under 15 ps of hold in `capture` with a hold buffer for each net, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and lifts every hold path at FF under 8 ps by swapping one low-threshold cell on it, most often the launching register, to its regular-threshold twin where setup at SS keeps 10 ps; both kinds of swap leave the wires as they are |
+| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `pad`, `finish` | Flow stages, each writing its database under `build/flow/`. `floorplan` lays the fixed outline of `floorplan_core` (core 228.15 x 142.83 um). `stitch` puts each scan output's gate at its port buffer, enabled from a buffer on the `scan_en` port's net. `cts` builds and balances the tree and repairs setup; hold is repaired first at `global_route`, which then replaces each chain of two or more hold buffers by the platform's delay cells (HB1 to HB4) where setup at SS keeps 40 ps, and repairs setup and hold once more. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, pads the scan enables with under 15 ps of hold in `capture` with a hold buffer for each net, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and lifts every hold path at FF under 8 ps by swapping one low-threshold cell on it, most often the launching register, to its regular-threshold twin where setup at SS keeps 10 ps; both kinds of swap leave the wires as they are. `pad` adds a hold buffer at each endpoint still under 8 ps of hold at FF in `func` or `shift` where setup at SS keeps 40 ps, and a chain of buffers to each load pin over 300 ps of slew at SS, and routes only the nets that it changed |
 | `make signoff` | Both revisions: `make signoff-base` (the flow to GDS, the whole sign-off run and the project's own scripts, with one verdict; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and `make signoff-eco`, then one verdict over both |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
