@@ -199,10 +199,11 @@ set cts_hold_margin 0
 # each clock gate's registers moved by -11 to +39 ps from that estimate to
 # the routed tree (u_back's stages 8 to 11 +25 to +30 ps, the write data
 # +39 ps, stages 5 and 6 -6 and -11 ps). The 2,493 hold buffers of this
-# stage were placed for the estimated skew, and on the routed database 470
-# endpoints behind hold buffers had over 60 ps of hold slack at FF, while
-# global route's repair, on the routed tree's global routes, added 4,676
-# more. Hold is left to global route.
+# stage were placed for the estimated skew. On the routed database, of the
+# 2,049 register inputs that a hold buffer chain fed directly or through
+# one inverter or buffer, 470 had over 60 ps of hold slack at FF, while
+# global route's repair, on the routed tree's global routes, had added
+# 4,676 buffers more. Hold is left to global route.
 set cts_hold_repair 0
 set cts_port_spread_ps 30
 
