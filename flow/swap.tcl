@@ -66,7 +66,11 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       if {$inst eq "" || [$pin is_top_level_port] || [get_property $pin is_clock]} {
         continue
       }
-      lappend cells [sta::sta_to_db_inst $inst]
+      # A pin on a module's boundary belongs to no cell
+      set dbinst [sta::sta_to_db_inst $inst]
+      if {$dbinst ne "NULL"} {
+        lappend cells $dbinst
+      }
     }
     lappend path_cells $cells
   }
@@ -150,7 +154,10 @@ foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 200
   foreach point [get_property $path points] {
     set inst [[get_property $point pin] instance]
     if {$inst ne ""} {
-      lappend revert_cells [sta::sta_to_db_inst $inst]
+      set dbinst [sta::sta_to_db_inst $inst]
+      if {$dbinst ne "NULL"} {
+        lappend revert_cells $dbinst
+      }
     }
   }
 }
@@ -192,7 +199,11 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       if {$inst eq "" || [$pin is_top_level_port] || ![$pin is_driver] || [get_property $pin is_clock]} {
         continue
       }
-      lappend cells [sta::sta_to_db_inst $inst]
+      # A pin on a module's boundary belongs to no cell
+      set dbinst [sta::sta_to_db_inst $inst]
+      if {$dbinst ne "NULL"} {
+        lappend cells $dbinst
+      }
     }
     lappend path_cells $cells
   }

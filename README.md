@@ -14,11 +14,12 @@ Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make 
 
 **Neither revision is signed off on the current RTL.** The RTL changed at commit `50805b6`: the core's flush now ends only on the ring node's echo of the current reset's flush token (design review finding 56, bench run `test=core_reset_pairs`), and `capture` mode times the paths from `scan_en` (finding 57). The last signed-off design is release 1.1 (run r22), whose RTL has both faults.
 
-* **Base revision, run r23** (record `runs/r23_flush_token_scan_en.rst`, commits `50805b6` and `731ad7d`, from an empty build folder at 12 threads): `make signoff-base SIGNOFF_ARGS=--record` printed **SIGNOFF FAIL mau_stage** (25 checks passed; failed `slack`, `electrical` and `goals`). Hold at FF misses by 5.7 ps on three scan chain paths, output setup in `capture` by 152 ps from `scan_en` to `scan_out[0]`, slew at one pin by 91 ps, and the die is 33,588 um2 against 33,400, because the outline follows the synthesized area, which grew by 88 um2 in modules that the fix did not touch. Of the project's scripts, four-state, ring-chain, sram-enables and scan-shift pass, check-floorplan fails (utilization 57.0%) and check-power-sources fails (the grid of the larger die).
-* **ECO revision:** not laid out on the current RTL. Its bench, with the core reset pairs, passes on the patched RTL.
+* **Base revision, run r24** (record `runs/r24_fixed_outline_pad.rst`, flow of commit `cda6467` with the swap stage's fix of this record's commit, from the floorplan on run r23's synthesized netlist, at 12 threads): in progress when this was written. Reached so far: the fixed outline (die 230.31 x 144.99 um, 33,393 um2), 6,843 um2 of standard cells at global route (55.2% of the core less macros and halos, where r23 had 7,141.9 um2), detailed route with no violations, the timing ECO stage (setup +1.4 ps at SS, hold +2.0 ps at FF in the flow), and the swap stage (setup +11.6 ps at SS, hold -2.9 ps at FF in the flow). The pad stage, the finish and sign-off had not ended. These are the flow's own figures; sign-off has not read this run.
+* **Base revision, run r23** (record `runs/r23_flush_token_scan_en.rst`): SIGNOFF FAIL mau_stage on the die area (33,588 um2), hold at FF (-5.7 ps on three chain paths), output setup in `capture` (-152 ps, `scan_en` to `scan_out[0]`) and one pin's slew (411 ps); check-floorplan failed at 57.0%. Run r24 changes the flow for each cause (design review findings 58 to 61).
+* **ECO revision:** not laid out on the current RTL; its layout starts from the base's final database. Its bench, with the core reset pairs, passes on the patched RTL.
 * Views: not rebuilt for the current RTL; those of release 1.1 are of the RTL before the fix.
 
-`signoff/pending` holds a row for each miss of run r23, with its figure and cause, and sign-off on r23's database then prints SIGNOFF OPEN mau_stage (26 passed; open `slack`, `electrical` and `goals`). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `3d40059` with an empty HOME: 11 passed, in 13 minutes.
+`signoff/pending` still holds a row for each miss of run r23, with its figure and cause (sign-off on r23's database prints SIGNOFF OPEN mau_stage, 26 passed). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `cda6467` with an empty HOME: 11 passed, in about 12 minutes.
 
 RTL freeze: declared at commit `2ed94c6`, reopened at `50805b6` for the flush fix. The ECO revision's RTL is the patch `eco/gateway_skip.patch` on the current RTL.
 
@@ -48,11 +49,11 @@ Figures are sign-off's unless marked as the project's own scripts.
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL, the same survivor | met |
 
-Closed: specification, interface and review documents (findings 1 to 57; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL with the flush token, testbench with the core reset pairs and the two-stage ring test, the SRAM enable check, constraints by mode with `scan_en` timed in `capture`, and, for release 1.1 on the RTL before the fix, the whole layout and every sign-off check of both revisions and their views.
+Closed: specification, interface and review documents (findings 1 to 61, the fixes of 58 to 61 not yet signed off; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL with the flush token, testbench with the core reset pairs and the two-stage ring test, the SRAM enable check, constraints by mode with `scan_en` timed in `capture`, and, for release 1.1 on the RTL before the fix, the whole layout and every sign-off check of both revisions and their views.
 
 Open, and noticed but left alone:
 
-* The base of run r23 fails sign-off (above). Each miss needs a change to the flow and a new run: an outline that no longer follows the synthesized area, `scan_en` for the scan port gates taken from near the port rather than from the end of the repair's buffer chain, hold buffers on the chain paths after the route, and a read of the net into `header_s3[108]`.
+* The base is not signed off on the current RTL: run r24 (above) had not reached sign-off.
 * The ECO revision and the views of both revisions have not been built on the current RTL.
 * The paths from `scan_en` into the `ring_clk` registers fall under the clock-crossing false hold, since the port delay counts from `clk`, so sign-off reads no hold for them. The project's trial `make trial-scan-en-ring-hold` stands in: counted from the ring clock's mean arrival, it reads +31.9 ps at FF on run r23's final database.
 * Synthesis of unchanged modules moved with the change elsewhere: each action slot maps to 55.05 um2 on the current RTL and to 51.95 um2 on the RTL before the fix.
