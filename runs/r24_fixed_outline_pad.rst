@@ -83,4 +83,5 @@ Left open at this record's commit
 
 * The pad stage, the finish and sign-off of the base were running; their figures are not in this record. The pad stage had put hold buffers at over 200 endpoints under 8 ps in its first round (most of them flops' scan inputs, SI, at 5 to 8 ps in `shift`) before its route.
 * The pad stage's route was tried twice on a copy of run r23's swap database at 3 threads, beside this run: both tries stopped on DRT-1231 at `u_front/u_key_crossbar1/key_s3[41]`'s scan enable, 30% into the router's first iteration, the second with the nets of 4,405 cells near the new ones routed again; the retry that routes the named pin's net again was started and then stopped to leave memory to this run's detailed route (about 21 GB each). The retry has not been seen to finish.
+* In this run the pad stage added 212 hold buffers and no slew buffer (no load pin over 300 ps), and routed 20,199 nets again, 777 of them along new guides and the rest along their own, as the nets of cells within 3 um of the new ones. The router's first try read 28,310 violations after its first iteration, about what a route of every net reads, and stopped on DRT-1231 at `u_ring_node/command_data[479]`'s scan input 40 minutes in; its second try, with that pin's net routed again too, was running. Routing the neighbours' nets again costs as much as the timing ECO's route of every net, and did not keep the router from such a stop.
 * The ECO revision and the views were not laid out on the current RTL.
