@@ -318,7 +318,7 @@ Later findings
    * - 59
      - Hold buffers took 535 um2 of run r23's 7,191.5 um2 of standard cells and utilization to 57.0%, against 54% to 56%. The tree stage placed 2,493 of them for skews from its estimate of the clock wires on M5, which moved by -11 to +39 ps per clock gate at the routed tree, and global route added 4,676 more. The hold repair uses `BUFx2` alone, in chains of up to 18, since the platform bars its delay cells with every `*xp*` cell.
      - lesser
-     - No hold repair in the tree stage; global route's repair in every mode, after which each chain of two or more hold buffers becomes delay cells (HB1 to HB4) of about the same delay at FF, where setup at SS keeps 40 ps after their extra delay at SS.
+     - No hold repair in the tree stage; global route's repair in every mode, after which each chain of two or more hold buffers becomes delay cells (HB1 to HB4) of about the same delay at FF, where setup at SS keeps 40 ps after their extra delay at SS. In run r24 global route ended at 6,843 um2 (55.2%), with 227 um2 of hold buffers and delay cells; open in part, since the timing ECO stage then took utilization to 56.2%.
      - run r24 (the global route stage's log and `route_global.txt`; `make check-floorplan` utilization)
    * - 60
      - Each scan output's gate took `scan_en` from the last flop's SE net, which the repair had strung behind a chain of 20 buffers on the scan enable tree. With `scan_en` timed in `capture`, run r23 missed the 2.0 ns between the scan pins' port windows by 152 ps from `scan_en` to `scan_out[0]`.
@@ -328,5 +328,5 @@ Later findings
    * - 61
      - The timing ECO stage routes every net again, which moves clock wires and so the skew between chain neighbours, and the swap stage after it mends hold only where a low-threshold cell remains on the path. Run r23 kept -5.7 ps of hold at FF on three scan chain paths whose launching registers were of the regular threshold, and one net that the ECO's repair had buffered at its driver's end reached a register across a macro column at 411 ps of slew.
      - lesser
-     - A pad stage after the swap adds a hold buffer at each endpoint under 8 ps at FF in `func` or `shift` where setup keeps 40 ps, and chains of buffers to each load pin over 300 ps of slew, and routes only the nets that it changed and those of the cells beside the new ones, retrying with the net of any pin that the router finds without access point.
-     - run r24 (the pad stage's log and `pad.txt`; sign-off `slack` and `electrical`)
+     - Open in part. The slew miss did not recur in run r24 (no load pin over 300 ps after the swap), and sign-off read hold at FF of +3.0 ps in every mode on the swap stage's database. A pad stage after the swap, which adds hold buffers at endpoints under 8 ps and buffer chains to load pins over 300 ps and routes the changed nets and their neighbours' again, did not route clean in run r24 (DRT-1231 in its first try, 2,740 violations after its second), and is off (`pad_repair 0`).
+     - run r24 (the pad stage's log and `pad.txt`; sign-off `slack` and `electrical` on the swap stage's database)

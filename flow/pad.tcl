@@ -21,6 +21,17 @@ file mkdir $reports
 read_corners
 read_db $build/5_3_swap.odb
 set block [ord::get_db_block]
+
+# With pad_repair 0 the swap stage's database passes through as it was routed
+if {!$pad_repair} {
+  write_db $build/5_4_pad.odb
+  file copy -force $build/5_2_eco.spef $build/5_4_pad.spef
+  set summary [open $reports/pad.txt w]
+  puts $summary "pad stage off (pad_repair 0): the swap stage's database passes through"
+  close $summary
+  puts [exec cat $reports/pad.txt]
+  exit
+}
 set dbu [$block getDbUnitsPerMicron]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $platform_signal_layers -] -clock [join $platform_clock_layers -]

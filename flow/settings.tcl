@@ -363,6 +363,15 @@ set swap_hold_margin 0
 # clock pin 0.02 fF lighter. With a target of 2 ps run r20 ended at +2.3 ps.
 set swap_hold_target 8
 
+# Pad stage, 1 to run it and 0 to pass the swap stage's database through.
+# It is off: in run r24 it added 212 hold buffers at endpoints under 8 ps
+# and routed the nets of every cell within 3 um of them again, 20,199 nets,
+# and its router stopped on DRT-1231 in its first try and ended with 2,740
+# violations in its second, while sign-off on the swap stage's database
+# read hold at FF of +3.0 ps in every mode with no other miss. The stage
+# stays in the flow, off, for a later run.
+set pad_repair 0
+
 # Pad stage on the swap stage's database, margins in ps. Each endpoint under
 # pad_hold_margin_ps of hold at FF, in func or shift mode, gets a buffer of
 # pad_hold_cell in front of it, in up to pad_hold_rounds rounds, where its

@@ -272,16 +272,14 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 7,191.5
      - 40,361 synthesized (r22: 39,114)
    * - :doc:`r24_fixed_outline_pad`
-     - `cda6467` and this record's commit
-     - base from the floorplan on r23's netlist: fixed outline, scan output gates at their pins, hold repaired first at global route with chains of hold buffers replaced by delay cells, pad stage after the swap; reached the pad stage when recorded, sign-off not run
-     - +11.6 (after the swap, flow)
+     - `cda6467`, `0d9bcc4` and the record's commit
+     - base from the floorplan on r23's netlist: fixed outline, scan output gates at their pins, hold repaired first at global route with chains of hold buffers replaced by delay cells; the pad stage failed its route and is off; SIGNOFF PASS, check-floorplan fails at 56.2%
+     - +11.6
      - 0.0
-     - -2.9 (after the swap, flow)
+     - +2.99
      - 0
-     - 0 router violations in the route and the timing ECO's route
-     - 6,843 at global route
-     - 54,955 at global route, taps included
+     - 0 router violations; DRC and LVS pass
+     - 6,985.8
+     - 40,361 synthesized
 
-Bench and mutant results are in :doc:`r04_bench_mutants`.
-
-`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r23_flush_token_scan_en`, which did not sign off, and the ECO revision's from :doc:`r22_hold_margin`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21, r22 and r23 are sign-off's own figures, with extracted parasitics; r24's are the flow's.
+`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r24_fixed_outline_pad`, and the ECO revision's from :doc:`r22_hold_margin`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21, r22, r23 and r24 are sign-off's own figures, with extracted parasitics.

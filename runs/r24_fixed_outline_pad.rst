@@ -78,10 +78,28 @@ The swap stage, run again::
    after:  setup 11.6 ps at ss, hold -2.9 ps at ff
    cells swapped to the low threshold 68, swaps undone for hold 0, scan input cells swapped to the regular threshold 34, cells on hold paths swapped to the regular threshold 565
 
-Left open at this record's commit
----------------------------------
+Pad stage
+---------
 
-* The pad stage, the finish and sign-off of the base were running; their figures are not in this record. The pad stage had put hold buffers at over 200 endpoints under 8 ps in its first round (most of them flops' scan inputs, SI, at 5 to 8 ps in `shift`) before its route.
-* The pad stage's route was tried twice on a copy of run r23's swap database at 3 threads, beside this run: both tries stopped on DRT-1231 at `u_front/u_key_crossbar1/key_s3[41]`'s scan enable, 30% into the router's first iteration, the second with the nets of 4,405 cells near the new ones routed again; the retry that routes the named pin's net again was started and then stopped to leave memory to this run's detailed route (about 21 GB each). The retry has not been seen to finish.
-* In this run the pad stage added 212 hold buffers and no slew buffer (no load pin over 300 ps), and routed 20,199 nets again, 777 of them along new guides and the rest along their own, as the nets of cells within 3 um of the new ones. The router's first try read 28,310 violations after its first iteration, about what a route of every net reads, and stopped on DRT-1231 at `u_ring_node/command_data[479]`'s scan input 40 minutes in; its second try, with that pin's net routed again too, was running. Routing the neighbours' nets again costs as much as the timing ECO's route of every net, and did not keep the router from such a stop.
+The pad stage read setup +11.6 ps at SS, hold +1.5 ps at FF in `func` and +5.3 ps in `shift`, added 212 hold buffers at endpoints under 8 ps (most of them flops' scan inputs at 5 to 8 ps in `shift`) and no slew buffer (no load pin over 300 ps), and routed 20,199 nets again: 777 along new guides, the rest along their own as the nets of cells within 3 um of the new ones. The router's first try read 28,310 violations after its first iteration, about what a route of every net reads, and stopped on DRT-1231 at `u_ring_node/command_data[479]`'s scan input after about 40 minutes; the second, with that pin's net routed again too, ended with 2,740 violations, and the stage failed. Routing the neighbours' nets again costs as much as the timing ECO's route of every net and did not keep the router from such a stop. On a copy of run r23's swap database at 3 threads, beside this run, two tries of the stage had stopped on DRT-1231 at `u_front/u_key_crossbar1/key_s3[41]`'s scan enable, one of them with the nets of 4,405 cells routed again; a third was stopped to leave memory to this run's detailed route.
+
+Sign-off
+--------
+
+A trial outside the flow finished the swap stage's database as the pad stage's (`flow/finish.tcl` and `flow/stream.py` on a copy named `5_4_pad.odb`, removed after) and ran `signoff run signoff/mau_stage.toml` on it: every check passed but `record` (runs/signoff.csv held r23's figures) and the stale pending rows of r23's misses, with hold at FF +2.99 ps in every mode (`key_s3[62]` to `u_match0_way3`'s address), setup at SS +11.6 ps, `scan_en` to the scan outputs in `capture` +1.40 ns at SS, no slew miss, die 33,393 um2, 6,985.8 um2 of standard cells, IR drop 1.18% on VDD, 76.53 mW. The project's check-floorplan read utilization 56.2%, over its 56% bound (C2 66.1%).
+
+The pad stage is therefore off (`pad_repair 0`, which passes the swap stage's database through), the pending rows of r23 are removed but check-floorplan's, which now gives r24's 56.2%, and `make signoff-base SIGNOFF_ARGS=--record FLOW_THREADS=12` ran the pad stage, the finish and sign-off again at this record's commit::
+
+   pad stage off (pad_repair 0): the swap stage's database passes through
+   SIGNOFF PASS mau_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   four-state pass, ring-chain pass, sram-enables pass, scan-shift pass, check-floorplan FAIL, check-power-sources pass
+   make signoff-base: SIGNOFF PASS, own scripts FAIL
+
+Sign-off's figures, the same as the trial's: setup +11.6 ps at SS in `func` (`unit1_wins_s6` to slot 21's operand), hold at FF +2.99 ps in `func` and `capture` and +5.68 ps in `shift`, `scan_en` to `scan_out[16]` +1.40 ns in `capture` at SS, IR drop 1.18% on VDD and 1.03% on VSS, 76.53 mW, die 33,393 um2, 6,985.8 um2 of standard cells, 690,930 um of wire. `runs/signoff.csv` holds these base figures now.
+
+Left open
+---------
+
+* Utilization 56.2% against the project's 54% to 56% (the specification's 55%): the timing ECO stage added 830 cells after global route's 55.2%.
+* Hold at FF is +3.0 ps, under the 8 ps that the swap stage aims at for a chip timed flat; the pad stage meant to lift it did not route.
 * The ECO revision and the views were not laid out on the current RTL.

@@ -4,20 +4,20 @@ mau_stage,bench_update_vectors_per_cycle,0.9375
 mau_stage,bench_vectors_per_cycle,1
 mau_stage,bench_workload_end_ns,26076
 mau_stage,bench_workload_start_ns,14748
-mau_stage,cell_area_um2,7191.51
-mau_stage,core_area_um2,32779.6
-mau_stage,die_area_um2,33588.2
+mau_stage,cell_area_um2,6985.83
+mau_stage,core_area_um2,32586.7
+mau_stage,die_area_um2,33392.6
 mau_stage,excepted_endpoints,14742
 mau_stage,exceptions,14
-mau_stage,hold_slack_ns,-0.005674
+mau_stage,hold_slack_ns,0.002993
 mau_stage,max_delays_ns,16
 mau_stage,multicycles,4
 mau_stage,period_ns,1
-mau_stage,power_mw,77.2158
-mau_stage,setup_slack_ns,-0.152391
+mau_stage,power_mw,76.5295
+mau_stage,setup_slack_ns,0.011624
 mau_stage,synth_cells,40361
 mau_stage,timed_endpoints,55018
-mau_stage,wire_length_um,694438
+mau_stage,wire_length_um,690925
 mau_stage-eco,bench_latency_cycles,11
 mau_stage-eco,bench_update_vectors_per_cycle,0.9375
 mau_stage-eco,bench_vectors_per_cycle,1

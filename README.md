@@ -4,7 +4,7 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of the base revision of run r23 (`make signoff-base`, commits `50805b6` and `731ad7d`), which did not sign off: four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
+GDS of the base revision of run r23 (`make signoff-base`, commits `50805b6` and `731ad7d`), which did not sign off; the pictures were not made again from run r24: four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
 
 ![Global route congestion of mau_stage](doc/images/congestion.png)
 
@@ -12,14 +12,14 @@ Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make 
 
 ## Status
 
-**Neither revision is signed off on the current RTL.** The RTL changed at commit `50805b6`: the core's flush now ends only on the ring node's echo of the current reset's flush token (design review finding 56, bench run `test=core_reset_pairs`), and `capture` mode times the paths from `scan_en` (finding 57). The last signed-off design is release 1.1 (run r22), whose RTL has both faults.
+**The base revision is signed off on the current RTL (run r24, SIGNOFF PASS mau_stage); the ECO revision is not laid out on it.** The RTL changed at commit `50805b6`: the core's flush now ends only on the ring node's echo of the current reset's flush token (design review finding 56, bench run `test=core_reset_pairs`), and `capture` mode times the paths from `scan_en` (finding 57). The last signed-off release is 1.1 (run r22), whose RTL has both faults.
 
-* **Base revision, run r24** (record `runs/r24_fixed_outline_pad.rst`, flow of commit `cda6467` with the swap stage's fix of this record's commit, from the floorplan on run r23's synthesized netlist, at 12 threads): in progress when this was written. Reached so far: the fixed outline (die 230.31 x 144.99 um, 33,393 um2), 6,843 um2 of standard cells at global route (55.2% of the core less macros and halos, where r23 had 7,141.9 um2), detailed route with no violations, the timing ECO stage (setup +1.4 ps at SS, hold +2.0 ps at FF in the flow), and the swap stage (setup +11.6 ps at SS, hold -2.9 ps at FF in the flow). The pad stage, the finish and sign-off had not ended. These are the flow's own figures; sign-off has not read this run.
-* **Base revision, run r23** (record `runs/r23_flush_token_scan_en.rst`): SIGNOFF FAIL mau_stage on the die area (33,588 um2), hold at FF (-5.7 ps on three chain paths), output setup in `capture` (-152 ps, `scan_en` to `scan_out[0]`) and one pin's slew (411 ps); check-floorplan failed at 57.0%. Run r24 changes the flow for each cause (design review findings 58 to 61).
-* **ECO revision:** not laid out on the current RTL; its layout starts from the base's final database. Its bench, with the core reset pairs, passes on the patched RTL.
+* **Base revision, run r24** (record `runs/r24_fixed_outline_pad.rst`; flow of commits `cda6467` and `0d9bcc4`, pad stage off at this commit; from the floorplan on run r23's synthesized netlist at 12 threads): `make signoff-base SIGNOFF_ARGS=--record FLOW_THREADS=12` printed **SIGNOFF PASS mau_stage: 28 passed** and `make signoff-base: SIGNOFF PASS, own scripts FAIL`. Figures: setup +11.6 ps at SS in `func`, hold at FF +2.99 ps in `func` and `capture` and +5.68 ps in `shift`, `scan_en` to the scan outputs +1.40 ns in `capture` at SS, no slew miss, die 230.31 x 144.99 um = 33,393 um2, 6,985.8 um2 of standard cells, IR drop 1.18%, 76.53 mW. Of the project's scripts, check-floorplan fails: utilization 56.2% against 54% to 56%. Four-state, ring-chain, sram-enables, scan-shift and check-power-sources pass.
+* **Base revision, run r23** (record `runs/r23_flush_token_scan_en.rst`): SIGNOFF FAIL on the die area, hold at FF, output setup in `capture` and one pin's slew; run r24 changes the flow for each cause (design review findings 58 to 61).
+* **ECO revision:** not laid out on the current RTL; its layout starts from the base's final database and was not run in this session. Its bench, with the core reset pairs, passes on the patched RTL.
 * Views: not rebuilt for the current RTL; those of release 1.1 are of the RTL before the fix.
 
-`signoff/pending` still holds a row for each miss of run r23, with its figure and cause (sign-off on r23's database prints SIGNOFF OPEN mau_stage, 26 passed). The test command (`make ci`, through `.ci/run`) passed in a clean clone of `cda6467` with an empty HOME: 11 passed, in about 12 minutes.
+`signoff/pending` holds one row, check-floorplan's utilization in run r24. The test command (`make ci`, through `.ci/run`) passed in a clean clone of `cda6467` with an empty HOME: 11 passed, in about 12 minutes; the later commits change the swap and pad stages and the documents.
 
 RTL freeze: declared at commit `2ed94c6`, reopened at `50805b6` for the flush fix. The ECO revision's RTL is the patch `eco/gateway_skip.patch` on the current RTL.
 
@@ -49,11 +49,11 @@ Figures are sign-off's unless marked as the project's own scripts.
 | Coverage 90% of lines and branches | 100% and 100% | met | 100% and 100% on the patched RTL | met |
 | Mutants | pass; survivor 106 (a program SRAM's enable held at 1) is caught by `make sram-enables` | met | pass on the patched RTL, the same survivor | met |
 
-Closed: specification, interface and review documents (findings 1 to 61, the fixes of 58 to 61 not yet signed off; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL with the flush token, testbench with the core reset pairs and the two-stage ring test, the SRAM enable check, constraints by mode with `scan_en` timed in `capture`, and, for release 1.1 on the RTL before the fix, the whole layout and every sign-off check of both revisions and their views.
+Closed: specification, interface and review documents (findings 1 to 61, of which 59 and 61 are open in part; finding 34, the tree stage balancing on M5's wire values, stays open, and the later stages repair what it leaves), reference model, RTL with the flush token, testbench with the core reset pairs and the two-stage ring test, the SRAM enable check, constraints by mode with `scan_en` timed in `capture`, and, for release 1.1 on the RTL before the fix, the whole layout and every sign-off check of both revisions and their views.
 
 Open, and noticed but left alone:
 
-* The base is not signed off on the current RTL: run r24 (above) had not reached sign-off.
+* Run r24's utilization (56.2%) and its hold at FF (+3.0 ps, under the swap stage's 8 ps target); the pad stage that was to lift hold did not route (design review finding 61).
 * The ECO revision and the views of both revisions have not been built on the current RTL.
 * The paths from `scan_en` into the `ring_clk` registers fall under the clock-crossing false hold, since the port delay counts from `clk`, so sign-off reads no hold for them. The project's trial `make trial-scan-en-ring-hold` stands in: counted from the ring clock's mean arrival, it reads +31.9 ps at FF on run r23's final database.
 * Synthesis of unchanged modules moved with the change elsewhere: each action slot maps to 55.05 um2 on the current RTL and to 51.95 um2 on the RTL before the fix.
@@ -78,7 +78,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 |---|---|
 | `make ci` | The test command: bench, design rules, coverage and mutants through `signoff`, the shift proof of the SRAM wrappers, the four-state simulation, the two-stage ring test, the flow through global placement, `signoff --early` on that database, and the floorplan and scan target check, each own check with its planted-fault run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `pad`, `finish` | Flow stages, each writing its database under `build/flow/`. `floorplan` lays the fixed outline of `floorplan_core` (core 228.15 x 142.83 um). `stitch` puts each scan output's gate at its port buffer, enabled from a buffer on the `scan_en` port's net. `cts` builds and balances the tree and repairs setup; hold is repaired first at `global_route`, which then replaces each chain of two or more hold buffers by the platform's delay cells (HB1 to HB4) where setup at SS keeps 40 ps, and repairs setup and hold once more. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, pads the scan enables with under 15 ps of hold in `capture` with a hold buffer for each net, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and lifts every hold path at FF under 8 ps by swapping one low-threshold cell on it, most often the launching register, to its regular-threshold twin where setup at SS keeps 10 ps; both kinds of swap leave the wires as they are. `pad` adds a hold buffer at each endpoint still under 8 ps of hold at FF in `func` or `shift` where setup at SS keeps 40 ps, and a chain of buffers to each load pin over 300 ps of slew at SS, and routes only the nets that it changed |
+| `make synth`, `floorplan`, `scan`, `global_place`, `place`, `stitch`, `cts`, `global_route`, `route`, `eco`, `swap`, `pad`, `finish` | Flow stages, each writing its database under `build/flow/`. `floorplan` lays the fixed outline of `floorplan_core` (core 228.15 x 142.83 um). `stitch` puts each scan output's gate at its port buffer, enabled from a buffer on the `scan_en` port's net. `cts` builds and balances the tree and repairs setup; hold is repaired first at `global_route`, which then replaces each chain of two or more hold buffers by the platform's delay cells (HB1 to HB4) where setup at SS keeps 40 ps, and repairs setup and hold once more. `eco` is the timing ECO on the routed database: it moves ring clock leaf drivers to their registers, chains buffers to far register clock pins, repairs slew, chains buffers to scan enable loads over 90 um from their driver, repairs setup and hold with the routed parasitics, pads the scan enables with under 15 ps of hold in `capture` with a hold buffer for each net, and routes every net again, each net along its own guides unless a cell of it is new or moved more than 6 um (a resized cell keeps them); a net whose new guides run over 2.5 times its half-perimeter plus 50 um is guided over its pins' bounding box on M4 to M7, and a net routed over that rule fails the stage. `swap` meets the last setup misses by threshold swaps, and lifts every hold path at FF under 8 ps by swapping one low-threshold cell on it, most often the launching register, to its regular-threshold twin where setup at SS keeps 10 ps; both kinds of swap leave the wires as they are. `pad`, off in run r24 (`pad_repair 0`, so the swap stage's database passes through), would add a hold buffer at each endpoint still under 8 ps of hold at FF in `func` or `shift` where setup at SS keeps 40 ps and a chain of buffers to each load pin over 300 ps of slew at SS, and route the nets that it changed and those of the cells beside its new ones |
 | `make signoff` | Both revisions: `make signoff-base` (the flow to GDS, the whole sign-off run and the project's own scripts, with one verdict; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) and `make signoff-eco`, then one verdict over both |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make prove-shift` | Proof that every SRAM is disabled in `shift` |
