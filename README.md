@@ -19,7 +19,7 @@ Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make 
 * **ECO revision:** not laid out on the current RTL; its layout starts from the base's final database and was not run in this session. Its bench, with the core reset pairs, passes on the patched RTL.
 * Views: not rebuilt for the current RTL; those of release 1.1 are of the RTL before the fix.
 
-`signoff/pending` holds one row, check-floorplan's utilization in run r24. The test command (`make ci`, through `.ci/run`) passed in a clean clone of `cda6467` with an empty HOME: 11 passed, in about 12 minutes; the later commits change the swap and pad stages and the documents.
+`signoff/pending` holds one row, check-floorplan's utilization in run r24. The test command (`make ci`, through `.ci/run`) passed in a clean clone of `cb20e9c` with an empty HOME: 11 passed, in 12 minutes.
 
 RTL freeze: declared at commit `2ed94c6`, reopened at `50805b6` for the flush fix. The ECO revision's RTL is the patch `eco/gateway_skip.patch` on the current RTL.
 
