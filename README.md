@@ -4,11 +4,11 @@
 
 ![Layout of mau_stage](doc/images/layout.png)
 
-GDS of the base revision of run r23 (`make signoff-base`, commits `50805b6` and `731ad7d`), which did not sign off; the pictures were not made again from run r24: four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
+GDS of the base revision of run r24 (`make signoff-base`, flow of commit `cb20e9c`), signed off: four columns of SRAMs, each with its 64x256 macro north and its two 256x128 macros south, the logic in the five channels between the columns and in the channel between the tiers, header in on the west edge and out on the east. The macros are labelled by `scripts/macro_labels.py` (`make doc-images`).
 
 ![Global route congestion of mau_stage](doc/images/congestion.png)
 
-Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make doc-images`), all layers, no overflow. The macros read as full, since they block M1 to M4.
+Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make doc-images`), all layers, no overflow; not drawn again for run r24, whose attempt to redraw it wrote no picture. The macros read as full, since they block M1 to M4.
 
 ## Status
 
