@@ -8,7 +8,7 @@ GDS of the base revision of run r24 (`make signoff-base`, flow of commit `cb20e9
 
 ![Global route congestion of mau_stage](doc/images/congestion.png)
 
-Congestion of the global route of run r23 (`flow/congestion_picture.tcl`, `make doc-images`), all layers, no overflow; not drawn again for run r24, whose attempt to redraw it wrote no picture. The macros read as full, since they block M1 to M4.
+Congestion of the global route of run r24 (`flow/congestion_picture.tcl` on `5_1_grt.odb`, `make doc-images`), all layers, no overflow. The macros read as full, since they block M1 to M4; the busiest parts are the channel between the tiers and the channels C1 and C3 (counted from the west edge, C0 to C4).
 
 ## Status
 
