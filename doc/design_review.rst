@@ -330,3 +330,13 @@ Later findings
      - lesser
      - Open in part. The slew miss did not recur in run r24 (no load pin over 300 ps after the swap), and sign-off read hold at FF of +3.0 ps in every mode on the swap stage's database. A pad stage after the swap, which adds hold buffers at endpoints under 8 ps and buffer chains to load pins over 300 ps and routes the changed nets and their neighbours' again, did not route clean in run r24 (DRT-1231 in its first try, 2,740 violations after its second), and is off (`pad_repair 0`).
      - run r24 (the pad stage's log and `pad.txt`; sign-off `slack` and `electrical` on the swap stage's database)
+   * - 62
+     - The ECO layout's patch step matched the ECO netlist's cones to the base by the signatures of the nets that the base's register and macro inputs read, so a base register that no base register reads had no signature. On the current RTL the write engine's `kind_register` feeds only `write_register`, a module output that nothing in the base loads until the ECO's `gateway_skip` registers read it, and the patch step on run r24's base stopped with "net u_write_engine/_0552_ of the ECO netlist starts at a leaf that the base lacks".
+     - lesser
+     - The patch step also signs the output of every base register and macro and every input port before it plans the copy (commit `96ba636`). The patch then copied 330 cells, 157 of them onto freed base cells.
+     - run r25 (the patch step's log)
+   * - 63
+     - The ECO layout chose the clock leaf of the new flops by the distance to a pair of chain neighbours on it, and placed the flops beside their logic. On run r24's base the leaf `clknet_3_0_0_clk_regs` has its buffer in the top rows, while the flops stood 20 to 45 um away, two of them in the next channel; sign-off read 181.8 ps of clock slew at TT at the eight new clock pins (limit 60 ps) and 406.5 ps of slew at SS at two of their scan enables (limit 320 ps), and hold at FF of -1.65 ps at an SRAM address pin whose route the ECO's route of every net had moved. The tree is frozen, so the flops can join no new buffer.
+     - serious
+     - A fix step on the routed ECO database (`eco/eco_fix.tcl`) moves the new flops to the middle of the base flops on their leaf and each buffer at their outputs to the middle between its flop and its loads, pads each endpoint under 2 ps of hold at FF with a buffer, and routes only the changed nets. Open: the step had not run to the end at the commit that records run r25's sign-off.
+     - run r25 (sign-off `clocks`, `electrical` and `slack` before and after the fix step; the fix step's log and `eco_fix.txt`)

@@ -49,7 +49,7 @@ Clocks and port budgets
 
 Bring `clk` and `ring_clk` from the chip's clock trees to their pins. The two clocks are asynchronous. In functional mode `clk` runs at 1.0 GHz and `ring_clk` at 125 MHz, and in `shift` and `capture` both run at 100 MHz. `ring_clk` may stop only after a no-op to the stage has returned taken and while neither reset is applied.
 
-The stage builds its own clock tree below each pin. Every port budget counts from the mean arrival of the port's clock at the stage's registers, not from the clock pin. A header input, for example, may arrive up to 380 ps after the clock edge reaches that mean, which is the edge at the `clk` pin plus the stage's insertion delay. The port registers are held within 30 ps of the mean. In run r20 the mean insertion of `clk` was 390 ps at SS, and the S1 and S11 port registers were within 29.4 ps of the mean at SS, 24.7 ps at TT and 21.4 ps at FF in the base. In the ECO revision of run r21 the mean was 388 ps at SS, and the port registers were within 28.8, 24.4 and 21.3 ps. The timing views of your revision give its insertion at each corner, as the `min_clock_tree_path` and `max_clock_tree_path` arcs of `clk` and `ring_clk`.
+The stage builds its own clock tree below each pin. Every port budget counts from the mean arrival of the port's clock at the stage's registers, not from the clock pin. A header input, for example, may arrive up to 380 ps after the clock edge reaches that mean, which is the edge at the `clk` pin plus the stage's insertion delay. The tree aims to hold the port registers within 30 ps of the mean. In run r24 the mean insertion of `clk` was 404 ps at SS, and the S1 and S11 port registers were within 30.26 ps of the mean at SS (`hdr_out_valid`, 0.26 ps over that aim), 25.2 ps at TT and 23.1 ps at FF in the base. The timing views of your revision give its insertion at each corner, as the `min_clock_tree_path` and `max_clock_tree_path` arcs of `clk` and `ring_clk`.
 
 .. list-table::
    :header-rows: 1
@@ -213,4 +213,4 @@ Each timing abstract is written in a session that loads only its own corner's Li
 
 Each SDC view is the project's constraints, read in its mode on the final database with its parasitics and written out flat by OpenROAD. Times are in ps and capacitances in fF, as in the kit's Liberty. Port delays name the register nearest the mean clock arrival as their reference pin, and the reason for each exception is given in `constraints/mau_stage.sdc`.
 
-The views are built by `make views-base` and `make views-eco` from the final databases, which pass sign-off (SIGNOFF PASS for `mau_stage` and `mau_stage-eco` in run r22). In the ECO revision the slowest output, `hdr_out_data[294]`, has 325.9, 420.5 and 581.3 ps of clock-to-output at FF, TT and SS (331.3, 428.1 and 594.3 ps in the base). Each corner's timing abstract is written in a session of its own, and `corners.txt` beside the views checks that each output's clock-to-output grows from FF to TT to SS. Hold at FF inside the stage has +8.0 ps between registers in both revisions, and +6.3 ps (base) and +6.0 ps (ECO revision) from a ring input (run r22). That margin is kept for a chip that times the stage flat, which may read hold inside it 4 to 6 ps worse than the stage alone does. The ring input figure counts from the SDC's minimum input delay of 0 ps after the mean `ring_clk` arrival, so the previous ring node's clock-to-output adds to it. A netlist with SLVT cells (the ECO revision's swap step may use them) needs the kit's SLVT Liberty read with it.
+The views are built by `make views-base` and `make views-eco` from the final databases. The base's views of the current RTL come from run r24, which passes sign-off (SIGNOFF PASS for `mau_stage`); its slowest output, `hdr_out_data[284]`, has 404.3, 521.3 and 722.9 ps of clock-to-output at FF, TT and SS. The ECO revision's views are not built on the current RTL, since its layout of run r25 has not passed sign-off. Each corner's timing abstract is written in a session of its own, and `corners.txt` beside the views checks that each output's clock-to-output grows from FF to TT to SS. Hold at FF inside the base is +2.99 ps in `func` and `capture` and +5.68 ps in `shift` (run r24), under the 8 ps that the flow aims at for a chip that times the stage flat, which may read hold inside it 4 to 6 ps worse than the stage alone does; such a chip should time the stage's worst hold path (`key_s3[62]` to `u_match0_way3`'s address) flat. A ring input's hold counts from the SDC's minimum input delay of 0 ps after the mean `ring_clk` arrival, so the previous ring node's clock-to-output adds to it. A netlist with SLVT cells (the ECO revision's swap step may use them) needs the kit's SLVT Liberty read with it.

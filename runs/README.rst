@@ -282,4 +282,15 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
      - 6,985.8
      - 40,361 synthesized
 
-`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r24_fixed_outline_pad`, and the ECO revision's from :doc:`r22_hold_margin`. Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21, r22, r23 and r24 are sign-off's own figures, with extracted parasitics.
+   * - :doc:`r25_eco_on_r24`
+     - `96ba636` and the record's commit
+     - ECO revision on r24's base: patch (signatures of every base register output), repair, two routes of every net, swap; SIGNOFF FAIL on hold at FF, the new flops' clock slew and two scan enable slews; fix step written, not yet run through
+     - +11.9
+     - 0.0
+     - -1.65
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 7,008.0
+     - 40,519 synthesized
+
+`runs/signoff.csv` holds the main figures written by `signoff run --record`: the base's rows from :doc:`r24_fixed_outline_pad`, and the ECO revision's from :doc:`r25_eco_on_r24` (its failed sign-off). Slack and area of r06, r08, r09, r10, r11, r12, r14, r16, r17, r18, r19, r20, r21, r22, r23, r24 and r25 are sign-off's own figures, with extracted parasitics.

@@ -23,18 +23,18 @@ mau_stage-eco,bench_update_vectors_per_cycle,0.9375
 mau_stage-eco,bench_vectors_per_cycle,1
 mau_stage-eco,bench_workload_end_ns,26076
 mau_stage-eco,bench_workload_start_ns,14748
-mau_stage-eco,cell_area_um2,6931.59
+mau_stage-eco,cell_area_um2,7007.96
 mau_stage-eco,core_area_um2,32586.7
 mau_stage-eco,die_area_um2,33392.6
-mau_stage-eco,eco_cells,211
-mau_stage-eco,excepted_endpoints,13536
-mau_stage-eco,exceptions,15
-mau_stage-eco,hold_slack_ns,0.005962
+mau_stage-eco,eco_cells,221
+mau_stage-eco,excepted_endpoints,14742
+mau_stage-eco,exceptions,14
+mau_stage-eco,hold_slack_ns,-0.001653
 mau_stage-eco,max_delays_ns,16
 mau_stage-eco,multicycles,4
 mau_stage-eco,period_ns,1
-mau_stage-eco,power_mw,76.5625
-mau_stage-eco,setup_slack_ns,0.012649
-mau_stage-eco,synth_cells,39237
-mau_stage-eco,timed_endpoints,47944
-mau_stage-eco,wire_length_um,652126
+mau_stage-eco,power_mw,76.5607
+mau_stage-eco,setup_slack_ns,0.011891
+mau_stage-eco,synth_cells,40519
+mau_stage-eco,timed_endpoints,55074
+mau_stage-eco,wire_length_um,696007
