@@ -18,7 +18,7 @@ Congestion of the global route of run r24 (`flow/congestion_picture.tcl` on `5_1
 * **ECO revision, run r25** (record `runs/r25_eco_on_r24.rst`; `make signoff-eco SIGNOFF_ARGS=--record FLOW_THREADS=12` at commit `96ba636`, on r24's final database): `SIGNOFF FAIL mau_stage-eco (not signed off): 26 passed; failed: slack, clocks, electrical` and `make signoff-eco: SIGNOFF FAIL, scan-shift pass, four-state pass, check-floorplan FAIL`: hold at FF -1.65 ps at an SRAM address pin, clock slew 181.8 ps at TT at the eight new flops (limit 60 ps), and slew 406.5 ps at SS at two of their scan enables (limit 320 ps). The slews come from the new flops standing 20 to 45 um from the frozen clock leaf that they join, the hold miss from the ECO's route of every net, which moved a path that reads +2.99 ps on the base (design review finding 63). The ECO revision's figures below are that run's. A fix step on the routed database (`eco/eco_fix.tcl`, in `make eco-layout` from this commit on) moves the new flops beside the leaf's other sinks, pads the hold miss and routes the changed nets; its first three runs stopped on errors of the script itself, and it had not run to the end at this commit.
 * Views: `make views-base` built the base's views on r24 (check-view-corners passes); `make views-eco` was not run, since the ECO revision is not signed off.
 
-`signoff/pending` holds check-floorplan's utilization and the ECO revision's four sign-off misses of run r25, each with its figure and cause. The test command (`make ci`, through `.ci/run`) passed in a clean clone of `96ba636` with an empty HOME: 11 passed, in 13.5 minutes.
+`signoff/pending` holds check-floorplan's utilization and the ECO revision's four sign-off misses of run r25, each with its figure and cause. The test command (`make ci`, through `.ci/run`) passed in a clean clone of `0eaab93` with an empty HOME: 11 passed, in 12 minutes, beside the fix step's route.
 
 RTL freeze: declared at commit `2ed94c6`, reopened at `50805b6` for the flush fix. The ECO revision's RTL is the patch `eco/gateway_skip.patch` on the current RTL.
 
