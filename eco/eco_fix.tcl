@@ -378,7 +378,14 @@ for {set try 1} {1} {incr try} {
     error "fix: detailed route stopped in try $try: $message"
   }
   foreach pin $pins {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    # The router prints the instance name as the database holds it, with
+    # its escapes; the pin name follows the last slash
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       write_db $build/6_fix-failed.odb
       error "fix: the router names pin $pin, which the database does not hold"

@@ -67,7 +67,7 @@ Fix step
 
 The legalizer put the flops at 122.6 to 141.2 um in y, since the rows beside the leaf are full.
 
-Its first three runs stopped on errors of the script itself, in this order: a Tcl syntax error at the macro pin test; EST-0104 (inconsistent parasitics state) at the hold buffer's `insert_buffer`, since the cells had moved under the parasitics read before (the step now estimates and reads the extraction again after the move); and DPL-0033 (one cell not site-aligned), since the hold buffer was put at the SRAM pin, in the macro's halo where there are no rows (it now starts at the net's driver), followed by a lookup of the buffer by a name that `insert_buffer` had given a hierarchy prefix. The fourth run had not ended when this record was committed.
+Its first three runs stopped on errors of the script itself, in this order: a Tcl syntax error at the macro pin test; EST-0104 (inconsistent parasitics state) at the hold buffer's `insert_buffer`, since the cells had moved under the parasitics read before (the step now estimates and reads the extraction again after the move); and DPL-0033 (one cell not site-aligned), since the hold buffer was put at the SRAM pin, in the macro's halo where there are no rows (it now starts at the net's driver), followed by a lookup of the buffer by a name that `insert_buffer` had given a hierarchy prefix. The fourth run reached the route: the hold buffer went in front of `u_match0_way3`'s `addr_in[7]` (-1.7 ps, setup 118.1 ps), 51,978 nets kept their guides and wires and 382 took new ones (the step's count of wires that it destroyed read 0, since the incremental global route had already removed those nets' wires), and the router read 854 and then 334 violations before it stopped on DRT-1231 (no access point) at `u_write_engine/write_data[310]`'s scan enable, a pin of a cell that the step did not move. The retry then failed to find that pin, since it looked the instance up with the escapes of its name removed; the database holds them. The step now looks the name up as the router prints it (tried by hand on the failed database). The fifth run stopped in its first router try on the same pin, found it, and routed its net again in a second try, which had not ended when this was committed.
 
 `runs/signoff.csv` holds the ECO revision's figures of this failed sign-off, written by `--record`.
 
