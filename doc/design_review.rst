@@ -338,5 +338,5 @@ Later findings
    * - 63
      - The ECO layout chose the clock leaf of the new flops by the distance to a pair of chain neighbours on it, and placed the flops beside their logic. On run r24's base the leaf `clknet_3_0_0_clk_regs` has its buffer in the top rows, while the flops stood 20 to 45 um away, two of them in the next channel; sign-off read 181.8 ps of clock slew at TT at the eight new clock pins (limit 60 ps) and 406.5 ps of slew at SS at two of their scan enables (limit 320 ps), and hold at FF of -1.65 ps at an SRAM address pin whose route the ECO's route of every net had moved. The tree is frozen, so the flops can join no new buffer.
      - serious
-     - A fix step on the routed ECO database (`eco/eco_fix.tcl`) moves the new flops to the middle of the base flops on their leaf and each buffer at their outputs to the middle between its flop and its loads, pads each endpoint under 2 ps of hold at FF with a buffer, and routes only the changed nets. Open: the step had not run to the end at the commit that records run r25's sign-off.
+     - A fix step on the routed ECO database (`eco/eco_fix.tcl`) moves the new flops to the middle of the base flops on their leaf and each buffer at their outputs to the middle between its flop and its loads, pads each endpoint under 2 ps of hold at FF with a buffer, and routes only the changed nets. Open: in run r25 the step's route of the changed nets ended with 314 violations (commit `d6a4c68`), and the step is outside the flow.
      - run r25 (sign-off `clocks`, `electrical` and `slack` before and after the fix step; the fix step's log and `eco_fix.txt`)

@@ -11,7 +11,9 @@
 # the middle of the base flops on their clock leaf and the buffers at their
 # outputs to the middle between them and their loads, adds a hold buffer at
 # each endpoint still under fix_hold_margin_ps at FF where setup at SS keeps
-# fix_setup_keep_ps, and routes only the nets that it changed.
+# fix_setup_keep_ps, and routes only the nets that it changed. It is not in
+# the flow: in run r25 its route ended with 314 violations (eco/eco.mk gives
+# its command).
 source flow/settings.tcl
 source flow/platform.tcl
 source flow/eco_route.tcl

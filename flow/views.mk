@@ -10,7 +10,7 @@ views_session = $(1) $(VIEWS_OPENROAD) $(3) > $(2) 2>&1 || { tail -n 3 $(2); ech
 # of the database, which is never remade from here: run the flow first.
 VIEWS_BASE_ODB ?= $(FLOW_BUILD)/6_final.odb
 VIEWS_BASE_GDS ?= $(VIEWS_BASE_ODB:.odb=.gds)
-VIEWS_ECO_ODB ?= build/eco/flow/6_fix.odb
+VIEWS_ECO_ODB ?= build/eco/flow/6_final.odb
 VIEWS_ECO_GDS ?= $(VIEWS_ECO_ODB:.odb=.gds)
 views_source = $(VIEWS_$(if $(filter eco,$(1)),ECO,BASE)_$(2))
 

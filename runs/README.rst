@@ -284,7 +284,7 @@ Each row is one run of the flow that decided something. Slack is in ps, at SS wi
 
    * - :doc:`r25_eco_on_r24`
      - `96ba636` and the record's commit
-     - ECO revision on r24's base: patch (signatures of every base register output), repair, two routes of every net, swap; SIGNOFF FAIL on hold at FF, the new flops' clock slew and two scan enable slews; fix step written, not yet run through
+     - ECO revision on r24's base: patch (signatures of every base register output), repair, two routes of every net, swap; SIGNOFF FAIL on hold at FF, the new flops' clock slew and two scan enable slews; fix step on the routed database ended with 314 router violations and is outside the flow
      - +11.9
      - 0.0
      - -1.65

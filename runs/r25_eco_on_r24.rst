@@ -57,7 +57,7 @@ An OpenSTA session outside the flow on this database with sign-off's extraction 
 Fix step
 --------
 
-`eco/eco_fix.tcl` (`ECO_STEP=fix`, `6_fix.odb`, after the swap step) moves the eight new flops to the middle of the base flops on their clock leaf and each buffer at their outputs to the middle between its flop and its loads, legalizes them with every other cell locked, puts a `BUFx2` in front of each endpoint still under 2 ps of hold at FF in any mode where setup at SS keeps 40 ps, and routes only the nets of the cells that it moved or added, retrying on a pin without access point as the base's pad stage does. Sign-off reads `6_fix.odb` and `6_fix.gds`.
+`eco/eco_fix.tcl` (`ECO_STEP=fix`, `6_fix.odb`, after the swap step) moves the eight new flops to the middle of the base flops on their clock leaf and each buffer at their outputs to the middle between its flop and its loads, legalizes them with every other cell locked, puts a `BUFx2` in front of each endpoint still under 2 ps of hold at FF in any mode where setup at SS keeps 40 ps, and routes only the nets of the cells that it moved or added, retrying on a pin without access point as the base's pad stage does. It writes `6_fix.odb`, which nothing in the flow reads (below).
 
 ::
 
@@ -67,7 +67,12 @@ Fix step
 
 The legalizer put the flops at 122.6 to 141.2 um in y, since the rows beside the leaf are full.
 
-Its first three runs stopped on errors of the script itself, in this order: a Tcl syntax error at the macro pin test; EST-0104 (inconsistent parasitics state) at the hold buffer's `insert_buffer`, since the cells had moved under the parasitics read before (the step now estimates and reads the extraction again after the move); and DPL-0033 (one cell not site-aligned), since the hold buffer was put at the SRAM pin, in the macro's halo where there are no rows (it now starts at the net's driver), followed by a lookup of the buffer by a name that `insert_buffer` had given a hierarchy prefix. The fourth run reached the route: the hold buffer went in front of `u_match0_way3`'s `addr_in[7]` (-1.7 ps, setup 118.1 ps), 51,978 nets kept their guides and wires and 382 took new ones (the step's count of wires that it destroyed read 0, since the incremental global route had already removed those nets' wires), and the router read 854 and then 334 violations before it stopped on DRT-1231 (no access point) at `u_write_engine/write_data[310]`'s scan enable, a pin of a cell that the step did not move. The retry then failed to find that pin, since it looked the instance up with the escapes of its name removed; the database holds them. The step now looks the name up as the router prints it (tried by hand on the failed database). The fifth run stopped in its first router try on the same pin, found it, and routed its net again in a second try, which had not ended when this was committed.
+Its first three runs stopped on errors of the script itself, in this order: a Tcl syntax error at the macro pin test; EST-0104 (inconsistent parasitics state) at the hold buffer's `insert_buffer`, since the cells had moved under the parasitics read before (the step now estimates and reads the extraction again after the move); and DPL-0033 (one cell not site-aligned), since the hold buffer was put at the SRAM pin, in the macro's halo where there are no rows (it now starts at the net's driver), followed by a lookup of the buffer by a name that `insert_buffer` had given a hierarchy prefix. The fourth run reached the route: the hold buffer went in front of `u_match0_way3`'s `addr_in[7]` (-1.7 ps, setup 118.1 ps), 51,978 nets kept their guides and wires and 382 took new ones (the step's count of wires that it destroyed read 0, since the incremental global route had already removed those nets' wires), and the router read 854 and then 334 violations before it stopped on DRT-1231 (no access point) at `u_write_engine/write_data[310]`'s scan enable, a pin of a cell that the step did not move. The retry then failed to find that pin, since it looked the instance up with the escapes of its name removed; the database holds them. The step now looks the name up as the router prints it (tried by hand on the failed database). The fifth run (commit `d6a4c68`) stopped in its first router try on the same pin, found it, and routed its net again in a second try, which did not converge::
+
+   fix: try 1 stopped on u_write_engine/write_data\[310\]$_DFF_P_/SE without access point, its net net12983 is routed again
+   Error: eco_fix.tcl, 404 fix: detailed route ended with 314 violations, see build/eco/flow/reports/fix_drc.rpt
+
+The second try read 1,175, 648, 634, 320 and 315 violations and then 314 in each of the remaining iterations up to the limit of 64: 253 metal spacing, 46 shorts and 15 LEF rule violations. Their places were not read. As in the base's pad stage of run r24, a route of some nets on the routed database did not converge where the route of every net along its guides did. The fix step is therefore taken out of `make eco-layout` again; sign-off, scan-shift, check-floorplan and the views read the swap step's `6_final.odb`, whose figures are the ones above, and `eco/eco.mk` names the command and commit at which the fix step runs. Next: let the fix step route every net along its guides, as the repair step does (about 27 minutes).
 
 `runs/signoff.csv` holds the ECO revision's figures of this failed sign-off, written by `--record`.
 

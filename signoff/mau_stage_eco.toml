@@ -6,8 +6,8 @@ patience = 4
 
 [files]
 synth = "build/eco/flow/1_synth.v"
-odb = "build/eco/flow/6_fix.odb"
-gds = "build/eco/flow/6_fix.gds"
+odb = "build/eco/flow/6_final.odb"
+gds = "build/eco/flow/6_final.gds"
 
 # Layout kept from the base revision
 [frozen]

@@ -15,7 +15,7 @@ Congestion of the global route of run r24 (`flow/congestion_picture.tcl` on `5_1
 **Base revision: SIGNOFF PASS on the current RTL (run r24). ECO revision: SIGNOFF FAIL on that base (run r25). The project's check-floorplan fails on both (utilization 56.2% and 56.4%, bound 56%), so the design is not signed off by the specification's rule, which asks for SIGNOFF PASS and every project script.** The RTL changed at commit `50805b6`: the core's flush now ends only on the ring node's echo of the current reset's flush token (design review finding 56, bench run `test=core_reset_pairs`), and `capture` mode times the paths from `scan_en` (finding 57). The last signed-off release is 1.1 (run r22), whose RTL has both faults.
 
 * **Base revision, run r24** (record `runs/r24_fixed_outline_pad.rst`; flow of commits `cda6467` and `0d9bcc4`, pad stage off at `cb20e9c`; from the floorplan on run r23's synthesized netlist at 12 threads): `make signoff-base SIGNOFF_ARGS=--record FLOW_THREADS=12` printed **SIGNOFF PASS mau_stage: 28 passed** and `make signoff-base: SIGNOFF PASS, own scripts FAIL` (check-floorplan: utilization 56.2% against 54% to 56%; four-state, ring-chain, sram-enables, scan-shift and check-power-sources pass).
-* **ECO revision, run r25** (record `runs/r25_eco_on_r24.rst`; `make signoff-eco SIGNOFF_ARGS=--record FLOW_THREADS=12` at commit `96ba636`, on r24's final database): `SIGNOFF FAIL mau_stage-eco (not signed off): 26 passed; failed: slack, clocks, electrical` and `make signoff-eco: SIGNOFF FAIL, scan-shift pass, four-state pass, check-floorplan FAIL`: hold at FF -1.65 ps at an SRAM address pin, clock slew 181.8 ps at TT at the eight new flops (limit 60 ps), and slew 406.5 ps at SS at two of their scan enables (limit 320 ps). The slews come from the new flops standing 20 to 45 um from the frozen clock leaf that they join, the hold miss from the ECO's route of every net, which moved a path that reads +2.99 ps on the base (design review finding 63). The ECO revision's figures below are that run's. A fix step on the routed database (`eco/eco_fix.tcl`, in `make eco-layout` from this commit on) moves the new flops beside the leaf's other sinks, pads the hold miss and routes the changed nets; its first three runs stopped on errors of the script itself, and it had not run to the end at this commit.
+* **ECO revision, run r25** (record `runs/r25_eco_on_r24.rst`; `make signoff-eco SIGNOFF_ARGS=--record FLOW_THREADS=12` at commit `96ba636`, on r24's final database): `SIGNOFF FAIL mau_stage-eco (not signed off): 26 passed; failed: slack, clocks, electrical` and `make signoff-eco: SIGNOFF FAIL, scan-shift pass, four-state pass, check-floorplan FAIL`: hold at FF -1.65 ps at an SRAM address pin, clock slew 181.8 ps at TT at the eight new flops (limit 60 ps), and slew 406.5 ps at SS at two of their scan enables (limit 320 ps). The slews come from the new flops standing 20 to 45 um from the frozen clock leaf that they join, the hold miss from the ECO's route of every net, which moved a path that reads +2.99 ps on the base (design review finding 63). The ECO revision's figures below are that run's. A fix step on the routed database, `eco/eco_fix.tcl`, moves the new flops beside the leaf's other sinks, pads the hold miss and routes only the changed nets; its fifth run (commit `d6a4c68`) ended its route with 314 violations, so it stays outside `make eco-layout`, and `eco/eco.mk` gives its command.
 * Views: `make views-base` built the base's views on r24 (check-view-corners passes); `make views-eco` was not run, since the ECO revision is not signed off.
 
 `signoff/pending` holds check-floorplan's utilization and the ECO revision's four sign-off misses of run r25, each with its figure and cause. The test command (`make ci`, through `.ci/run`) passed in a clean clone of `0eaab93` with an empty HOME: 11 passed, in 12 minutes, beside the fix step's route.
@@ -53,7 +53,7 @@ Open, and noticed but left alone:
 * Utilization: 56.2% on the base and 56.4% on the ECO revision, over the project's 56% bound (the specification's 55%). The base's timing ECO stage added 830 cells after global route's 55.2%, 844 of its buffers (91.9 um2) on this count; the next attempt is to give that stage's hold repair the delay cells that global route already uses. One attempt since the fixed outline; the check's pending row stays.
 * Port registers of `clk` within 30.26 ps of the mean at SS on the base, over the plan's 30 ps by 0.26 ps (sign-off's bar is 50 ps and passes).
 * Hold at FF of the base is +3.0 ps, under the swap stage's 8 ps target for a chip that times the stage flat; the pad stage that was to lift it did not route in run r24 (design review finding 61) and stays in the tree, off (`pad_repair 0`); it ran at commit `b8f2169`.
-* The ECO revision: SIGNOFF FAIL in run r25 (above); the fix step has not yet run through, and the ECO views are not built on the current RTL.
+* The ECO revision: SIGNOFF FAIL in run r25 (above). The fix step's route of the changed nets did not converge (314 violations); the next try is to route every net along its guides, as the repair step does. The ECO views are not built on the current RTL.
 * The base views' clock-to-output grew against release 1.1 (slowest `hdr_out_data[284]` 404.3, 521.3 and 722.9 ps at FF, TT and SS, against 331.3, 428.1 and 594.3 ps); sign-off's output setup at that port passes by 225.2 ps at SS. The cause was not read.
 * The ECO repair step read -1117.5 ps of setup before its repair at 2.5 times the wire values, against -655.5 ps on run r20's base; the cause was not read.
 * The paths from `scan_en` into the `ring_clk` registers fall under the clock-crossing false hold, since the port delay counts from `clk`, so sign-off reads no hold for them. The project's trial `make trial-scan-en-ring-hold` stands in: counted from the ring clock's mean arrival, it reads +31.9 ps at FF on run r23's final database.
@@ -87,7 +87,7 @@ The project needs, on PATH: `signoff` (the sign-off command; only its SIGNOFF PA
 | `make sram-enables` | Every bench run with a monitor bound into each SRAM macro: each chip enable against the reference model, which the sign-off bench cannot see because it may not reach inside the stage. `sram-enables-faults` is its planted-fault run |
 | `make power-sources` | Writes sign-off's IR sources, the M8 crossings of the floorplan's grid |
 | `make scan-shift` | Shift simulation of every scan chain of the stitched netlist, chains traced from the netlist |
-| `make eco-sources`, `eco-synth`, `eco-layout`, `signoff-eco` | ECO revision: the patched copy of RTL, model and bench under `build/eco/`, its synthesis, its layout stage (`eco/eco.tcl`: patch, repair on wires scaled by the measured detour, route, one post-route hold round where the extracted route misses hold, then a threshold swap step on the routed database, and a fix step, `eco/eco_fix.tcl`, that moves the new flops beside their clock leaf's other sinks, pads hold misses under 2 ps and routes the changed nets) on the base's final database, and its sign-off (`signoff/mau_stage_eco.toml`) |
+| `make eco-sources`, `eco-synth`, `eco-layout`, `signoff-eco` | ECO revision: the patched copy of RTL, model and bench under `build/eco/`, its synthesis, its layout stage (`eco/eco.tcl`: patch, repair on wires scaled by the measured detour, route, one post-route hold round where the extracted route misses hold, then a threshold swap step on the routed database) on the base's final database, and its sign-off (`signoff/mau_stage_eco.toml`) |
 | `make views` | Hand-off views of both revisions under `build/views/`: GDS, LEF, netlists, SPEF per corner, SDC per mode, and Liberty per corner, each corner in its own session; `scripts/check_view_corners.py` then checks that each output's clock-to-output grows from FF to TT to SS (`corners.txt`), and `views-corners-faults` is its planted-fault run |
 | `make doc-images` | The README's pictures under `doc/images/`: the labelled layout from the final GDS, the placement density, and the congestion map of the global route (`flow/congestion_picture.tcl`, which routes `5_1_grt.odb` globally again outside the flow's stages) |
 | `make trials` | The trials that runs r14 to r18, r21 and r23 quote, outside the flow and sign-off, on the built databases: `trial-layer-shift`, `trial-guide-compare`, `trial-reuse-bound`, `trial-detour`, `trial-channel-density`, `trial-scan-en-hold` and `trial-scan-en-ring-hold` (`scripts/trials/`), each writing under `build/trials/` |
